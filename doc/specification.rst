@@ -1,0 +1,487 @@
+Displacement and strain estimator
+=================================
+
+The displacement and strain estimator (design and top module ``dse``) takes
+two lanes of beamformed RF from the receive beamformer in the west, mixes each
+lane to complex baseband, and tracks the phase shift between the current frame
+and the previous frame in overlapping windows. For every window of every lane
+it returns a displacement, a strain and a quality value to the frame store in
+the east. It also streams the current baseband samples to the frame store, so
+that they can serve as the next frame's reference.
+
+The block is one flat hardened macro in IHP SG13G2 with about 31,000 placed
+cells and ten ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs, closed at 133 MHz. It
+is kept flat because the shared tracker reads all eight buffer SRAMs in every
+pass, so any partition boundary would cut the widest buses of the design.
+
+Two revisions are built from one repository. Revision A is the frozen design.
+Revision B is a functional ECO on revision A's routed database (see
+`Revisions`_).
+
+Ports and registers are listed in the interface description. This document
+defines the function, the schedule and the physical plan. The bit-accurate
+reference model in ``model/`` implements the arithmetic below, and every rule
+that the testbench checks is given here once.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==================  =========  ==========  ===========================================
+Name       Kind                Func mode  Shift mode  Domain
+=========  ==================  =========  ==========  ===========================================
+clk_dsp    clock               7.52 ns    40 ns       signal processing, tracker, SRAMs
+hclk       clock               14.99 ns   40 ns       AHB-Lite and configuration registers
+rst_dsp_n  reset, active low                          clk_dsp domain
+hresetn    reset, active low                          hclk domain
+=========  ==================  =========  ==========  ===========================================
+
+The two clocks are asynchronous to each other. Each reset is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain. Each reset must be held low for at least 8 cycles of its own clock.
+The domain leaves reset at the second rising edge of its clock after the pin is
+released, and the first transfer that it accepts is sampled at the third
+rising edge. The effect of a reset of one domain alone is given under
+`Configuration and status`_.
+
+Setup uncertainty is 0.23 ns on clk_dsp and 0.45 ns on hclk. Hold uncertainty
+is 0.05 ns on both, in both modes.
+
+The timing modes are ``func`` and ``shift``. In ``shift``, scan_en and
+test_mode are 1, both clocks run at 40 ns (25 MHz), and only the scan ports are
+timed against them. The corners are slow_1p08V_125C (setup and hold),
+fast_1p32V_m40C (hold and setup) and typ_1p20V_25C (power and IR drop), with
+5% derates early and late.
+
+Crossings between hclk and clk_dsp are bounded with
+``set_max_delay -ignore_clock_latency`` of one clk_dsp period (7.52 ns) and
+``set_false_path -hold``, never with clock groups. Reset inputs get the same
+bound to their synchronizers.
+
+Data flow
+---------
+
+Each lane runs the same chain of units. The tracker and the configuration
+logic are shared.
+
+==============  ========  ==============================================================================
+Unit            Per       Function
+==============  ========  ==============================================================================
+dse             top       instances only
+rf_front        lane      input registers, rate and line checks, window close events
+nco_mixer       lane      phase accumulator, sine and cosine table, two multipliers
+decimator       lane      polyphase low-pass filter, decimate by 4, FIR_TAPS taps
+cf_estimator    lane      lag-one autocorrelation per window, its angle, reciprocal of the center frequency
+buffer_ctrl     lane      current and reference rings, write queues, reference handshake, write-back
+tracker         shared    scheduler, address generation, read pipeline, correlator, CORDIC, scale, decision
+seed_store      lane      seed SRAM, read-ahead and write of each window's final offset and quality
+strain_fitter   lane      seven-window history, least-squares slope, fixed-latency release, output registers
+ahb_regs        shared    AHB-Lite slave and registers (hclk)
+config_sync     shared    request and acknowledge handshake, shadow registers, status return
+==============  ========  ==============================================================================
+
+The wrappers ``sram_256x32``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``
+are the only places where kit cells and macros are instantiated.
+
+Number formats
+--------------
+
+All arithmetic is exact two's complement integer arithmetic. ``>>>`` is an
+arithmetic right shift, which rounds toward minus infinity. ``sat16(v)``
+clamps to the range -32768 to 32767. ``wrap16(v)`` takes ``v`` modulo 2^16 and
+reads the result as a signed 16-bit value. ``clamp(v, a)`` limits ``v`` to the
+range -a to a.
+
+=====================  ======  ========================================================
+Quantity               Bits    Format
+=====================  ======  ========================================================
+RF sample              16      signed integer
+Baseband I, Q          16      signed integer, packed as I in bits 31:16, Q in 15:0
+Angle, phase           16      signed, 2^16 units per turn
+Frequency word F       16      unsigned, 2^16 units per turn per RF sample
+Reciprocal R           15      unsigned, 2^-8 baseband samples per turn
+Displacement           16      signed, 2^-8 baseband samples (Q7.8)
+Strain                 16      signed, 2^-14 (Q1.14), displacement per depth
+Quality                8       unsigned, squared normalized correlation, 2^-8 (Q0.8)
+Whole-sample offset    7       signed, baseband samples, -32 to 32
+=====================  ======  ========================================================
+
+Lines and windows
+-----------------
+
+A line has W windows, where W is LINE_WINDOWS (1 to 256). It contains
+N = 8 (W + 1) baseband samples, which are 4N = 32 (W + 1) RF samples. RF
+samples of a line are numbered n = 0 to 4N - 1, baseband samples m = 0 to
+N - 1. Window k (0 to W - 1) covers baseband samples 8k to 8k + 15, so
+neighbouring windows overlap by 8 samples. The last RF sample that window k
+depends on is RF sample n = 32k + 63 of its line. It is called the window's
+last RF sample.
+
+RF front end
+------------
+
+Within a line, RF arrives at exactly one sample every 3 cycles on each lane.
+rfL_first marks sample 0 of a line. A sample with rfL_valid low is ignored.
+
+A line ends normally after its 4N-th sample. After that the lane drops every
+sample until the next rfL_first.
+
+A line breaks when a sample comes early or late. A sample is early when it
+arrives 1 or 2 cycles after the previous one. A sample is late when no sample
+arrives 3 cycles after the previous one. A rfL_first in the middle of a line is
+treated as early or late by the same rule, and it also starts the next line.
+When a line breaks, the lane sets its sticky RATE_ERROR flag and drops the
+early sample (unless it carries rfL_first). The windows of the broken line
+whose last RF sample had arrived are processed normally. The count of those
+windows is the line's window count K. Later windows do not exist, and no
+result is produced for them. A line that ends normally has K = W.
+
+Every line start (every accepted rfL_first, processed or not) counts for the
+pairing with reference lines. A line is processed only when, at its
+rfL_first, the shadow configuration is valid and CTRL.ENABLE is 1 in the
+shadow. An unprocessed line drops all its RF samples and produces no
+write-back and no results. Its reference line is accepted and discarded.
+
+NCO mixer
+---------
+
+The phase of RF sample n is ``phase(n) = (F * n) mod 2^16``, where F is
+NCO_FREQ of the line. The phase restarts at 0 on every line. The table index
+is ``a = phase(n) >> 6`` (10 bits), and the table is
+
+    ``S[a] = round(32767 * sin(2 pi a / 1024))`` for a = 0 to 1023.
+
+With ``c = S[(a + 256) mod 1024]`` and ``s = S[a]``, the mixer outputs are
+
+    ``xi(n) = (rf(n) * c) >>> 15``
+
+    ``xq(n) = (rf(n) * (-s)) >>> 15``
+
+Both fit in 16 bits without saturation.
+
+Decimator
+---------
+
+The decimator is a low-pass FIR filter of FIR_TAPS taps (planned 24, allowed
+16 to 32) followed by decimation by 4. The coefficients h(0) to
+h(FIR_TAPS - 1) are 16-bit signed values from the configuration. Baseband
+sample m of a line is
+
+    ``I(m) = sat16((sum over t of h(t) * xi(4m + 3 - t)) >>> 15)``
+
+and Q(m) likewise from xq. Mixer outputs with a negative index (before the
+start of the line) count as 0. The decimator produces one baseband sample
+every 12 cycles on each lane. Each baseband sample is written into the current
+buffer and leaves on the write-back port as one 32-bit word
+``{I(m), Q(m)}``, with wbL_first on m = 0. The write-back words of a line
+leave in order, one word per baseband sample, within 24 cycles of the last RF
+sample that the word depends on.
+
+Center-frequency estimator
+--------------------------
+
+For window k the estimator forms the lag-one autocorrelation of the current
+samples
+
+    ``Are = sum over m = 8k to 8k + 14 of I(m + 1) I(m) + Q(m + 1) Q(m)``
+
+    ``Aim = sum over m = 8k to 8k + 14 of Q(m + 1) I(m) - I(m + 1) Q(m)``
+
+and its angle ``psi = ANGLE(Are, Aim)``. The local center frequency in
+2^-16 turns per baseband sample is ``f = psi + 4F`` (psi read as signed),
+limited below to ``f' = max(f, 1024)``. The reciprocal is
+
+    ``R = floor(2^24 / f')``
+
+which is at most 16384 and is the carrier period in 2^-8 baseband samples.
+
+Angle
+-----
+
+``ANGLE(X, Y)`` returns the angle of the vector (X, Y) in 2^-16 turns. It is
+used by the estimator and by the tracker.
+
+1. Normalize. Let M = max(|X|, |Y|) and b the bit length of M (0 when M is
+   0). With ``sh = max(0, b - 16)``, set ``x0 = X >>> sh`` and
+   ``y0 = Y >>> sh``. If M is 0 the result is 0.
+2. Pre-rotate. If x0 < 0, set x = -x0, y = -y0 and z = 32768. Otherwise
+   x = x0, y = y0 and z = 0.
+3. Iterate 16 times, i = 0 to 15, in vectoring mode. If y >= 0, then
+   ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)``, ``z' = z + alpha(i)``.
+   Otherwise ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``,
+   ``z' = z - alpha(i)``.
+4. The result is ``wrap16(z)``.
+
+The constants are ``alpha(i) = round(2^16 atan(2^-i) / (2 pi))``:
+8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+The x and y registers need 20 bits.
+
+Tracker
+-------
+
+Schedule
+~~~~~~~~
+
+The tracker runs a free-running frame of 96 cycles, made of six slots of 16
+cycles: A1, B1, A2, B2, A3, B3. Lane 0 owns the A slots and lane 1 the B
+slots. A window becomes eligible once its last current sample is written and
+its reciprocal R is valid. It then takes its lane's next frame: pass 1 in slot
+1, pass 2 in slot 2 and pass 3 in slot 3. Every slot runs. A pass whose window
+needs no further pass still occupies its slot, and its outcome is discarded,
+so the result timing never depends on how many passes ran.
+
+Each pass reads two current and two reference samples per cycle (both banks
+of both buffers), so that its 16 samples issue in 8 cycles. The pass loop, from
+the offset register back to the offset register, must close in 32 cycles, so
+that the same lane's next pass can use the new offset:
+
+=====================================================================  ======
+Step                                                                   Cycles
+=====================================================================  ======
+offset and window base to the address register at the SRAM pins        1
+SRAM read into a register at the pin edge                              1
+transfer to the tracker and bank select                                1
+operand register                                                       1
+8 issue cycles, 2-stage multipliers, accumulate                        11
+normalize                                                              1
+arctangent, CORDIC with 2 iterations a cycle                           8
+scale by the reciprocal (one 16 x 16 multiply)                         2
+alias and quality decision, whole-sample shift, clamp, new offset      1
+total                                                                  27
+=====================================================================  ======
+
+The quality comparison runs beside the arctangent and is ready at the
+decision step of every pass.
+
+One pass
+~~~~~~~~
+
+A window of lane L with start m0 = 8k carries its line's settings: the line
+length N, the frequency word F, the quality threshold QT and the alias
+threshold AT, together with the reciprocal R of the window. A pass with
+offset o computes the following.
+
+1. Clip. ``r0 = min(max(m0 - o, 0), N - 16)``, and the effective offset is
+   ``o = m0 - r0``. The clipped offset replaces o for every later step of the
+   pass, including the seed that it leaves.
+2. Correlate. With cur(m) the current sample m and ref(r) the reference sample
+   r of the paired reference line, for i = 0 to 15:
+
+   ``Cre = sum of Ir(r0 + i) Ic(m0 + i) + Qr(r0 + i) Qc(m0 + i)``
+
+   ``Cim = sum of Qr(r0 + i) Ic(m0 + i) - Ir(r0 + i) Qc(m0 + i)``
+
+   ``Ec = sum of Ic^2 + Qc^2`` and ``Er = sum of Ir^2 + Qr^2`` over the same
+   samples.
+3. Quality. Let b be the bit length of max(Ec, Er) and ``sh = max(0, b - 16)``.
+   With ``P = (Cre >>> sh)^2 + (Cim >>> sh)^2`` and
+   ``Qd = (Ec >> sh) * (Er >> sh)``, the quality is
+   ``q = min(255, floor(256 P / Qd))``, or 0 when Qd is 0. The pass is of low
+   quality when Qd is 0 or ``256 P < QT * Qd``, which is the same as q < QT.
+4. Phase. ``p = wrap16(ANGLE(Cre, Cim) - 4 F o)``. The second term removes the
+   NCO phase advance over o baseband samples (4o RF samples), which the
+   reference carries against the current samples.
+5. Scale. ``delta = (p * R) >>> 16`` in 2^-8 samples, and the displacement is
+   ``d = 256 o + delta``.
+6. Whole-sample shift. ``n = (delta + 128) >>> 8``.
+7. Decide. The pass is near the alias limit when ``|p| >= AT``. It realigns
+   when it is near the alias limit, n is not 0, it is pass 1 or 2, and
+   ``clamp(o + n, 32)`` differs from o. The next pass then runs with offset
+   ``clamp(o + n, 32)``. Otherwise the window is final after this pass.
+
+A pass that realigns leaves no result. The final pass gives the window's
+displacement ``sat16(d)``, its quality q, and its final offset
+``clamp(o + n, 32)``.
+
+The sign convention is that a positive displacement means that the echo in the
+current frame arrives later than in the reference frame.
+
+Seeds
+~~~~~
+
+The first pass of window k starts from the seed offset:
+
+- window k - 1's final offset, when k > 0 and window k - 1 of the same line
+  was not of low quality;
+- otherwise the seed SRAM's entry for window k, when seeds are valid and that
+  entry's quality is at least QT;
+- otherwise 0.
+
+The seed SRAM entry k holds the final offset and quality of window k of the
+lane's most recent processed line that reached window k. It is written after
+each window's final pass. The seed for window k is read during window k - 1's
+frame, so at the start of window k the tracker only selects between the SRAM
+value and window k - 1's final offset. Seeds become valid when a line has
+written all its W entries, and invalid at rst_dsp_n and whenever a line starts
+with another W than the lane's previous processed line. While seeds are
+invalid, no SRAM value reaches an offset.
+
+Reference arrival and underrun
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Window k's reach is reference sample ``min(m0 + 47, N - 1)`` of its line
+(``m0 + 31`` in revision B). If that sample has not been accepted at the
+reference port by the cycle of the window's last RF sample plus 32, the window
+underruns. It is not waited for. Its passes leave no mark, its result leaves
+at the usual time with displacement ``256 o``, where o is its seed offset,
+and quality 0, its final offset is the seed offset, and the lane's sticky
+UNDERRUN flag is set. A window of quality 0 is of low quality for the next
+window's seed.
+
+The integration requirement that makes underruns impossible is that the frame
+store leads the RF by at least 48 baseband samples. Reference sample m + 48
+of a line (or its last sample) must be accepted no later than the cycle in
+which the RF port presents RF sample 4m + 3 of the paired line.
+
+Strain fitter
+-------------
+
+For window k of a line with K windows, the fit uses the windows
+``j = max(0, k - 3)`` to ``min(K - 1, k + 3)`` of the same line. With
+``u = j - k``, n the number of windows in the fit and d(j) the displacement
+result of window j,
+
+    ``Sx = sum u``, ``Sxx = sum u^2``, ``Sy = sum d(j)``, ``Sxy = sum u d(j)``
+
+    ``num = n Sxy - Sx Sy`` and ``den = n Sxx - Sx^2``
+
+The strain is 0 when den is 0 (a line of one window), and otherwise
+``sat16(trunc(8 num / den))``, where trunc rounds toward zero. With
+displacements in 2^-8 samples and windows 8 samples apart, this is the
+strain in 2^-14 units. For windows away from the line ends the fit is the
+centered seven-window slope with den = 196.
+
+Result timing
+-------------
+
+Every result leaves exactly D = 640 cycles after its window's last RF sample:
+if RF sample 32k + 63 of a line is presented at the RF port in cycle t, the
+result of window k is presented at the result port in cycle t + 640, with
+resL_valid high for that one cycle. resL_first marks window 0. D covers the
+worst case of the schedule:
+
+========================================================  ======
+Step                                                      Cycles
+========================================================  ======
+input register, mixer and decimator                       10
+current buffer write                                      9
+autocorrelation angle and reciprocal                      about 50
+wait for the lane's next frame                            up to 96
+three passes                                              96
+three later windows, for the seven-window fit             288
+fit division and output register                          about 40
+total, worst case                                         about 590
+========================================================  ======
+
+D = 640 leaves about 50 cycles of margin. The fit uses only windows of the same
+line, so the last three windows of a line wait for no later line. Each lane
+returns one result every 96 cycles within a line.
+
+Memories
+--------
+
+Each lane has five SRAMs of 256 words of 32 bits. The current buffer and the
+reference buffer are each a ring of 512 baseband samples split over two banks
+by the lowest bit of the ring address (bank 0 even, bank 1 odd). Lines follow
+each other in the ring without gaps. The seed SRAM holds 256 entries.
+
+======================  ==============================  ================================  =================================================
+Instance                Holds                           Written                           Read
+======================  ==============================  ================================  =================================================
+laneL cur_bank0, 1      current I/Q                     one word every 12 cycles          by the tracker, 8 of every 16 cycles of the lane's slots
+laneL ref_bank0, 1      reference I/Q                   as reference words are accepted   by the tracker, as above
+laneL seed              final offset and quality        after a window's final pass       once per window, during the window before
+======================  ==============================  ================================  =================================================
+
+Tracker reads always win over writes. Current words wait in a queue of two
+entries, which is enough because a lane's banks are idle at least 8 cycles out
+of every 16 and current words come every 12 cycles. Reference words wait in a
+queue of four entries. Because refL_ready is a registered output, it falls
+when fewer than three entries are free, so that the two words already on
+their way still find room. The same two-word margin applies to the ring
+limit: ready also falls two words before the ring would overwrite a sample
+that a pending window can still reach (its clipped start minus 32). refL_ready
+is low during reset.
+
+A_DLY is tied to 1, the BIST inputs are tied inactive, and the bit masks are
+tied to write whole words.
+
+Line pairing
+------------
+
+Lines are paired by count. The k-th reference line since rst_dsp_n belongs to
+the k-th RF line. A reference line starts with the word that carries
+refL_first and contains N words, where N is that of the paired RF line. A line
+that the lane does not process still consumes its reference line, which is
+accepted and discarded, so the pairing never slips. A reference line whose
+length is not N sets the lane's sticky REF_ERROR flag, and the results of that
+line are then not defined. After rst_dsp_n the beamformer and the frame store
+must restart at a line start.
+
+Configuration and status
+------------------------
+
+The registers live in the hclk domain. The clk_dsp domain works from a shadow
+copy, loaded by a four-phase request and acknowledge handshake with two-stage
+synchronizers in both directions. Software writes the registers and then sets
+CTRL.APPLY. While the request is pending, every register write gets an ERROR
+response, so the captured registers cannot change under the capture. The
+handshake returns a snapshot of the clk_dsp domain's sticky flags, which is
+ORed into STATUS.
+
+The clk_dsp side captures the registers into a staging copy when the
+synchronized request rises. Three cycles after the capture it checks that the
+synchronized request is still high and that no hresetn has been seen since
+the capture. Only then it moves the staging copy into the shadow in one cycle
+and sets the shadow valid. Until then the old shadow stays unchanged and
+valid, so a line that starts during the capture runs with the old settings.
+A capture that a reset interrupts leaves the shadow invalid, never a mix of
+old and new values.
+
+The shadow is split so that a line keeps its own settings. The front-end part
+(NCO_FREQ and the filter coefficients) switches at the lane's next rfL_first,
+or at once when the lane has no line in progress. The tracker's part
+(QUALITY_THRESHOLD, ALIAS_THRESHOLD and LINE_WINDOWS) is copied into every
+window's record at its line start, so the last windows of a line finish under
+their own settings. CTRL.ENABLE also takes effect at a line start. Clearing it
+stops new lines only, and a line in progress runs to its last result.
+
+Resets of one domain alone:
+
+- rst_dsp_n alone. The lanes stop, results and write-back in flight are lost,
+  the shadow becomes invalid, and seeds become invalid. A request that is
+  pending survives and completes once the clk_dsp side leaves reset.
+- hresetn alone. The registers return to their defaults, a pending request is
+  dropped, and the shadow is marked invalid. Each lane then finishes its line
+  in progress and stops at its next line start until software applies a
+  configuration again.
+
+While the shadow is invalid, the lanes drop RF lines and discard reference
+lines by the pairing rule, and produce no results.
+
+Test
+----
+
+Full scan uses mux-D flip-flops in 8 chains (scan_in[7:0], scan_out[7:0]).
+Chains do not mix clocks. No chain ends on a synchronizer's first stage. Clock
+gates are sg13g2_slgcp_1 cells in the clock_gate wrapper, forced on by
+test_mode. In test mode each synchronized reset is replaced by its raw reset
+pin. The scan ports are declared in the RTL with the outputs tied low, and the
+flow stitches the chains.
+
+Revisions
+---------
+
+Revision A is frozen at RTL freeze. Revision B is an ECO on revision A's
+routed database, with its RTL change as a patch in ``eco/``. It makes three
+changes:
+
+- The tracker also realigns when a pass is of low quality. Step 7 of a pass
+  then realigns when the pass is near the alias limit or of low quality.
+- The whole-sample offset is clamped to 16 instead of 32, in step 7, in the
+  final offset and in every seed.
+- resL_spare is 1 when some pass of the window realigned while it was of low
+  quality and not near the alias limit, which is a realignment that revision A
+  would not have made. In revision A resL_spare is 0.
+
+Macros, pins, clock tree and grid stay frozen, and at most 150 cells are added
+or moved. New flip-flops join existing clock leaves and scan chains.
