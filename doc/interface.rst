@@ -48,9 +48,10 @@ South  scan_in                    in    8      scan chain inputs
 South  scan_out                   out   8      scan chain outputs
 =====  =========================  ====  =====  ==============================================================
 
-Outputs with a valid are meaningful only in the cycle in which their valid is
-high. Outside those cycles, their values are not defined and must not be
-used. In functional operation scan_en and test_mode must be 0.
+An output with a valid carries data only in the cycle in which its valid is
+high. In every other cycle its data, first and spare bits are 0, and so is
+hrdata outside the data phase of a read. In functional operation scan_en and
+test_mode must be 0.
 
 RF input
 ~~~~~~~~
