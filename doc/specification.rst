@@ -200,7 +200,7 @@ Angle
 ``ANGLE(X, Y)`` returns the angle of the vector (X, Y) in 2^-16 turns. It is
 used by the estimator and by the tracker.
 
-1. Normalize. Let M = max(|X|, |Y|) and b the bit length of M (0 when M is
+1. Normalize. Let ``M = max(abs(X), abs(Y))`` and b the bit length of M (0 when M is
    0). With ``sh = max(0, b - 16)``, set ``x0 = X >>> sh`` and
    ``y0 = Y >>> sh``. If M is 0 the result is 0.
 2. Pre-rotate. If x0 < 0, set x = -x0, y = -y0 and z = 32768. Otherwise
@@ -283,7 +283,7 @@ offset o computes the following.
 5. Scale. ``delta = (p * R) >>> 16`` in 2^-8 samples, and the displacement is
    ``d = 256 o + delta``.
 6. Whole-sample shift. ``n = (delta + 128) >>> 8``.
-7. Decide. The pass is near the alias limit when ``|p| >= AT``. It realigns
+7. Decide. The pass is near the alias limit when ``abs(p) >= AT``. It realigns
    when it is near the alias limit, n is not 0, it is pass 1 or 2, and
    ``clamp(o + n, 32)`` differs from o. The next pass then runs with offset
    ``clamp(o + n, 32)``. Otherwise the window is final after this pass.
