@@ -1,0 +1,52 @@
+Integration notes
+=================
+
+The estimator sits between the receive beamformer to the west and the frame
+store to the east, with its AHB-Lite configuration port, clocks, resets and
+scan on the south edge. This page lists what you must provide around the block
+for it to work, and how the block is placed on the chip.
+
+Clocks and resets
+-----------------
+
+Drive clk_dsp at 133 MHz (7.52 ns) and hclk at 66.7 MHz (14.99 ns). The two
+clocks are asynchronous, and every crossing between them is inside the block.
+Both enter at the middle of the south edge. Hold each reset low for at least 8
+cycles of its own clock. A domain accepts its first transfer at the third
+rising edge of its clock after the reset pin is released.
+
+Beamformer side
+---------------
+
+Each lane expects one RF sample exactly every third clk_dsp cycle within a
+line, with rfL_first on the first sample. A line has 32 (W + 1) samples,
+where W is LINE_WINDOWS. Any other spacing ends the line early and sets
+RATE_ERROR. Gaps between lines may have any length. After rst_dsp_n the
+beamformer must restart at a line start.
+
+Frame store side
+----------------
+
+The frame store stores the write-back words of a frame and sends them back as
+the reference of the next frame, line by line in the same order, with
+refL_first on the first word of each line. A reference line must have exactly
+N = 8 (W + 1) words. The k-th reference line after rst_dsp_n is paired with
+the k-th RF line, including lines that the block does not process, so the frame
+store must send one reference line for every RF line.
+
+The reference must lead the RF by at least 48 baseband samples: reference
+sample m + 48 of a line (or its last sample) must be transferred no later than
+the cycle in which the beamformer presents RF sample 4m + 3 of the paired line.
+Send as far ahead as refL_ready allows. The ring in the block holds 512
+samples. After rst_dsp_n the frame store must restart at a line start.
+
+Write-back words and results have no back pressure. Every result leaves
+exactly 640 cycles after the last RF sample of its window.
+
+Software
+--------
+
+Write the registers, then write CTRL with APPLY set, and poll until CTRL.APPLY
+reads 0. Writes while an apply is pending get an ERROR response and have no
+effect. A new configuration takes effect at each lane's next line start. After
+hresetn, apply a configuration again before the lanes can process lines.
