@@ -361,7 +361,7 @@ module strain_fitter (
     end
 
     // Check that every result of the fit has arrived at its start
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         if (fit_start) begin
             result_present: assert (backlog > 3'(forward_next));
             single_fit: assert (!fit_busy);
