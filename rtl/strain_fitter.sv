@@ -23,16 +23,19 @@ module strain_fitter (
 
     // Cycles from window_close to res_valid, and from the fit start to res_valid
     localparam int RESULT_DELAY = 639;
-    localparam int FIT_CYCLES = 28;
-    localparam logic [9:0] START_OFFSET = 10'(RESULT_DELAY - FIT_CYCLES);
+    localparam int FIT_CYCLES = 29;
+
+    // Match one cycle early because the fit start is registered
+    localparam logic [9:0] START_OFFSET = 10'(RESULT_DELAY - FIT_CYCLES - 1);
 
     localparam int HISTORY_DEPTH = 10;
     localparam int RELEASE_DEPTH = 8;
     localparam int LINE_DEPTH = 4;
     localparam int RECORD_WIDTH = 26;
 
-    localparam logic [4:0] STEP_ABS = 5'd10;
-    localparam logic [4:0] STEP_DIVIDE = 5'd11;
+    localparam logic [4:0] STEP_RANGE = 5'd1;
+    localparam logic [4:0] STEP_ABS = 5'd11;
+    localparam logic [4:0] STEP_DIVIDE = 5'd12;
     localparam logic [4:0] STEP_LAST = 5'(FIT_CYCLES - 1);
 
     logic [9:0]              cycle_count;
@@ -58,12 +61,14 @@ module strain_fitter (
     logic [3:0]              read_index;
     logic [RECORD_WIDTH-1:0] read_record;
 
+    logic                    release_due;
     logic                    fit_start;
     logic                    fit_busy;
     logic [4:0]              fit_step;
     logic [3:0]              fit_age;
     logic [7:0]              fit_window;
     logic [7:0]              window_next;
+    logic                    range_step;
     logic [8:0]              windows_after;
     logic [1:0]              back_next;
     logic [1:0]              forward_next;
@@ -109,7 +114,7 @@ module strain_fitter (
     end
 
     // Queue the fit start time of every closed window
-    assign fit_start = release_count != 4'd0 && release_time[release_read] == cycle_count;
+    assign release_due = release_count != 4'd0 && release_time[release_read] == cycle_count;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -186,7 +191,7 @@ module strain_fitter (
     end
 
     // Read the target record at the start, then its neighbours by age
-    assign offset_u = 3'(fit_step - 5'd4);
+    assign offset_u = 3'(fit_step - 5'd5);
     assign read_index = fit_busy ? fit_age - 4'(offset_u) : 4'(backlog) - 4'd1;
 
     always_comb begin
@@ -200,10 +205,11 @@ module strain_fitter (
 
     // Find the windows of the line around the target
     assign window_next = read_record[0] ? 8'd0 : fit_window + 8'd1;
-    assign windows_after = line_head - 9'd1 - {1'b0, window_next};
-    assign back_next = window_next > 8'd3 ? 2'd3 : window_next[1:0];
+    assign range_step = fit_busy && fit_step == STEP_RANGE;
+    assign windows_after = line_head - 9'd1 - {1'b0, fit_window};
+    assign back_next = fit_window > 8'd3 ? 2'd3 : fit_window[1:0];
     assign forward_next = !line_known || windows_after > 9'd3 ? 2'd3 : windows_after[1:0];
-    assign line_pop = fit_start && line_known && windows_after == 9'd0;
+    assign line_pop = range_step && line_known && windows_after == 9'd0;
 
     // Sum u over the range as f(f+1)/2 - b(b+1)/2
     assign triangle_forward = 3'(({2'b0, forward_next} * ({2'b0, forward_next} + 4'd1)) >> 1);
@@ -212,10 +218,12 @@ module strain_fitter (
     // Step the fit from the start to the release
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            fit_start <= 1'b0;
             fit_busy <= 1'b0;
             fit_step <= '0;
             fit_window <= '0;
         end else begin
+            fit_start <= release_due;
             if (fit_start) begin
                 fit_busy <= 1'b1;
                 fit_step <= 5'd1;
@@ -229,17 +237,28 @@ module strain_fitter (
         end
     end
 
-    // Set up the range, size and denominator of the fit
+    // Hold the target record
     always_ff @(posedge clk) begin
         if (fit_start) begin
             hold_first <= read_record[0];
             hold_displacement <= read_record[16:1];
             hold_quality <= read_record[24:17];
             hold_spare <= read_record[25];
+        end
+    end
+
+    // Set up the range, size and denominator of the fit
+    always_ff @(posedge clk) begin
+        if (range_step) begin
             fit_back <= back_next;
             fit_forward <= forward_next;
             fit_size <= 3'(back_next) + 3'(forward_next) + 3'd1;
             fit_sum_u <= $signed({1'b0, triangle_forward}) - $signed({1'b0, triangle_back});
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fit_start) begin
             fit_age <= 4'(backlog) - 4'd1 + 4'(result_valid);
         end else begin
             fit_age <= fit_age + 4'(result_valid);
@@ -248,7 +267,7 @@ module strain_fitter (
 
     // Divide by 1 for a single window, whose numerator is always 0
     always_ff @(posedge clk) begin
-        if (fit_start) begin
+        if (range_step) begin
             case (3'(back_next) + 3'(forward_next))
                 3'd1: fit_den <= 8'd1;
                 3'd2: fit_den <= 8'd6;
@@ -263,8 +282,8 @@ module strain_fitter (
 
     // Load the weight n*u - Sx and the displacement of each window
     assign offset_used = fit_busy
-                      && fit_step >= 5'd1
-                      && fit_step <= 5'd7
+                      && fit_step >= 5'd2
+                      && fit_step <= 5'd8
                       && offset_u >= -$signed({1'b0, fit_back})
                       && offset_u <= $signed({1'b0, fit_forward});
     assign size_wide = {3'b000, fit_size};
@@ -290,7 +309,7 @@ module strain_fitter (
     always_ff @(posedge clk) begin
         if (fit_start) begin
             numerator <= '0;
-        end else if (fit_step >= 5'd3 && fit_step <= 5'd9) begin
+        end else if (fit_step >= 5'd4 && fit_step <= 5'd10) begin
             numerator <= numerator + 24'(product);
         end
     end
@@ -363,8 +382,11 @@ module strain_fitter (
     // Check that every result of the fit has arrived at its start
     always @(posedge clk) begin
         if (fit_start) begin
-            result_present: assert (backlog > 3'(forward_next));
+            target_present: assert (backlog != 3'd0);
             single_fit: assert (!fit_busy);
+        end
+        if (range_step) begin
+            neighbours_present: assert (fit_age >= 4'(forward_next));
         end
         if (result_valid) begin
             window_order: assert (result_first == (result_window == 8'd0));
