@@ -379,7 +379,7 @@ module strain_fitter (
         end
     end
 
-    // Check that every result of the fit has arrived at its start
+    // Check result arrival and queue room
     always @(posedge clk) begin
         if (fit_start) begin
             target_present: assert (backlog != 3'd0);
