@@ -1,0 +1,579 @@
+// Current and reference buffers of one lane
+
+module buffer_ctrl #(
+    parameter int OFFSET_LIMIT = 32
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // Baseband samples and line events (front end)
+    input  logic        bb_valid,
+    input  logic [31:0] bb_data,
+    input  logic        bb_first,
+    input  logic        line_start,
+    input  logic        line_skip,
+    input  logic [7:0]  line_windows_m1,
+    input  logic        window_close,
+
+    // Reference port
+    input  logic        ref_valid,
+    input  logic [31:0] ref_data,
+    input  logic        ref_first,
+    output logic        ref_ready,
+
+    // Write-back port
+    output logic        wb_valid,
+    output logic        wb_first,
+    output logic [31:0] wb_data,
+
+    // Status pulses
+    output logic        underrun,
+    output logic        ref_error,
+
+    // Reads of one pass (tracker)
+    input  logic        read_start,
+    input  logic [8:0]  read_cur_start,
+    input  logic [8:0]  read_ref_start,
+    output logic [31:0] cur_bank0_data,
+    output logic [31:0] cur_bank1_data,
+    output logic [31:0] ref_bank0_data,
+    output logic [31:0] ref_bank1_data,
+
+    // Window hand-over (tracker)
+    output logic        window_ready,
+    output logic        window_underrun,
+    output logic [8:0]  window_cur_start,
+    output logic [8:0]  window_ref_start,
+    output logic [11:0] window_release,
+
+    // Reference ring release (tracker)
+    input  logic        release_valid,
+    input  logic [11:0] release_pointer
+);
+
+    localparam int REACH = 15 + OFFSET_LIMIT;
+    localparam int RING_MARGIN = 509;
+    localparam int CHECK_DELAY = 33;
+
+    // Read sequencer
+    logic       read_busy;
+    logic [2:0] read_remaining;
+    logic       reading;
+    logic       capture_delay;
+    logic       capture;
+
+    // Bank pins
+    logic        cur_enable0;
+    logic        cur_enable1;
+    logic        cur_write0;
+    logic        cur_write1;
+    logic [7:0]  cur_address0;
+    logic [7:0]  cur_address1;
+    logic [31:0] cur_write_data;
+    logic [31:0] cur_read0;
+    logic [31:0] cur_read1;
+    logic        ref_enable0;
+    logic        ref_enable1;
+    logic        ref_write0;
+    logic        ref_write1;
+    logic [7:0]  ref_address0;
+    logic [7:0]  ref_address1;
+    logic [31:0] ref_write_data;
+    logic [31:0] ref_read0;
+    logic [31:0] ref_read1;
+
+    // Current ring
+    logic [8:0]  cur_queue_address [2];
+    logic [31:0] cur_queue_data [2];
+    logic [1:0]  cur_queue_head;
+    logic [1:0]  cur_queue_tail;
+    logic        cur_queue_empty;
+    logic        cur_queue_full;
+    logic        cur_push;
+    logic        cur_pop;
+    logic [8:0]  cur_head_address;
+    logic [11:0] cur_next;
+    logic [11:0] cur_written;
+    logic [11:0] cur_line_base;
+
+    // Reference input and ring
+    logic        ref_in_valid;
+    logic [31:0] ref_in_data;
+    logic        ref_in_first;
+    logic [8:0]  ref_queue_address [4];
+    logic [31:0] ref_queue_data [4];
+    logic [2:0]  ref_queue_head;
+    logic [2:0]  ref_queue_tail;
+    logic [2:0]  ref_queue_count;
+    logic        ref_push;
+    logic        ref_pop;
+    logic [8:0]  ref_head_address;
+    logic [11:0] ref_next;
+    logic [11:0] ref_written;
+    logic [11:0] ring_protect;
+    logic [11:0] ring_used;
+    logic        ring_room;
+
+    // Line pairing
+    logic [2:0]  rf_sequence;
+    logic [2:0]  ref_sequence;
+    logic [2:0]  check_sequence;
+    logic        rf_processed [4];
+    logic [7:0]  rf_windows_m1 [4];
+    logic [11:0] ref_base [4];
+    logic [11:0] ref_count [4];
+    logic        ref_closed [4];
+    logic        ref_line_open;
+    logic [11:0] ref_open_count;
+    logic [2:0]  word_sequence;
+    logic [1:0]  closing_sequence;
+    logic [2:0]  word_pairing;
+    logic        word_paired;
+    logic        word_processed;
+    logic [11:0] word_index;
+    logic [11:0] word_line_words;
+    logic        word_write;
+    logic [2:0]  ahead;
+    logic [2:0]  check_pairing;
+    logic [11:0] check_line_words;
+    logic        check_now;
+    logic        lines_room;
+
+    // Window hand-over
+    logic [7:0]  window_index;
+    logic        hold_busy;
+    logic [5:0]  hold_timer;
+    logic        hold_checked;
+    logic        hold_underrun;
+    logic [2:0]  hold_sequence;
+    logic [7:0]  hold_index;
+    logic [11:0] hold_reach;
+    logic [11:0] hold_cur_target;
+    logic [8:0]  hold_cur_start;
+    logic [11:0] hold_base;
+    logic [11:0] hold_reach_address;
+    logic [10:0] window_start;
+    logic [11:0] window_reach;
+    logic [2:0]  hold_pairing;
+    logic        hold_started;
+    logic [11:0] hold_line_base;
+    logic [11:0] reach_address;
+    logic [11:0] accepted_margin;
+    logic [11:0] written_margin;
+    logic        cur_caught_up;
+    logic        hold_done;
+    logic [12:0] release_start;
+    logic [11:0] window_far;
+    logic [11:0] window_last;
+
+    // Banks
+    sram_256x32 u_cur_bank0 (
+        .clk       (clk),
+        .enable    (cur_enable0),
+        .write     (cur_write0),
+        .address   (cur_address0),
+        .write_data(cur_write_data),
+        .read_data (cur_read0)
+    );
+
+    sram_256x32 u_cur_bank1 (
+        .clk       (clk),
+        .enable    (cur_enable1),
+        .write     (cur_write1),
+        .address   (cur_address1),
+        .write_data(cur_write_data),
+        .read_data (cur_read1)
+    );
+
+    sram_256x32 u_ref_bank0 (
+        .clk       (clk),
+        .enable    (ref_enable0),
+        .write     (ref_write0),
+        .address   (ref_address0),
+        .write_data(ref_write_data),
+        .read_data (ref_read0)
+    );
+
+    sram_256x32 u_ref_bank1 (
+        .clk       (clk),
+        .enable    (ref_enable1),
+        .write     (ref_write1),
+        .address   (ref_address1),
+        .write_data(ref_write_data),
+        .read_data (ref_read1)
+    );
+
+    // Count out the eight read cycles of a pass
+    assign reading = read_start || read_busy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_busy <= 1'b0;
+            read_remaining <= 3'd0;
+            capture_delay <= 1'b0;
+            capture <= 1'b0;
+        end else begin
+            if (read_start) begin
+                read_busy <= 1'b1;
+                read_remaining <= 3'd6;
+            end else if (read_remaining == 3'd0) begin
+                read_busy <= 1'b0;
+            end else begin
+                read_remaining <= read_remaining - 3'd1;
+            end
+            capture_delay <= reading;
+            capture <= capture_delay;
+        end
+    end
+
+    // Give the bank pins to the tracker, else to the write queues
+    assign cur_pop = !reading && !cur_queue_empty;
+    assign ref_pop = !reading && ref_queue_count != 3'd0;
+    assign cur_head_address = cur_queue_address[cur_queue_head[0]];
+    assign ref_head_address = ref_queue_address[ref_queue_head[1:0]];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cur_enable0 <= 1'b0;
+            cur_enable1 <= 1'b0;
+            cur_write0 <= 1'b0;
+            cur_write1 <= 1'b0;
+            ref_enable0 <= 1'b0;
+            ref_enable1 <= 1'b0;
+            ref_write0 <= 1'b0;
+            ref_write1 <= 1'b0;
+        end else begin
+            cur_enable0 <= reading || (cur_pop && !cur_head_address[0]);
+            cur_enable1 <= reading || (cur_pop && cur_head_address[0]);
+            cur_write0 <= cur_pop && !cur_head_address[0];
+            cur_write1 <= cur_pop && cur_head_address[0];
+            ref_enable0 <= reading || (ref_pop && !ref_head_address[0]);
+            ref_enable1 <= reading || (ref_pop && ref_head_address[0]);
+            ref_write0 <= ref_pop && !ref_head_address[0];
+            ref_write1 <= ref_pop && ref_head_address[0];
+        end
+    end
+
+    // An odd start begins in bank 1, so bank 0 starts one word later
+    always_ff @(posedge clk) begin
+        if (read_start) begin
+            cur_address0 <= read_cur_start[8:1] + {7'd0, read_cur_start[0]};
+            cur_address1 <= read_cur_start[8:1];
+            ref_address0 <= read_ref_start[8:1] + {7'd0, read_ref_start[0]};
+            ref_address1 <= read_ref_start[8:1];
+        end else if (read_busy) begin
+            cur_address0 <= cur_address0 + 8'd1;
+            cur_address1 <= cur_address1 + 8'd1;
+            ref_address0 <= ref_address0 + 8'd1;
+            ref_address1 <= ref_address1 + 8'd1;
+        end else begin
+            if (cur_pop) begin
+                cur_address0 <= cur_head_address[8:1];
+                cur_address1 <= cur_head_address[8:1];
+            end
+            if (ref_pop) begin
+                ref_address0 <= ref_head_address[8:1];
+                ref_address1 <= ref_head_address[8:1];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (cur_pop) begin
+            cur_write_data <= cur_queue_data[cur_queue_head[0]];
+        end
+        if (ref_pop) begin
+            ref_write_data <= ref_queue_data[ref_queue_head[1:0]];
+        end
+    end
+
+    // Register the read data at the pins
+    always_ff @(posedge clk) begin
+        if (capture) begin
+            cur_bank0_data <= cur_read0;
+            cur_bank1_data <= cur_read1;
+            ref_bank0_data <= ref_read0;
+            ref_bank1_data <= ref_read1;
+        end
+    end
+
+    // Write-back port
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wb_valid <= 1'b0;
+            wb_first <= 1'b0;
+            wb_data <= 32'd0;
+        end else begin
+            wb_valid <= bb_valid;
+            wb_first <= bb_valid && bb_first;
+            wb_data <= bb_valid ? bb_data : 32'd0;
+        end
+    end
+
+    // Queue the current samples
+    assign cur_push = bb_valid;
+    assign cur_queue_empty = cur_queue_head == cur_queue_tail;
+    assign cur_queue_full = cur_queue_head == {~cur_queue_tail[1], cur_queue_tail[0]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cur_queue_head <= 2'd0;
+            cur_queue_tail <= 2'd0;
+            cur_next <= 12'd0;
+            cur_written <= 12'd0;
+            cur_line_base <= 12'd0;
+        end else begin
+            if (cur_push) begin
+                cur_queue_tail <= cur_queue_tail + 2'd1;
+                cur_next <= cur_next + 12'd1;
+            end
+            if (cur_push && bb_first) begin
+                cur_line_base <= cur_next;
+            end
+            if (cur_pop) begin
+                cur_queue_head <= cur_queue_head + 2'd1;
+                cur_written <= cur_written + 12'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (cur_push) begin
+            cur_queue_address[cur_queue_tail[0]] <= cur_next[8:0];
+            cur_queue_data[cur_queue_tail[0]] <= bb_data;
+        end
+    end
+
+    // Register the reference port
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ref_in_valid <= 1'b0;
+        end else begin
+            ref_in_valid <= ref_valid && ref_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        ref_in_data <= ref_data;
+        ref_in_first <= ref_first;
+    end
+
+    // Classify the word in the port register by its line
+    assign word_sequence = ref_in_first ? ref_sequence : ref_sequence - 3'd1;
+    assign closing_sequence = ref_sequence[1:0] - 2'd1;
+    assign word_pairing = rf_sequence - word_sequence;
+    assign word_paired = word_pairing != 3'd0 && word_pairing <= 3'd4;
+    assign word_processed = rf_processed[word_sequence[1:0]];
+    assign word_index = ref_in_first ? 12'd0 : ref_open_count;
+    assign word_line_words = {1'b0, rf_windows_m1[word_sequence[1:0]], 3'd0} + 12'd16;
+    assign word_write = (ref_in_first || ref_line_open) && (!word_paired || (word_processed && word_index < word_line_words));
+    assign ref_push = ref_in_valid && word_write;
+
+    // Words of a line that has no RF line yet are kept until the pairing decides
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ref_sequence <= 3'd0;
+            ref_line_open <= 1'b0;
+            ref_open_count <= 12'd0;
+        end else if (ref_in_valid) begin
+            if (ref_in_first) begin
+                ref_sequence <= ref_sequence + 3'd1;
+                ref_line_open <= 1'b1;
+                ref_open_count <= 12'd1;
+            end else if (ref_line_open) begin
+                ref_open_count <= ref_open_count + 12'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 4; i++) begin
+                ref_closed[i] <= 1'b0;
+            end
+        end else if (ref_in_valid && ref_in_first) begin
+            ref_closed[ref_sequence[1:0]] <= 1'b0;
+            if (ref_line_open) begin
+                ref_closed[closing_sequence] <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (ref_in_valid && ref_in_first) begin
+            ref_base[ref_sequence[1:0]] <= ref_next;
+            ref_count[closing_sequence] <= ref_open_count;
+        end
+    end
+
+    // Pair RF lines with reference lines by count
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rf_sequence <= 3'd0;
+        end else if (line_start || line_skip) begin
+            rf_sequence <= rf_sequence + 3'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (line_start || line_skip) begin
+            rf_processed[rf_sequence[1:0]] <= line_start;
+            rf_windows_m1[rf_sequence[1:0]] <= line_windows_m1;
+        end
+    end
+
+    // Check each reference line length once it is closed and paired
+    assign check_pairing = rf_sequence - check_sequence;
+    assign check_line_words = {1'b0, rf_windows_m1[check_sequence[1:0]], 3'd0} + 12'd16;
+    assign check_now = ref_closed[check_sequence[1:0]] && check_pairing != 3'd0 && check_pairing <= 3'd4
+                       && ref_sequence != check_sequence;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            check_sequence <= 3'd0;
+            ref_error <= 1'b0;
+        end else begin
+            ref_error <= check_now && rf_processed[check_sequence[1:0]]
+                         && ref_count[check_sequence[1:0]] != check_line_words;
+            if (check_now) begin
+                check_sequence <= check_sequence + 3'd1;
+            end
+        end
+    end
+
+    // Queue the reference words
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ref_queue_head <= 3'd0;
+            ref_queue_tail <= 3'd0;
+            ref_next <= 12'd0;
+            ref_written <= 12'd0;
+        end else begin
+            if (ref_push) begin
+                ref_queue_tail <= ref_queue_tail + 3'd1;
+                ref_next <= ref_next + 12'd1;
+            end
+            if (ref_pop) begin
+                ref_queue_head <= ref_queue_head + 3'd1;
+                ref_written <= ref_written + 12'd1;
+            end
+        end
+    end
+
+    assign ref_queue_count = ref_queue_tail - ref_queue_head;
+
+    // Check that neither write queue overflows
+    always_ff @(posedge clk) begin
+        if (cur_push && !cur_pop) begin
+            cur_queue_room: assert (!cur_queue_full);
+        end
+        if (ref_push && !ref_pop) begin
+            ref_queue_room: assert (ref_queue_count != 3'd4);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (ref_push) begin
+            ref_queue_address[ref_queue_tail[1:0]] <= ref_next[8:0];
+            ref_queue_data[ref_queue_tail[1:0]] <= ref_in_data;
+        end
+    end
+
+    // Ready falls early enough for the three words it can no longer stop
+    assign ring_used = ref_next - ring_protect;
+    assign ring_room = $signed(ring_used) <= $signed(12'(RING_MARGIN));
+    assign ahead = ref_sequence - rf_sequence + {2'd0, ref_in_valid && ref_in_first};
+    assign lines_room = ahead == 3'd0 || ahead == 3'd1 || ahead[2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ref_ready <= 1'b0;
+            ring_protect <= 12'd0;
+        end else begin
+            ref_ready <= ref_queue_count <= 3'd1 && ring_room && lines_room;
+            if (release_valid) begin
+                ring_protect <= release_pointer;
+            end
+        end
+    end
+
+    // Count the windows of the current line
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_index <= 8'd0;
+        end else if (line_start) begin
+            window_index <= 8'd0;
+        end else if (window_close) begin
+            window_index <= window_index + 8'd1;
+        end
+    end
+
+    // Hold each closed window until its samples are in the banks
+    assign window_start = {window_index, 3'd0};
+    assign window_far = {1'b0, window_start} + 12'(REACH);
+    assign window_last = {1'b0, line_windows_m1, 3'd0} + 12'd15;
+    assign window_reach = window_far < window_last ? window_far : window_last;
+    assign hold_pairing = ref_sequence - hold_sequence;
+    assign hold_started = hold_pairing != 3'd0 && hold_pairing <= 3'd4;
+    assign hold_line_base = hold_started ? ref_base[hold_sequence[1:0]] : ref_next;
+    assign reach_address = hold_line_base + hold_reach;
+    assign accepted_margin = ref_next - reach_address;
+    assign written_margin = ref_written - hold_reach_address;
+    assign cur_caught_up = $signed(cur_written - hold_cur_target) >= 0;
+    assign hold_done = hold_busy && hold_checked && cur_caught_up
+                       && (hold_underrun || (written_margin != 12'd0 && !written_margin[11]));
+    assign release_start = {2'b0, hold_index, 3'd0} + 13'd8 - 13'(OFFSET_LIMIT);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_busy <= 1'b0;
+            hold_timer <= 6'd0;
+            hold_checked <= 1'b0;
+            hold_underrun <= 1'b0;
+            underrun <= 1'b0;
+            window_ready <= 1'b0;
+        end else begin
+            underrun <= 1'b0;
+            window_ready <= hold_done;
+            if (window_close) begin
+                hold_busy <= 1'b1;
+                hold_timer <= 6'd1;
+                hold_checked <= 1'b0;
+            end else if (hold_done) begin
+                hold_busy <= 1'b0;
+            end else if (hold_busy && !hold_checked) begin
+                hold_timer <= hold_timer + 6'd1;
+                if (hold_timer == 6'(CHECK_DELAY)) begin
+                    hold_checked <= 1'b1;
+                    hold_underrun <= accepted_margin == 12'd0 || accepted_margin[11];
+                    underrun <= accepted_margin == 12'd0 || accepted_margin[11];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (window_close) begin
+            hold_sequence <= rf_sequence - 3'd1;
+            hold_index <= window_index;
+            hold_reach <= window_reach;
+            hold_cur_target <= cur_line_base + {1'b0, window_start} + 12'd16;
+            hold_cur_start <= cur_line_base[8:0] + window_start[8:0];
+        end
+        if (hold_busy && hold_timer == 6'(CHECK_DELAY)) begin
+            hold_base <= hold_line_base;
+            hold_reach_address <= reach_address;
+        end
+    end
+
+    // Hand the window to the tracker
+    always_ff @(posedge clk) begin
+        if (hold_done) begin
+            window_underrun <= hold_underrun;
+            window_cur_start <= hold_cur_start;
+            window_ref_start <= hold_base[8:0] + {hold_index[5:0], 3'd0};
+            window_release <= release_start[12] ? hold_base : hold_base + release_start[11:0];
+        end
+    end
+
+endmodule
