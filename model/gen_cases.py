@@ -200,6 +200,8 @@ class Case:
         cut = before is not None and any(before.start < r < start for r in self.dsp_resets)
         if before is not None and not cut and start <= before.last_cycle():
             raise ValueError(f"{self.name}: lane {lane} line at {start} overlaps the line before")
+        if line.ref_mode == REF_FREE and not line.probe and line.ref_param + 100 > start:
+            raise ValueError(f"{self.name}: lane {lane} line at {start} leaves its reference too little lead")
         if len(line.rf) < count + line.junk:
             raise ValueError(f"{self.name}: lane {lane} line at {start} has too few samples")
         self.lanes[lane].append(line)
@@ -425,7 +427,7 @@ def workload():
          lambda z: 1.6 - 3.2 * z / n + 1.3 * (z > 2 * n / 3)],
     ]
     for lane in (0, 1):
-        start = ready + 20 + 37 * lane
+        start = ready + 120 + 37 * lane
         earliest = ready
         for profile in profiles[lane]:
             current, reference = echo(case, config, profile)
@@ -450,7 +452,7 @@ def lines():
     ]
     last = 0
     for lane in (0, 1):
-        start = ready + 30 + 13 * lane
+        start = ready + 130 + 13 * lane
         earliest = ready
         for count, early, junk, gap in plans[lane]:
             current, reference = echo(case, config, lambda z: 0.3 + 0.9 * np.sin(z / 20.0), extra=12)
@@ -472,7 +474,7 @@ def pairing():
     period = 3 * config.rf_samples
     shifts = case.rng.uniform(-1.3, 1.3, size=(2, 18))
     for lane in (0, 1):
-        start = ready + 20 + 29 * lane
+        start = ready + 120 + 29 * lane
         earliest = ready
         for number in range(18):
             if number == 11:
@@ -522,7 +524,7 @@ def clipping():
         last = ready
         carrier = CARRIER if number < 2 else 1.25e6
         for lane in (0, 1):
-            start = ready + 20 + 41 * lane
+            start = ready + 120 + 41 * lane
             earliest = ready
             for profile in profiles[lane]:
                 current, reference = echo(case, config, profile, carrier=carrier, sigma=sigma)
@@ -608,13 +610,13 @@ def apply_sweep():
         case.dsp_reset(time + delay, 8)
         for lane in (0, 1):
             current, reference = signals[(point + lane) % 4]
-            case.line(lane, time + 100 + 11 * lane, current, reference, [new, None], ref_param=time + 60)
+            case.line(lane, time + 150 + 11 * lane, current, reference, [new, None], ref_param=time + 40)
         time += 400
     time += D + 200
     case.apply(time, check=True)
     for lane in (0, 1):
         current, reference = signals[lane]
-        case.line(lane, time + 100, current, reference, [pair[(34) % 2]], ref_param=time + 60)
+        case.line(lane, time + 150, current, reference, [pair[34 % 2]], ref_param=time + 40)
     time += 500
 
     # Reset the bus domain at each step of the handshake
@@ -625,7 +627,7 @@ def apply_sweep():
         case.h_reset(time + delay, 8)
         for lane in (0, 1):
             current, reference = signals[(point + lane) % 4]
-            case.line(lane, time + 100 + 11 * lane, current, reference, [None], count=config.rf_samples,
+            case.line(lane, time + 150 + 11 * lane, current, reference, [None], count=config.rf_samples,
                       ref_param=time + 40)
         case.configure(time + 130, new)
         case.apply(time + 300, check=True)
@@ -649,7 +651,7 @@ def settings():
     profiles = [lambda z: 0.6 + 1.1 * np.sin(z / 9.0), lambda z: -0.5 + 1.3 * np.cos(z / 7.0)]
     last = 0
     for lane in (0, 1):
-        start = ready + 20 + 19 * lane
+        start = ready + 120 + 19 * lane
         for number in range(5):
             current, reference = echo(case, config, profiles[lane])
             enabled = number < 2 or number == 4
@@ -751,7 +753,7 @@ def resets():
         return case.line(lane, start, current, reference, alternatives, count=first.rf_samples,
                          ref_param=earliest, probe=probe)
 
-    starts = [ready + 20, ready + 20 + 53]
+    starts = [ready + 120, ready + 120 + 53]
 
     # Reset the signal processing alone, with an apply pending across it
     for lane in (0, 1):
@@ -799,7 +801,7 @@ def phases():
     ready = case.setup(60, index)
     signals = [[echo(case, config, lambda z, s=s: s + 0 * z) for s in (0.1, -0.3, 0.45, -0.05)] for _ in (0, 1)]
     for lane in (0, 1):
-        start = ready + 20 + 7 * lane
+        start = ready + 120 + 7 * lane
         earliest = ready
         for number in range(96):
             current, reference = signals[lane][number % 4]
@@ -815,7 +817,7 @@ def ahb():
     index = case.config(config)
     ready = case.setup(3000, index)
     current, reference = echo(case, config, lambda z: 0.2 + 0 * z)
-    line = case.line(0, ready + 50, current, reference, [index], count=80, ref_param=ready)
+    line = case.line(0, ready + 120, current, reference, [index], count=80, ref_param=ready)
     done = case.apply(line.last_cycle() + D + 100)
     case.status(done, STATUS_RATE | STATUS_UNDERRUN | STATUS_REF, 1 << 8)
     return case
@@ -831,7 +833,7 @@ def review():
     # Displace by exactly one baseband sample at 5 MHz
     for lane in (0, 1):
         shift = 1.0 if lane == 0 else -1.0
-        start = ready + 20 + 5 * lane
+        start = ready + 120 + 5 * lane
         for number in range(2):
             current, reference = echo(case, config, lambda z, s=shift: s + 0 * z, sigma=12.0)
             case.line(lane, start, current, reference, [index], ref_param=ready if number == 0 else start - period)
@@ -847,7 +849,7 @@ def review():
     time = max(l.last_cycle() for lane in case.lanes for l in lane) + D + 100
     ready = case.setup(time, low_index)
     for lane in (0, 1):
-        start = ready + 20 + 5 * lane
+        start = ready + 120 + 5 * lane
         for number, top in enumerate((3.6, 0.0, 3.6, 0.0)):
             current, reference = echo(case, low, lambda z, t=top: t + 0 * z, carrier=1.25e6, sigma=16.0)
             case.line(lane, start, current, reference, [low_index], ref_param=ready if number == 0 else start - period)
