@@ -1,0 +1,82 @@
+# ORFS design configuration for dse
+
+DSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME = dse
+export DESIGN_NICKNAME = dse
+export PLATFORM = ihp-sg13g2
+
+# SRAM views from the PDK, since the platform ships no 256x32 macro
+SRAM_MASTER = RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_MASTER).gds
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIBS)_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(STDCELL_LIBS)_fast_1p32V_m40C.lib $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(STDCELL_LIBS)_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+
+# Map against the slow corner, so that ABC's delay target means the sign-off corner.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+#-----------------------------------------------------------------------------
+# Synthesis
+#-----------------------------------------------------------------------------
+export VERILOG_FILES ?= $(sort $(wildcard $(DSE_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(DSE_ROOT)/constraints/dse_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7520
+
+# The delay script left paths of this size 1.25 ns slower than the area script,
+# which maps for delay itself.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+#-----------------------------------------------------------------------------
+# Floorplan
+#-----------------------------------------------------------------------------
+# Outline and core from 52% utilization at the first synthesis (see the
+# floorplan guide). The die is exactly twice as wide as tall.
+export DIE_AREA = 0 0 2136.00 1068.00
+export CORE_AREA = 4.80 3.78 2131.20 1062.18
+
+export MAKE_TRACKS = $(DSE_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(DSE_ROOT)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(DSE_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(DSE_ROOT)/flow/floorplan.tcl
+export TAPCELL_TCL = $(DSE_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(DSE_ROOT)/flow/pdn.tcl
+
+# Macros are placed by script; the halo only sizes the rows cut around them.
+export MACRO_PLACE_HALO = 0 0
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+#-----------------------------------------------------------------------------
+# Placement
+#-----------------------------------------------------------------------------
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DSE_ROOT)/flow/post_place.tcl
+
+#-----------------------------------------------------------------------------
+# Clock tree
+#-----------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the clock tree as well.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_CTS_REPAIR_TIMING = 1
+export DSE_FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(DSE_ROOT)/flow/pre_cts.tcl
+export POST_CTS_TCL = $(DSE_ROOT)/flow/post_cts.tcl
+
+#-----------------------------------------------------------------------------
+# Routing
+#-----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(DSE_ROOT)/flow/pre_global_route.tcl

@@ -1,0 +1,75 @@
+# Pin-edge cells and scan chains after global placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set channel_depth 40.0
+set pin_offset 8.0
+
+# Collect each SRAM's interface cells
+# These are the flip-flops and tie cells on an SRAM's signal nets: the address
+# and write registers, the read-data registers and the ties of the unused BIST
+# and mask inputs. Each is wanted at the x of its SRAM pins, inside the
+# channel that the global placer kept clear.
+set pin_sum [dict create]
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  set sram_width [[$sram getMaster] getWidth]
+  set box [$sram getBBox]
+  if {[$sram getOrient] eq "R0"} {
+    set channel_y [expr {[$box yMin] / double($dbu) - $pin_offset}]
+  } else {
+    set channel_y [expr {[$box yMax] / double($dbu) + $pin_offset}]
+  }
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}]
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [[$other getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set is_flop [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"}]
+      set is_tie [string match "*tie*" [$master getName]]
+      if {!$is_flop && !$is_tie} {
+        continue
+      }
+      set name [$inst getName]
+      dict lappend pin_sum $name [list $pin_x $channel_y [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# Move them to their pins
+# A cell that serves SRAMs beyond one bank pair stays where the placer put it.
+set pair_span [expr {2 * $sram_width + round(20.0 * $dbu)}]
+set moved 0
+set shared 0
+dict for {name points} $pin_sum {
+  set rows [lsort -unique [lmap point $points {lindex $point 1}]]
+  set west [tcl::mathfunc::min {*}[lmap point $points {lindex $point 2}]]
+  set east [tcl::mathfunc::max {*}[lmap point $points {lindex $point 3}]]
+  if {[llength $rows] != 1 || $east - $west > $pair_span} {
+    incr shared
+    continue
+  }
+  set x_sum 0.0
+  foreach point $points {
+    set x_sum [expr {$x_sum + [lindex $point 0]}]
+  }
+  set inst [$block findInst $name]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set x [expr {$x_sum / [llength $points] - $width / 2.0}]
+  set y [lindex $rows 0]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+utl::info FLW 921 "Moved $moved SRAM interface cells into their channels; $shared serve SRAMs beyond one bank pair and stay."
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
