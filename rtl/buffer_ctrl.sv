@@ -464,6 +464,9 @@ module buffer_ctrl #(
 
     // Check that neither write queue overflows
     always_ff @(posedge clk) begin
+        if (window_close) begin
+            single_window_held: assert (!hold_busy);
+        end
         if (cur_push && !cur_pop) begin
             cur_queue_room: assert (!cur_queue_full);
         end

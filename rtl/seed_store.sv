@@ -37,8 +37,12 @@ module seed_store (
     logic       held_forwarded;
     logic [7:0] held_index;
     logic [3:0] held_epoch;
+    logic [6:0] held_offset;
+    logic [7:0] held_quality;
     logic       set_complete;
     logic [3:0] set_epoch;
+    logic       next_complete;
+    logic [3:0] next_epoch;
 
     logic issue_read;
     logic forward_write;
@@ -111,29 +115,42 @@ module seed_store (
 
     always_ff @(posedge clk) begin
         if (forward_write) begin
-            seed_offset <= write_offset;
-            seed_quality <= write_quality;
+            held_offset <= write_offset;
+            held_quality <= write_quality;
         end else if (read_returning && !held_forwarded) begin
-            seed_offset <= read_data[6:0];
-            seed_quality <= read_data[14:7];
+            held_offset <= read_data[6:0];
+            held_quality <= read_data[14:7];
         end
     end
 
     // Seeds are valid for the epoch of the last complete line
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            set_complete <= 1'b0;
-            set_epoch <= 4'd0;
-        end else if (write_request) begin
+    always_comb begin
+        next_complete = set_complete;
+        next_epoch = set_epoch;
+        if (write_request) begin
             if (write_completes) begin
-                set_complete <= 1'b1;
-                set_epoch <= write_epoch;
+                next_complete = 1'b1;
+                next_epoch = write_epoch;
             end else if (write_epoch != set_epoch) begin
-                set_complete <= 1'b0;
+                next_complete = 1'b0;
             end
         end
     end
 
-    assign seed_valid = set_complete && set_epoch == held_epoch;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            set_complete <= 1'b0;
+            set_epoch <= 4'd0;
+        end else begin
+            set_complete <= next_complete;
+            set_epoch <= next_epoch;
+        end
+    end
+
+    // Show the seed with this cycle's write already applied, since the next
+    // window takes its seed in the cycle of the previous window's write
+    assign seed_offset = forward_write ? write_offset : held_offset;
+    assign seed_quality = forward_write ? write_quality : held_quality;
+    assign seed_valid = next_complete && next_epoch == held_epoch;
 
 endmodule

@@ -132,9 +132,15 @@ module tracker #(
     logic [15:0]        norm_product_high;
     logic               low_quality;
     logic [7:0]         quality;
+    logic signed [16:0] next_factor_a;
+    logic signed [16:0] next_factor_b;
+    logic               load_factors;
     logic signed [16:0] factor_a;
     logic signed [16:0] factor_b;
     logic               multiply;
+    logic signed [26:0] partial_low;
+    logic signed [24:0] partial_high;
+    logic               combine;
     logic signed [33:0] product;
     logic [7:0]         threshold;
     logic [15:0]        alias_threshold;
@@ -320,58 +326,70 @@ module tracker #(
         .quality          (quality)
     );
 
-    // Share one 17 x 17 multiplier across the pass by phase:
-    // 5 F*o, 0 and 1 squares, 2 Qd, 3 and 4 QT*Qd by halves, 9 scale by R
+    // Share one 17 x 17 multiplier across the pass. Its factors are loaded by
+    // phase: 1 and 2 squares, 3 Qd, 6 and 7 QT * Qd by halves, 8 F * o, 10 scale
+    // by R. The product is ready three cycles after the load.
     assign threshold = slot_lane ? pass_quality_threshold[0] : pass_quality_threshold[1];
 
     always_comb begin
-        factor_a = 17'sd0;
-        factor_b = 17'sd0;
-        multiply = 1'b1;
+        next_factor_a = 17'sd0;
+        next_factor_b = 17'sd0;
+        load_factors = 1'b1;
         case (phase)
-            4'd0: begin
-                factor_a = norm_re;
-                factor_b = norm_re;
-            end
             4'd1: begin
-                factor_a = norm_im;
-                factor_b = norm_im;
+                next_factor_a = norm_re;
+                next_factor_b = norm_re;
             end
             4'd2: begin
-                factor_a = {1'b0, norm_cur};
-                factor_b = {1'b0, norm_ref};
+                next_factor_a = norm_im;
+                next_factor_b = norm_im;
             end
             4'd3: begin
-                factor_a = {9'd0, threshold};
-                factor_b = {1'b0, product[15:0]};
+                next_factor_a = {1'b0, norm_cur};
+                next_factor_b = {1'b0, norm_ref};
             end
-            4'd4: begin
-                factor_a = {9'd0, threshold};
-                factor_b = {1'b0, norm_product_high};
+            4'd6: begin
+                next_factor_a = {9'd0, threshold};
+                next_factor_b = {1'b0, product[15:0]};
             end
-            4'd5: begin
-                factor_a = {1'b0, slot_lane ? pass_nco_freq[1] : pass_nco_freq[0]};
-                factor_b = 17'(signed'(slot_lane ? pass_offset[1] : pass_offset[0]));
+            4'd7: begin
+                next_factor_a = {9'd0, threshold};
+                next_factor_b = {1'b0, norm_product_high};
             end
-            4'd9: begin
-                factor_a = 17'(signed'(angle));
-                factor_b = {2'd0, slot_lane ? pass_recip[0] : pass_recip[1]};
+            4'd8: begin
+                next_factor_a = {1'b0, slot_lane ? pass_nco_freq[1] : pass_nco_freq[0]};
+                next_factor_b = 17'(signed'(slot_lane ? pass_offset[1] : pass_offset[0]));
+            end
+            4'd10: begin
+                next_factor_a = 17'(signed'(angle));
+                next_factor_b = {2'd0, slot_lane ? pass_recip[0] : pass_recip[1]};
             end
             default: begin
-                multiply = 1'b0;
+                load_factors = 1'b0;
             end
         endcase
     end
 
+    // Multiply in two stages by the halves of factor b
     always_ff @(posedge clk) begin
+        if (load_factors) begin
+            factor_a <= next_factor_a;
+            factor_b <= next_factor_b;
+        end
+        multiply <= load_factors;
         if (multiply) begin
-            product <= factor_a * factor_b;
+            partial_low <= factor_a * $signed({1'b0, factor_b[8:0]});
+            partial_high <= factor_a * $signed(factor_b[16:9]);
+        end
+        combine <= multiply;
+        if (combine) begin
+            product <= 34'(partial_low) + {partial_high, 9'd0};
         end
     end
 
     // Keep 4 F o modulo 2^16 for the angle start
     always_ff @(posedge clk) begin
-        if (phase == 4'd6) begin
+        if (phase == 4'd11) begin
             nco_term <= {product[13:0], 2'd0};
         end
     end
@@ -383,7 +401,7 @@ module tracker #(
     assign near_limit = alias_high >= 18'sd0 || alias_low <= 18'sd0;
 
     always_ff @(posedge clk) begin
-        if (phase == 4'd10) begin
+        if (phase == 4'd13) begin
             delta <= product[31:16];
             whole_shift <= 7'(product[31:24] + {7'd0, product[23]});
             near_alias <= near_limit;

@@ -37,21 +37,49 @@ module tracker_correlator (
     logic signed [15:0] ref_i [2];
     logic signed [15:0] ref_q [2];
 
-    // Products
-    logic signed [31:0] ri_ci [2];
-    logic signed [31:0] rq_cq [2];
-    logic signed [31:0] rq_ci [2];
-    logic signed [31:0] ri_cq [2];
-    logic [30:0]        ci_ci [2];
-    logic [30:0]        cq_cq [2];
-    logic [30:0]        ri_ri [2];
-    logic [30:0]        rq_rq [2];
+    // Products, split by the upper and lower byte of the current sample
+    logic signed [24:0] ri_ci_low [2];
+    logic signed [23:0] ri_ci_high [2];
+    logic signed [24:0] rq_cq_low [2];
+    logic signed [23:0] rq_cq_high [2];
+    logic signed [24:0] rq_ci_low [2];
+    logic signed [23:0] rq_ci_high [2];
+    logic signed [24:0] ri_cq_low [2];
+    logic signed [23:0] ri_cq_high [2];
+    logic [46:0]        ci_square [2];
+    logic [46:0]        cq_square [2];
+    logic [46:0]        ri_square [2];
+    logic [46:0]        rq_square [2];
 
     // Sums over the pair
     logic signed [33:0] pair_re;
     logic signed [33:0] pair_im;
     logic [32:0]        pair_cur;
     logic [32:0]        pair_ref;
+
+    // Square a sample as three byte products: v = 256 h + l gives
+    // v^2 = 65536 h^2 + 512 h l + l^2, which are added in the pair sum
+    function automatic logic [46:0] square_parts(input logic signed [15:0] value);
+        logic signed [7:0]  high;
+        logic [7:0]         low;
+        logic [14:0]        high_high;
+        logic signed [15:0] high_low;
+        logic [15:0]        low_low;
+        high = value[15:8];
+        low = value[7:0];
+        high_high = 15'(high * high);
+        high_low = high * $signed({1'b0, low});
+        low_low = low * low;
+        return {high_high, high_low, low_low};
+    endfunction
+
+    function automatic logic [32:0] square_sum(input logic [46:0] parts);
+        return {2'd0, parts[46:32], 16'd0} + {{8{parts[31]}}, parts[31:16], 9'd0} + {17'd0, parts[15:0]};
+    endfunction
+
+    function automatic logic [33:0] product_sum(input logic signed [24:0] low, input logic signed [23:0] high);
+        return 34'(low) + {{2{high[23]}}, high, 8'd0};
+    endfunction
 
     assign load_operands = phase >= 4'd4 && phase <= 4'd11;
     assign accumulate = phase >= 4'd7 && phase <= 4'd14;
@@ -72,26 +100,34 @@ module tracker_correlator (
         end
     end
 
-    // Multiply ref x conj(cur) and both energies
+    // Multiply ref x conj(cur) and both energies in byte-wide parts
     always_ff @(posedge clk) begin
         for (int s = 0; s < 2; s++) begin
-            ri_ci[s] <= ref_i[s] * cur_i[s];
-            rq_cq[s] <= ref_q[s] * cur_q[s];
-            rq_ci[s] <= ref_q[s] * cur_i[s];
-            ri_cq[s] <= ref_i[s] * cur_q[s];
-            ci_ci[s] <= 31'(cur_i[s] * cur_i[s]);
-            cq_cq[s] <= 31'(cur_q[s] * cur_q[s]);
-            ri_ri[s] <= 31'(ref_i[s] * ref_i[s]);
-            rq_rq[s] <= 31'(ref_q[s] * ref_q[s]);
+            ri_ci_low[s] <= ref_i[s] * $signed({1'b0, cur_i[s][7:0]});
+            ri_ci_high[s] <= ref_i[s] * $signed(cur_i[s][15:8]);
+            rq_cq_low[s] <= ref_q[s] * $signed({1'b0, cur_q[s][7:0]});
+            rq_cq_high[s] <= ref_q[s] * $signed(cur_q[s][15:8]);
+            rq_ci_low[s] <= ref_q[s] * $signed({1'b0, cur_i[s][7:0]});
+            rq_ci_high[s] <= ref_q[s] * $signed(cur_i[s][15:8]);
+            ri_cq_low[s] <= ref_i[s] * $signed({1'b0, cur_q[s][7:0]});
+            ri_cq_high[s] <= ref_i[s] * $signed(cur_q[s][15:8]);
+            ci_square[s] <= square_parts(cur_i[s]);
+            cq_square[s] <= square_parts(cur_q[s]);
+            ri_square[s] <= square_parts(ref_i[s]);
+            rq_square[s] <= square_parts(ref_q[s]);
         end
     end
 
-    // Add the four terms of each sum
+    // Add the parts of each sum over the pair
     always_ff @(posedge clk) begin
-        pair_re <= 34'(ri_ci[0]) + 34'(rq_cq[0]) + 34'(ri_ci[1]) + 34'(rq_cq[1]);
-        pair_im <= 34'(rq_ci[0]) - 34'(ri_cq[0]) + 34'(rq_ci[1]) - 34'(ri_cq[1]);
-        pair_cur <= 33'(ci_ci[0]) + 33'(cq_cq[0]) + 33'(ci_ci[1]) + 33'(cq_cq[1]);
-        pair_ref <= 33'(ri_ri[0]) + 33'(rq_rq[0]) + 33'(ri_ri[1]) + 33'(rq_rq[1]);
+        pair_re <= product_sum(ri_ci_low[0], ri_ci_high[0]) + product_sum(rq_cq_low[0], rq_cq_high[0])
+                 + product_sum(ri_ci_low[1], ri_ci_high[1]) + product_sum(rq_cq_low[1], rq_cq_high[1]);
+        pair_im <= product_sum(rq_ci_low[0], rq_ci_high[0]) - product_sum(ri_cq_low[0], ri_cq_high[0])
+                 + product_sum(rq_ci_low[1], rq_ci_high[1]) - product_sum(ri_cq_low[1], ri_cq_high[1]);
+        pair_cur <= square_sum(ci_square[0]) + square_sum(cq_square[0])
+                  + square_sum(ci_square[1]) + square_sum(cq_square[1]);
+        pair_ref <= square_sum(ri_square[0]) + square_sum(rq_square[0])
+                  + square_sum(ri_square[1]) + square_sum(rq_square[1]);
     end
 
     // Accumulate the eight pairs

@@ -71,7 +71,7 @@ module tracker_lane #(
 
     localparam logic [6:0] LIMIT = 7'(OFFSET_LIMIT);
     localparam int LIMIT_WINDOWS = (OFFSET_LIMIT + 7) / 8;
-    localparam logic [4:0] DECIDE_STEP = 5'd27;
+    localparam logic [4:0] DECIDE_STEP = 5'd30;
 
     logic [7:0] lane_offset;
     logic [6:0] lane_cycle;
@@ -134,7 +134,6 @@ module tracker_lane #(
     logic [7:0]  quality;
     logic [6:0]  final_offset;
     logic        low;
-    logic        quality_pending;
 
     // Decision of one pass
     logic [7:0]  shifted_sum;
@@ -159,7 +158,7 @@ module tracker_lane #(
     assign lane_cycle = lane_offset[7] ? 7'(lane_offset + 8'd96) : lane_offset[6:0];
     assign pass_step = lane_cycle[4:0];
     assign pass_index = lane_cycle[6:5];
-    assign emit_step = lane_cycle == 7'd93;
+    assign emit_step = lane_cycle == 7'd94;
     assign activate_step = lane_cycle == 7'd95;
 
     tracker_window_queue u_queue (
@@ -287,7 +286,6 @@ module tracker_lane #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             finished <= 1'b0;
-            quality_pending <= 1'b0;
             low <= 1'b1;
         end else begin
             if (pop) begin
@@ -299,7 +297,6 @@ module tracker_lane #(
                 finished <= 1'b1;
                 low <= pass_low_quality;
             end
-            quality_pending <= pass_step == DECIDE_STEP && live && !realign;
         end
     end
 
@@ -316,11 +313,9 @@ module tracker_lane #(
                 offset <= target;
             end else begin
                 displacement <= pass_displacement;
+                quality <= pass_quality;
                 final_offset <= target;
             end
-        end
-        if (quality_pending) begin
-            quality <= pass_quality;
         end
     end
 
@@ -371,7 +366,7 @@ module tracker_lane #(
         if (pass_step == 5'd0) begin
             pass_loop_closed: assert (!loop_open);
         end
-        if (pass_step == 5'd25 && live) begin
+        if (pass_step == 5'd26 && live) begin
             recip_matches_window: assert (window_recip_tag == window_index);
         end
     end

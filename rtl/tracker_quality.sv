@@ -8,7 +8,7 @@ module tracker_quality (
     input  logic [35:0]        energy_cur,
     input  logic [35:0]        energy_ref,
 
-    // Shared multiplier: normalized operands out, product back one cycle later
+    // Shared multiplier: normalized operands out, product back three cycles later
     output logic signed [16:0] norm_re,
     output logic signed [16:0] norm_im,
     output logic [15:0]        norm_cur,
@@ -20,14 +20,8 @@ module tracker_quality (
     output logic [7:0]         quality
 );
 
-    logic [5:0]         length_cur;
-    logic [5:0]         length_ref;
-    logic [5:0]         length;
-    logic [4:0]         shift;
-    logic signed [16:0] shifted_re;
-    logic signed [16:0] shifted_im;
-    logic [15:0]        shifted_cur;
-    logic [15:0]        shifted_ref;
+    logic [5:0]  length;
+    logic [4:0]  shift;
 
     logic [33:0] power;
     logic [31:0] norm_product;
@@ -35,62 +29,58 @@ module tracker_quality (
     logic [39:0] threshold;
     logic        saturated;
     logic        empty;
+    logic        first_step;
     logic [31:0] remainder;
     logic [7:0]  quotient;
+    logic [31:0] divisor;
     logic [32:0] doubled;
     logic        fits;
 
-    function automatic logic [5:0] bit_length(input logic [35:0] value);
-        logic [5:0] found;
-        found = 6'd0;
-        for (int i = 0; i < 36; i++) begin
-            if (value[i]) begin
-                found = 6'(i + 1);
-            end
-        end
-        return found;
-    endfunction
-
-    // Normalize by the larger energy
-    assign length_cur = bit_length(energy_cur);
-    assign length_ref = bit_length(energy_ref);
-    assign length = length_cur > length_ref ? length_cur : length_ref;
-    assign shift = length > 6'd16 ? 5'(length - 6'd16) : 5'd0;
-    assign shifted_re = 17'(corr_re >>> shift);
-    assign shifted_im = 17'(corr_im >>> shift);
-    assign shifted_cur = 16'(energy_cur >> shift);
-    assign shifted_ref = 16'(energy_ref >> shift);
+    // Measure the larger energy, whose bit length is that of the OR
+    tracker_bit_length #(
+        .WIDTH(36)
+    ) u_length (
+        .value (energy_cur | energy_ref),
+        .length(length)
+    );
 
     always_ff @(posedge clk) begin
         if (phase == 4'd15) begin
-            norm_re <= shifted_re;
-            norm_im <= shifted_im;
-            norm_cur <= shifted_cur;
-            norm_ref <= shifted_ref;
+            shift <= length > 6'd16 ? 5'(length - 6'd16) : 5'd0;
+        end
+    end
+
+    // Normalize to 16 bits a cycle later
+    always_ff @(posedge clk) begin
+        if (phase == 4'd0) begin
+            norm_re <= 17'(corr_re >>> shift);
+            norm_im <= 17'(corr_im >>> shift);
+            norm_cur <= 16'(energy_cur >> shift);
+            norm_ref <= 16'(energy_ref >> shift);
         end
     end
 
     // Collect P, Qd and QT * Qd from the shared multiplier
     always_ff @(posedge clk) begin
         case (phase)
-            4'd1: begin
+            4'd4: begin
                 power <= 34'(product);
             end
-            4'd2: begin
+            4'd5: begin
                 power <= power + 34'(product);
             end
-            4'd3: begin
+            4'd6: begin
                 norm_product <= product[31:0];
                 saturated <= power >= 34'(product[31:0]);
                 empty <= product[31:0] == 32'd0;
             end
-            4'd4: begin
+            4'd9: begin
                 threshold_low <= product[23:0];
             end
-            4'd5: begin
+            4'd10: begin
                 threshold <= 40'(threshold_low) + {product[23:0], 16'd0};
             end
-            4'd6: begin
+            4'd11: begin
                 low_quality <= empty || {power, 8'd0} < 42'(threshold);
             end
             default: begin
@@ -100,22 +90,18 @@ module tracker_quality (
 
     assign norm_product_high = norm_product[31:16];
 
-    // Divide 256 P by Qd one bit a cycle, while P < Qd
-    assign doubled = {remainder, 1'b0};
-    assign fits = doubled >= {1'b0, norm_product};
+    // Divide 256 P by Qd one bit a cycle, while P < Qd. The first step takes
+    // P and Qd straight from their registers so that the quotient is ready
+    // at the decision.
+    assign first_step = phase == 4'd6;
+    assign divisor = first_step ? product[31:0] : norm_product;
+    assign doubled = first_step ? {power[31:0], 1'b0} : {remainder, 1'b0};
+    assign fits = doubled >= {1'b0, divisor};
 
     always_ff @(posedge clk) begin
-        if (phase == 4'd3) begin
-            remainder <= power[31:0];
-            quotient <= 8'd0;
-        end else if (phase >= 4'd4 && phase <= 4'd11) begin
-            if (fits) begin
-                remainder <= 32'(doubled - {1'b0, norm_product});
-                quotient <= {quotient[6:0], 1'b1};
-            end else begin
-                remainder <= doubled[31:0];
-                quotient <= {quotient[6:0], 1'b0};
-            end
+        if (phase >= 4'd6 && phase <= 4'd13) begin
+            remainder <= fits ? 32'(doubled - {1'b0, divisor}) : doubled[31:0];
+            quotient <= {first_step ? 7'd0 : quotient[6:0], fits};
         end
     end
 
