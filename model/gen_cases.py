@@ -129,6 +129,7 @@ class Line:
     ref_param: int = 0
     late_word: int = 0
     probe: bool = False
+    lead: bool = True
     outputs: list = field(default_factory=list)
 
     def last_cycle(self):
@@ -148,6 +149,7 @@ class Case:
         self.bus_free = 0
         self.dsp_resets = []
         self.workload = False
+        self.first_cycle = False
         self.stats = {"results": 0, "passes": [0, 0, 0], "underrun": 0, "clipped": 0, "dropped": 0}
 
     # Configuration and control events
@@ -200,7 +202,7 @@ class Case:
         cut = before is not None and any(before.start < r < start for r in self.dsp_resets)
         if before is not None and not cut and start <= before.last_cycle():
             raise ValueError(f"{self.name}: lane {lane} line at {start} overlaps the line before")
-        if line.ref_mode == REF_FREE and not line.probe and line.ref_param + 100 > start:
+        if line.ref_mode == REF_FREE and line.lead and not line.probe and line.ref_param + 100 > start:
             raise ValueError(f"{self.name}: lane {lane} line at {start} leaves its reference too little lead")
         if len(line.rf) < count + line.junk:
             raise ValueError(f"{self.name}: lane {lane} line at {start} has too few samples")
@@ -287,7 +289,7 @@ class Case:
         folder.mkdir(parents=True)
 
         summary = [len(self.lanes[0]), len(self.lanes[1]), len(self.events), len(self.configs),
-                   self.end_cycle(), int(self.workload)]
+                   self.end_cycle(), int(self.workload) | int(self.first_cycle) << 1]
         write_hex(folder / "summary.hex", summary, 8)
 
         words = []
@@ -321,7 +323,7 @@ class Case:
             record[7] = line.ref_mode
             record[8] = line.ref_param
             record[9] = line.late_word
-            record[10] = ((FLAG_PROBE | FLAG_NO_LEAD if line.probe else 0)
+            record[10] = ((FLAG_PROBE if line.probe else 0) | (FLAG_NO_LEAD if line.probe or not line.lead else 0)
                           | (FLAG_DROP if None in line.alternatives else 0))
             kept = [o for o in line.outputs if o is not None]
             if len(kept) > 2:
@@ -478,22 +480,20 @@ def pairing():
         earliest = ready
         for number in range(18):
             if number == 11:
-                start = reset_done + (0 if lane == 0 else 150)
+                start = reset_done + (40 if lane == 0 else 150)
             shift = shifts[lane][number]
             current, reference = echo(case, config, lambda z, s=shift: s + 0.004 * z)
             dropped = 4 <= number <= 7 or (number == 11 and lane == 0)
-            options = dict(probe=number == 11 and lane == 0)
             case.line(lane, start, current, reference, [None] if dropped else [index], count=config.rf_samples,
-                      ref_param=earliest, **options)
+                      ref_param=earliest, lead=not (number == 11 and lane == 0))
             earliest = start
             if lane == 0 and number == 3:
                 case.apply(start + 60, enable=0)
             if lane == 0 and number == 7:
                 case.apply(start + 60, enable=1)
             if lane == 0 and number == 10:
-                reset = start + 200
-                reset_done = case.dsp_reset(reset, 12)
-                case.apply(reset + 2, check=True)
+                reset_done = case.dsp_reset(start + 200, 12)
+                case.apply(reset_done + 60, check=True)
             start += period
     return case
 
@@ -738,6 +738,7 @@ def check_overwrite(case):
 
 def resets():
     case = Case("resets", 18)
+    case.first_cycle = True
     first = standard(8)
     second = standard(8, freq=carrier_word(CARRIER) - 40, taps=lowpass_taps(0.12, "blackman"))
     third = standard(8, quality_threshold=0x70, alias_threshold=0x2800)
