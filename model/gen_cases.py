@@ -44,6 +44,7 @@ REF_LATE = 2
 FLAG_PROBE = 1
 FLAG_DROP = 2
 FLAG_NO_LEAD = 4
+FLAG_UNCHECKED = 8
 
 STATUS_RATE = (1 << 8) | (1 << 12)
 STATUS_UNDERRUN = (1 << 9) | (1 << 13)
@@ -130,6 +131,7 @@ class Line:
     late_word: int = 0
     probe: bool = False
     lead: bool = True
+    checked: bool = True
     outputs: list = field(default_factory=list)
 
     def last_cycle(self):
@@ -242,7 +244,8 @@ class Case:
                     if arrival is not None:
                         windows = sum(1 for k in range(config.windows) if 32 * k + 63 < line.count)
                         flags = model.underrun_flags(config, windows, arrival, revision)
-                    output = lane.run_line(config, line.rf[:line.count], line.reference, flags)
+                    reference = (line.reference + [0] * config.samples)[:config.samples]
+                    output = lane.run_line(config, line.rf[:line.count], reference, flags)
                     signature = (tuple(output.writeback),
                                  tuple((r.displacement, r.strain, r.quality, r.spare) for r in output.results))
                     if seen is not None and signature != seen[0]:
@@ -324,7 +327,8 @@ class Case:
             record[8] = line.ref_param
             record[9] = line.late_word
             record[10] = ((FLAG_PROBE if line.probe else 0) | (FLAG_NO_LEAD if line.probe or not line.lead else 0)
-                          | (FLAG_DROP if None in line.alternatives else 0))
+                          | (FLAG_DROP if None in line.alternatives else 0)
+                          | (FLAG_UNCHECKED if not line.checked else 0))
             kept = [o for o in line.outputs if o is not None]
             if len(kept) > 2:
                 raise ValueError(f"{self.name}: too many alternatives")
@@ -464,7 +468,20 @@ def lines():
             start = line.start + 3 * (count - 1) + (early + 3 * max(0, junk - 1) if junk else 0) + gap
             last = max(last, line.last_cycle())
     done = case.apply(last + D + 100)
-    case.status(done, STATUS_RATE | STATUS_UNDERRUN | STATUS_REF, STATUS_RATE)
+    done = case.status(done, STATUS_RATE | STATUS_UNDERRUN | STATUS_REF, STATUS_RATE)
+
+    # Send reference lines three words short and two words long
+    start = done + 200
+    for lane, words in ((0, config.samples - 3), (1, config.samples + 2)):
+        for number in range(2):
+            current, reference = echo(case, config, lambda z: 0.2 + 0 * z)
+            if number == 0:
+                reference = (reference + reference)[:words]
+            line = case.line(lane, start + 3 * length * number, current, reference, [index], ref_param=start - 150,
+                             lead=False, checked=False)
+            last = max(last, line.last_cycle())
+    done = case.apply(last + D + 100)
+    case.status(done, STATUS_REF, STATUS_REF)
     return case
 
 
