@@ -293,19 +293,19 @@ class Case:
 
         summary = [len(self.lanes[0]), len(self.lanes[1]), len(self.events), len(self.configs),
                    self.end_cycle(), int(self.workload) | int(self.first_cycle) << 1]
-        write_hex(folder / "summary.hex", summary, 8)
+        write_records(folder / "summary.hex", summary, len(summary))
 
         words = []
         for config in self.configs:
             taps = [t & 0xFFFF for t in config.taps] + [0] * (24 - len(config.taps))
             words += [config.enable, config.freq, config.windows - 1, config.quality_threshold,
                       config.alias_threshold, 0, 0, 0] + taps
-        write_hex(folder / "configs.hex", words, 8)
+        write_records(folder / "configs.hex", words, 32)
 
         events = sorted(self.events, key=lambda e: e[0])
         if len(events) > LIMITS["events"]:
             raise ValueError(f"{self.name}: too many events")
-        write_hex(folder / "events.hex", [w for e in events for w in e], 8)
+        write_records(folder / "events.hex", [w for e in events for w in e], 4)
 
         for lane_number, lane in enumerate(self.lanes):
             self.write_lane(folder, lane_number, lane)
@@ -345,7 +345,7 @@ class Case:
         for name, pool in pools.items():
             if len(pool.words) > LIMITS[name]:
                 raise ValueError(f"{self.name}: {name} memory overflows ({len(pool.words)} words)")
-        write_hex(folder / f"lane{lane_number}_lines.hex", records, 8)
+        write_records(folder / f"lane{lane_number}_lines.hex", records, LINE_WORDS)
         write_hex(folder / f"lane{lane_number}_rf.hex", pools["rf"].words, 4)
         write_hex(folder / f"lane{lane_number}_ref.hex", pools["ref"].words, 8)
         write_hex(folder / f"lane{lane_number}_wb.hex", pools["wb"].words, 8)
@@ -368,6 +368,13 @@ class Pool:
 def result_word(result):
     return ((result.last_rf << 48) | (result.first << 41) | (result.spare << 40)
             | (result.quality << 32) | ((result.strain & 0xFFFF) << 16) | (result.displacement & 0xFFFF))
+
+
+def write_records(path, words, per_line):
+    with open(path, "w") as handle:
+        handle.write(HEADER + "\n")
+        for begin in range(0, len(words), per_line):
+            handle.write(" ".join(f"{w:x}" for w in words[begin:begin + per_line]) + "\n")
 
 
 def write_hex(path, words, digits):
