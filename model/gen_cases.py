@@ -21,7 +21,7 @@ RF_RATE = 44.33e6
 CARRIER = 5e6
 D = model.RESULT_LATENCY
 
-# Bench conventions, shared with tb/
+# Bench timing, which tb/ assumes too
 DSP_RELEASE = 16
 FIRST_ACCEPT = DSP_RELEASE + 2
 CONFIG_CYCLES = 170

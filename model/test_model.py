@@ -144,6 +144,44 @@ def test_seeds_and_underrun():
     assert not lane_model.seeds_valid
 
 
+def rotated(samples, turns, keep=16):
+    # Reference = current samples turned by a fixed phase, zero after the first few
+    c, s = math.cos(2 * math.pi * turns), math.sin(2 * math.pi * turns)
+    out = []
+    for index, (i, q) in enumerate(samples):
+        if index % 16 >= keep:
+            out.append((0, 0))
+        else:
+            out.append((int(round(i * c - q * s)), int(round(i * s + q * c))))
+    return out
+
+
+def test_revision_b():
+    cfg = config(8)
+    rng = np.random.default_rng(7)
+    current = [(int(a), int(b)) for a, b in rng.integers(-3000, 3000, size=(cfg.samples, 2))]
+    m0 = 32
+
+    # Clamp at 16: a shift from 16 to 17 realigns in revision A only
+    turns = ((4 * FREQ * 16) % 65536) / 65536 + 0.4
+    reference = rotated(current, turns)
+    reference = reference[16:] + reference[:16]
+    step_a, _ = LaneModel("A").track_pass(cfg, current, reference, m0, 16, 567, 1)
+    step_b, _ = LaneModel("B").track_pass(cfg, current, reference, m0, 16, 567, 1)
+    assert step_a.near and step_a.shift == 1 and step_a.realign
+    assert step_b.near and step_b.shift == 1 and not step_b.realign
+
+    # Realign on low quality away from the alias limit in revision B only
+    reference = rotated(current, 0.05, keep=5)
+    step_a, _ = LaneModel("A").track_pass(cfg, current, reference, m0, 0, 8192, 1)
+    step_b, _ = LaneModel("B").track_pass(cfg, current, reference, m0, 0, 8192, 1)
+    assert step_a.low and not step_a.near and step_a.shift != 0 and not step_a.realign
+    assert step_b.low and not step_b.near and step_b.realign
+
+    # Reach 31 samples ahead
+    assert model.reach(cfg, 2, "B") == 47 and model.reach(cfg, 2, "A") == 63
+
+
 def test_faults_are_detected():
     # The case-1 check must catch a model that drops the NCO term or flips its sign
     saved = dict(FAULTS)
