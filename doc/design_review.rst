@@ -56,12 +56,12 @@ First review
      - high
      - rst_dsp_n during a pending apply, or hresetn during a capture, leaves the handshake stuck or loads a mix of old and new values.
      - A pending apply survives rst_dsp_n. hresetn invalidates the shadow. A capture becomes valid only after a three-cycle check.
-     - ``test=handshake`` and ``test=resets``: each reset at every handshake phase and around the capture. The shadow is old, new or invalid, and the next apply completes.
+     - ``test=apply`` and ``test=resets``: each reset at every handshake phase and around the capture. The shadow is old, new or invalid, and the next apply completes.
    * - R8
      - medium
      - An apply at line n + 1 changes the settings of line n's last windows, and clearing ENABLE drops them.
      - The front end switches at rfL_first, every window carries its line's settings, and ENABLE stops new lines only.
-     - ``test=handshake``: back-to-back lines with an apply that changes the threshold and clears ENABLE.
+     - ``test=settings``: back-to-back lines with an apply that changes the threshold and clears ENABLE.
    * - R9
      - medium
      - A window that closes late in the frame would scale by the previous window's reciprocal.
@@ -94,19 +94,19 @@ Second review
      - high
      - After a whole-sample re-centering the reference still carries the NCO phase advance over the offset, so a 1-sample shift reads as 2 and re-centers again.
      - The phase of each pass has the NCO advance over the offset (4 F o) removed before scaling and decision.
-     - Model self-test and ``test=cases``: a 5 MHz echo with a displacement of one sample reads 1, not 2.
+     - Model self-test and ``test=review``: a 5 MHz echo with a displacement of one sample reads 1, not 2.
    * - S2
      - high
      - A seed of -8 clipped to a reference start of 0 compares at shift 0 but reports -8 with full quality.
      - The clipped offset replaces the offset for phase, displacement, decision and the seed that the window leaves.
-     - Model self-test and ``test=cases``: a seed beyond the line start gives the true displacement.
+     - Model self-test and ``test=review``: a seed beyond the line start gives the true displacement.
    * - S3
      - high
      - A capture 1 to 3 cycles before rfL_first leaves the shadow invalid at the line start, so both lanes drop a whole line.
      - The capture goes to a staging copy. The old shadow stays valid until the staging copy moves over in one cycle.
-     - ``test=handshake``: an apply captured just before the line start of both lanes. The line runs with the old settings.
+     - ``test=settings``: an apply captured just before the line start of both lanes. The line runs with the old settings.
    * - S4
      - medium
      - A later line overwrites a two-entry settings table while an older line's window is still tracked.
      - Every window record carries its own line's settings.
-     - ``test=handshake``: LINE_WINDOWS 1, back-to-back lines, an apply of LINE_WINDOWS 64 during line 1.
+     - ``test=settings``: LINE_WINDOWS 1, back-to-back lines, an apply of LINE_WINDOWS 64 during line 1.

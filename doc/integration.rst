@@ -12,8 +12,10 @@ Clocks and resets
 Drive clk_dsp at 133 MHz (7.52 ns) and hclk at 66.7 MHz (14.99 ns). The two
 clocks are asynchronous, and every crossing between them is inside the block.
 Both enter at the middle of the south edge. Hold each reset low for at least 8
-cycles of its own clock. A domain accepts its first transfer at the third
-rising edge of its clock after the reset pin is released.
+cycles of its own clock. The AHB-Lite port takes its first address phase at the
+third rising edge of hclk after hresetn is released, and the RF and reference
+ports their first transfer at the fourth rising edge of clk_dsp after
+rst_dsp_n is released.
 
 Beamformer side
 ---------------

@@ -93,11 +93,17 @@ Reset timing
 
 Each reset must be held low for at least 8 cycles of its own clock. It may be
 asserted at any time. The domain leaves reset at the second rising edge of its
-clock after the pin is released. A transfer is accepted at the third rising
-edge and at every later one: an RF line may start, a reference word may be
-transferred (refL_ready is high in that cycle), and an AHB-Lite address phase
-is taken. An AHB-Lite address phase sampled earlier is ignored and answered
-OKAY, and no RF sample or reference word is taken during reset.
+clock after the pin is released.
+
+On the AHB-Lite port the first address phase that is taken is the one sampled
+at the third rising edge of hclk. An address phase sampled earlier is ignored
+and answered OKAY.
+
+On the clk_dsp ports the registered refL_ready first rises at the third rising
+edge of clk_dsp, so the first cycle after the reset ends is the one that ends
+at the fourth rising edge. From that edge on, an RF line may start and a
+reference word is transferred. No RF sample or reference word is taken
+earlier.
 
 AHB-Lite slave
 --------------

@@ -39,8 +39,9 @@ The two clocks are asynchronous to each other. Each reset is asserted
 asynchronously and released through a two-stage synchronizer in its own
 domain. Each reset must be held low for at least 8 cycles of its own clock.
 The domain leaves reset at the second rising edge of its clock after the pin is
-released, and the first transfer that it accepts is sampled at the third
-rising edge. The effect of a reset of one domain alone is given under
+released. The first transfer that it accepts is sampled at the third rising
+edge of hclk on the AHB-Lite port, and at the fourth rising edge of clk_dsp on
+the RF and reference ports, because refL_ready is a registered output. The effect of a reset of one domain alone is given under
 `Configuration and status`_.
 
 Setup uncertainty is 0.23 ns on clk_dsp and 0.45 ns on hclk. Hold uncertainty

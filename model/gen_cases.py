@@ -23,7 +23,7 @@ D = model.RESULT_LATENCY
 
 # Bench timing, which tb/ assumes too
 DSP_RELEASE = 16
-FIRST_ACCEPT = DSP_RELEASE + 2
+FIRST_ACCEPT = DSP_RELEASE + 3
 CONFIG_CYCLES = 170
 APPLY_CYCLES = 70
 STATUS_CYCLES = 30
@@ -185,7 +185,7 @@ class Case:
     def dsp_reset(self, cycle, length):
         self.events.append((cycle, EVENT_DSP_RESET, length, 0))
         self.dsp_resets.append(cycle)
-        return cycle + length + 2
+        return cycle + length + 3
 
     def h_reset(self, cycle, length, probe=False):
         self.events.append((cycle, EVENT_H_RESET, length, int(probe)))

@@ -379,27 +379,29 @@ module strain_fitter (
         end
     end
 
-    // Check result arrival and queue room
+    // Check result arrival and queue room out of reset
     always @(posedge clk) begin
-        if (fit_start) begin
-            target_present: assert (backlog != 3'd0);
-            single_fit: assert (!fit_busy);
-        end
-        if (range_step) begin
-            neighbours_present: assert (fit_age >= 4'(forward_next));
-        end
-        if (result_valid) begin
-            window_order: assert (result_first == (result_window == 8'd0));
-            backlog_room: assert (backlog != 3'd7 || fit_start);
-        end
-        if (window_close) begin
-            release_room: assert (release_count != 4'(RELEASE_DEPTH));
-        end
-        if (line_push) begin
-            line_room: assert (line_fill != 3'(LINE_DEPTH) || line_pop);
-        end
-        if (offset_used) begin
-            history_reach: assert (read_index < 4'(HISTORY_DEPTH));
+        if (rst_n) begin
+            if (fit_start) begin
+                target_present: assert (backlog != 3'd0);
+                single_fit: assert (!fit_busy);
+            end
+            if (range_step) begin
+                neighbours_present: assert (fit_age >= 4'(forward_next));
+            end
+            if (result_valid) begin
+                window_order: assert (result_first == (result_window == 8'd0));
+                backlog_room: assert (backlog != 3'd7 || fit_start);
+            end
+            if (window_close) begin
+                release_room: assert (release_count != 4'(RELEASE_DEPTH));
+            end
+            if (line_push) begin
+                line_room: assert (line_fill != 3'(LINE_DEPTH) || line_pop);
+            end
+            if (offset_used) begin
+                history_reach: assert (read_index < 4'(HISTORY_DEPTH));
+            end
         end
     end
 
