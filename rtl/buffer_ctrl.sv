@@ -254,7 +254,7 @@ module buffer_ctrl #(
         end
     end
 
-    // An odd start begins in bank 1, so bank 0 starts one word later
+    // Start bank 0 one word later when the first sample of an odd start is in bank 1
     always_ff @(posedge clk) begin
         if (read_start) begin
             cur_address0 <= read_cur_start[8:1] + {7'd0, read_cur_start[0]};
@@ -297,7 +297,7 @@ module buffer_ctrl #(
         end
     end
 
-    // Write-back port
+    // Register the write-back port
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wb_valid <= 1'b0;
@@ -369,7 +369,7 @@ module buffer_ctrl #(
     assign word_write = (ref_in_first || ref_line_open) && (!word_paired || (word_processed && word_index < word_line_words));
     assign ref_push = ref_in_valid && word_write;
 
-    // Words of a line that has no RF line yet are kept until the pairing decides
+    // Keep the words of a line ahead of its RF line until the pairing decides
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ref_sequence <= 3'd0;
@@ -482,7 +482,7 @@ module buffer_ctrl #(
         end
     end
 
-    // Ready falls early enough for the three words it can no longer stop
+    // Drop ready early enough for the three words it can no longer stop
     assign ring_used = ref_next - ring_protect;
     assign ring_room = $signed(ring_used) <= $signed(12'(RING_MARGIN));
     assign ahead = ref_sequence - rf_sequence + {2'd0, ref_in_valid && ref_in_first};

@@ -102,7 +102,7 @@ module seed_store (
         end
     end
 
-    // A write to the held entry after its read replaces the stale macro data
+    // Let a write to the held entry replace the stale macro data
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held_forwarded <= 1'b0;
@@ -123,7 +123,7 @@ module seed_store (
         end
     end
 
-    // Seeds are valid for the epoch of the last complete line
+    // Keep the seeds valid for the epoch of the last complete line
     always_comb begin
         next_complete = set_complete;
         next_epoch = set_epoch;

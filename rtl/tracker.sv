@@ -151,7 +151,7 @@ module tracker #(
     logic [6:0]         whole_shift;
     logic               near_alias;
 
-    // Frame of six 16-cycle slots: A1 B1 A2 B2 A3 B3
+    // Count the frame of six 16-cycle slots A1 B1 A2 B2 A3 B3
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_cycle <= 7'd0;

@@ -175,11 +175,11 @@ module tracker_angle (
     assign x_borrow = x_low < y_even_low;
     assign x_carry = x_low > (~y_even & low_mask);
 
-    // Middle y after the first iteration, for its sign
+    // Sum the middle y for its sign
     assign mid_y = y + (x_even ^ toward_down) + {19'd0, turn_down};
     assign mid_below = mid_y < 20'sd0;
 
-    // Second iteration with the middle y at or above zero, and below it
+    // Sum the second iteration for a middle y at or above zero, and below it
     assign x_plus = x + (y_even ^ toward_up) + y_odd + (x_both ^ toward_down)
                   + (turn_down ? {20{y_borrow}} : {19'd0, y_carry}) + 20'd1;
     assign x_minus = x + (y_even ^ toward_up) + ~y_odd + (x_both ^ toward_up)

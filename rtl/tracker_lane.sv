@@ -153,7 +153,7 @@ module tracker_lane #(
         return value[6:0];
     endfunction
 
-    // Lane cycle within the 96-cycle frame, with passes at 0, 32 and 64
+    // Place the lane's passes at cycles 0, 32 and 64 of its frame
     assign lane_offset = {1'b0, frame_cycle} - 8'(16 * LANE);
     assign lane_cycle = lane_offset[7] ? 7'(lane_offset + 8'd96) : lane_offset[6:0];
     assign pass_step = lane_cycle[4:0];
@@ -274,15 +274,17 @@ module tracker_lane #(
 
     assign read_cur_start = cur_start;
 
-    // Decide the pass: realign, or finish the window
+    // Move by the whole-sample shift within the clamp
     assign shifted_sum = {offset_effective[6], offset_effective} + {pass_whole_shift[6], pass_whole_shift};
     assign target = clamp_offset(shifted_sum);
     assign moved = target != offset_effective;
-    assign realign_trigger = pass_near_alias;
-    assign realign = realign_trigger && moved && pass_index != 2'd2;
     assign pass_displacement = {offset_effective[6], offset_effective, 8'd0} + pass_delta;
 
-    // An underrun window is finished by its seed before any pass
+    // Realign only near the alias limit, else finish the window
+    assign realign_trigger = pass_near_alias;
+    assign realign = realign_trigger && moved && pass_index != 2'd2;
+
+    // Finish an underrun window from its seed before any pass
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             finished <= 1'b0;
@@ -330,6 +332,7 @@ module tracker_lane #(
 
     assign result_displacement = displacement;
     assign result_quality = quality;
+    // Leave the spare flag at 0
     assign result_spare = 1'b0;
     assign result_first = window_index == 8'd0;
     assign result_window = window_index;

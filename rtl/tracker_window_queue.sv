@@ -127,7 +127,7 @@ module tracker_window_queue (
         end
     end
 
-    // Oldest entry
+    // Present the oldest entry
     assign head_valid = close_pointer != head_pointer;
     assign head_complete = recip_pointer != head_pointer && ready_pointer != head_pointer;
     assign head_index = entry_index[head_pointer[0]];
