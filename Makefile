@@ -53,10 +53,18 @@ redo-final:
 
 # Floorplan and scan targets
 PLACED_DB ?= $(RESULTS)/3_3_place_gp.odb
+CHECK_DIR := build/flow-check
+CHECK_FLOORPLAN = CHECK_CONFIG=$(DESIGN_CONFIG) $(OPENROAD) -threads $(NUM_CORES) -exit -no_splash scripts/check_floorplan.tcl
+
 .PHONY: check-floorplan check-floorplan-fault
 check-floorplan:
-	$(OPENROAD) -threads $(NUM_CORES) -exit -no_splash scripts/check_floorplan.tcl \
-		-db $(PLACED_DB) -config $(DESIGN_CONFIG)
+	CHECK_DB=$(PLACED_DB) $(CHECK_FLOORPLAN)
 
+# Show that the check fails on a copy of the database with a bank moved
 check-floorplan-fault:
-	tests/cases/check_floorplan_fault.sh $(PLACED_DB)
+	mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(PLACED_DB) FAULT_DB=$(CHECK_DIR)/moved_bank.odb $(OPENROAD) -exit -no_splash tests/cases/floorplan_fault.tcl
+	@if CHECK_DB=$(CHECK_DIR)/moved_bank.odb $(CHECK_FLOORPLAN) > $(CHECK_DIR)/fault.log 2>&1; then \
+		echo "check-floorplan-fault: the check passed a moved bank"; exit 1; fi
+	@grep "FAIL  lane 0 bank pairs are 20 um apart" $(CHECK_DIR)/fault.log
+	@echo "check-floorplan-fault: the check failed on the moved bank, as it must"

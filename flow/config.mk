@@ -32,6 +32,10 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(DSE_ROOT)/constraints/dse_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 7520
 
+# Register arrays such as the strain fitter's history map to flip-flops on
+# purpose; the buffers and seeds are SRAM macros.
+export SYNTH_MEMORY_MAX_BITS = 16384
+
 # The delay script left paths of this size 1.25 ns slower than the area script,
 # which maps for delay itself.
 export ABC_AREA = 1
@@ -42,8 +46,8 @@ export REMOVE_ABC_BUFFERS = 1
 #-----------------------------------------------------------------------------
 # Outline and core from 52% utilization at the first synthesis (see the
 # floorplan guide). The die is exactly twice as wide as tall.
-export DIE_AREA = 0 0 2136.00 1068.00
-export CORE_AREA = 4.80 3.78 2131.20 1062.18
+export DIE_AREA = 0 0 2901.12 1450.56
+export CORE_AREA = 4.80 3.78 2896.32 1447.74
 
 export MAKE_TRACKS = $(DSE_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(DSE_ROOT)/flow/fastroute.tcl

@@ -72,4 +72,34 @@ dict for {name points} $pin_sum {
 }
 utl::info FLW 921 "Moved $moved SRAM interface cells into their channels; $shared serve SRAMs beyond one bank pair and stay."
 
+# Clear the channels of other cells
+# The placer treats a soft blockage as a density target, so a few cells
+# still land inside. Each one moves to the nearer long edge of its channel.
+set evicted 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $pin_sum [$inst getName]]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set new_y [expr {[$box yMin] - [$cell getDY]}]
+    } else {
+      set new_y [$box yMax]
+    }
+    $inst setLocation [$cell xMin] $new_y
+    incr evicted
+  }
+}
+utl::info FLW 922 "Moved $evicted other cells out of the channels."
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
