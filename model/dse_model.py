@@ -3,7 +3,7 @@
 import math
 from dataclasses import dataclass, field
 
-FIR_TAPS = 24
+FIR_TAPS = 16
 RESULT_LATENCY = 640
 FRAME_CYCLES = 96
 RF_INTERVAL = 3

@@ -849,7 +849,7 @@ def ahb():
 
 
 def review():
-    case = Case("review", 21)
+    case = Case("review", 23)
     config = standard(8)
     index = case.config(config)
     ready = case.setup(60, index)

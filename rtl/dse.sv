@@ -1,7 +1,7 @@
 // Displacement and strain estimator top
 
 module dse #(
-    parameter int FIR_TAPS = 24
+    parameter int FIR_TAPS = 16
 ) (
     input  logic        clk_dsp,
     input  logic        hclk,

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+out=build/ci
+mkdir -p $out
+passed=0
+failed=0
+failures=()
+
+# Run one step, log it, and count its verdict
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    echo "ci: $name ..."
+    if "$@" > $out/$name.log 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $(( $(date +%s) - start )) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $(( $(date +%s) - start )) s, last lines of $out/$name.log:"
+        tail -15 $out/$name.log | sed 's/^/    /'
+    fi
+}
+
+# Judge a signoff run by its verdict line: only FAIL and ERROR fail
+signoff_step() {
+    signoff run "$@"
+    local status=$?
+    [ $status -eq 0 ]
+}
+
+placed=build/dse/results/ihp-sg13g2/dse/base/3_3_place_gp.odb
+
+step model python3 model/test_model.py
+step signoff_function signoff_step signoff/dse.toml --only lock,design,bench,coverage,mutants -j 4 --out $out/signoff
+step xcheck env BUILD=$out/xcheck bash scripts/run_xcheck.sh
+step xcheck_fault env BUILD=$out/xcheck bash tests/xcheck/fault.sh
+step place make place NUM_CORES=$jobs
+step signoff_early signoff_step signoff/dse.toml --early $placed -j 4 --out $out/early
+step floorplan make check-floorplan NUM_CORES=$jobs
+step floorplan_fault make check-floorplan-fault NUM_CORES=$jobs
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
