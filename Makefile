@@ -68,3 +68,18 @@ check-floorplan-fault:
 		echo "check-floorplan-fault: the check passed a moved bank"; exit 1; fi
 	@grep "FAIL  lane 0 bank pairs are 20 um apart" $(CHECK_DIR)/fault.log
 	@echo "check-floorplan-fault: the check failed on the moved bank, as it must"
+
+# Checks
+.PHONY: ci bench xcheck model-test
+ci:
+	bash scripts/ci.sh
+
+bench:
+	bash tb/run_bench.sh
+
+xcheck:
+	bash scripts/run_xcheck.sh
+	bash tests/xcheck/fault.sh
+
+model-test:
+	python3 model/test_model.py
