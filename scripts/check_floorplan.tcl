@@ -97,19 +97,40 @@ set core_mid_y [expr {($core_ly + $core_uy) / 2.0}]
 puts "Outline"
 expect {[near $die_width [expr {2.0 * $die_height}] 0.01]} [format "die %.2f x %.2f um is twice as wide as tall" $die_width $die_height]
 
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {![$master isFiller]} {
-    set cell_area [expr {$cell_area + $area}]
+# Utilization is held at the floorplan, before placement adds repair buffers
+proc placed_area {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {![$master isFiller]} {
+      set cells [expr {$cells + $area}]
+    }
   }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
+  return [list $cells $macros [expr {100.0 * ($cells + $macros) / $core_area}]]
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ([microns [$core dx]] * [microns [$core dy]])}]
-expect {$utilization >= 50.0 && $utilization <= 54.0} [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2) is within 52 +/- 2%%" $utilization $cell_area $macro_area]
+
+if {[info exists ::env(CHECK_FLOORPLAN_DB)]} {
+  set floorplan_path $::env(CHECK_FLOORPLAN_DB)
+} else {
+  set floorplan_path [file join [file dirname $::env(CHECK_DB)] 2_floorplan.odb]
+}
+if {[file exists $floorplan_path]} {
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $floorplan_path
+  lassign [placed_area [[$floorplan_db getChip] getBlock]] cell_area macro_area utilization
+  expect {$utilization >= 51.0 && $utilization <= 53.0} [format "utilization at the floorplan %.1f%% (cells %.0f um2, macros %.0f um2) is within 52 +/- 1%%" $utilization $cell_area $macro_area]
+} else {
+  fail "floorplan database $floorplan_path exists"
+}
+lassign [placed_area $block] cell_area macro_area utilization
+puts [format "        utilization after placement %.1f%% (cells %.0f um2)" $utilization $cell_area]
 
 puts "Macros"
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -319,11 +340,11 @@ foreach inst [$block getInsts] {
     set serves 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "CLK"} {
         continue
       }
       foreach other [$net getITerms] {
-        if {[$other getInst] in [lindex $entry 1] && ![string match "*CLK" [[$other getMTerm] getName]]} {
+        if {[$other getInst] in [lindex $entry 1]} {
           set serves 1
         }
       }

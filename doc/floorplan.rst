@@ -1,0 +1,186 @@
+Floorplan and power grid
+========================
+
+The block is a rectangle twice as wide as tall. Lane 0's four buffer SRAMs
+form a row along the north edge and lane 1's along the south edge, the two
+seed SRAMs sit back to back at the east end of the centre band, and the
+logic fills the band between the rows. RF enters on the west edge, the
+frame-store interface leaves on the east edge, and AHB-Lite, clocks, resets
+and scan come in through the middle of the south edge. The flow builds all of
+this from ``flow/floorplan.tcl``, ``flow/pdn.tcl`` and the settings in
+``flow/config.mk``. Every object is found by query, so the scripts follow the
+outline when it changes.
+
+Outline
+-------
+
+The outline is sized for 52% utilization, counting the standard cells after
+scan insertion and the ten SRAMs, at the first synthesis. You read the cell
+area from the floorplan database, after the scan flip-flops and the tie cells
+are in and the synthesis buffers are gone.
+
+============================================  =====================
+Item                                          Value
+============================================  =====================
+Standard cells at first synthesis             103,792 (217,449 with ABC buffers)
+Flip-flops                                    11,760
+Standard-cell area after scan insertion       1,676,057 µm²
+SRAM area (10 × 416.64 × 118.78 µm)           494,885 µm²
+Core area for 52%                             4,174,888 µm²
+Core                                          2,891.52 × 1,443.96 µm
+Die                                           2,901.12 × 1,450.56 µm
+============================================  =====================
+
+The core height is 382 rows of 3.78 µm and its width 6,024 sites of 0.48 µm,
+which gives 52.0%. The die adds 4.80 µm on the west and east sides, 3.78 µm
+at the south and 2.82 µm at the north, so that it is exactly twice as wide as
+tall.
+
+The first synthesis is about 3.3 times the 31,000 cells of the plan, so the
+outline is larger than the 2,126 × 1,063 µm that the plan expected. When the
+cell count changes, you derive the outline again from the new floorplan
+database and update ``DIE_AREA`` and ``CORE_AREA``. Nothing else needs to
+change.
+
+SRAM placement
+--------------
+
+The signal pins of ``RM_IHPSG13_1P_256x32_c2_bm_bist`` all lie on its lower
+edge on Metal2, and its supply pins run upright on Metal4 (``VDD!`` over the
+lower 38.8 µm, ``VDDARRAY!`` over the upper 73.3 µm, ``VSS!`` over the full
+height). In R0 the pins face south. Mirrored about the x axis (MX) they face
+north.
+
+=====================  ===========  ==================  =====================
+Instance (pattern)     Orientation  Lower-left x, µm    Lower-left y, µm
+=====================  ===========  ==================  =====================
+lane 0 ``cur_bank0``   R0           core west + 40      core north − 118.78
+lane 0 ``cur_bank1``   R0           ``cur_bank0`` + 436.64
+lane 0 ``ref_bank0``   R0           ``ref_bank1`` − 436.64
+lane 0 ``ref_bank1``   R0           core east − 40 − 416.64
+lane 1 banks           MX           as lane 0           core south
+lane 0 seed            MX           as ``ref_bank1``    core centre line
+lane 1 seed            R0           as ``ref_bank1``    centre line − 118.78
+=====================  ===========  ==================  =====================
+
+The instances are found by master and by the patterns
+``*buffer_ctrlL*cur_bankB*``, ``*buffer_ctrlL*ref_bankB*`` and
+``*seed_storeL*``, so both '.' and '/' separators work.
+
+The two banks of a pair are 20 µm apart, and a hard placement blockage fills
+the gap. The 40 µm between each row end and the core edge, and the gaps
+inside the pairs, have their rows removed: a row piece there would reach only
+one of the TopMetal1 supplies. The current pair and the reference pair of a
+row are 1,104.96 µm apart on the present outline. The floorplan script stops
+if this middle gap falls below 200 µm.
+
+Pin-edge channels
+-----------------
+
+Each SRAM row and each seed SRAM has a channel 40 µm deep along its pin edge,
+across the whole pair. The channel is a soft placement blockage. The global
+placer keeps the general logic out of it, while the resizer and the detailed
+placer may still put hold buffers there. A hard blockage or a macro halo would
+shut out those buffers as well, and they must sit next to the SRAM inputs.
+
+After global placement, ``flow/post_place.tcl`` moves each SRAM's interface
+cells into the channel, 8 µm from the pin edge at the mean x of the pins they
+serve. Interface cells are the flip-flops and tie cells on the SRAM's signal
+nets: the address and write registers, the read-data registers and the ties
+of the unused BIST and mask inputs. A cell that serves SRAMs beyond one pair
+stays where the placer put it. Any other cell that the placer left inside a
+channel moves to the nearer long edge of the channel.
+
+Pins
+----
+
+Pins sit on the die edge, on track, Metal3 on the west and east edges and
+Metal2 on the south edge.
+
+==========  ========================================  ========================================
+Edge        Ports                                     Placement
+==========  ========================================  ========================================
+West        rf0_valid, rf0_first, rf0_data            north half, centred between the north
+                                                      channel and the centre line, 2.52 µm pitch
+West        rf1_valid, rf1_first, rf1_data            south half, mirrored
+East        ref0, then wb0, then res0                 from the north row downward, 2.52 µm pitch
+East        ref1, then wb1, then res1                 from the south row upward, 2.52 µm pitch
+South       AHB-Lite inputs, hresetn, hclk, clk_dsp,  centred in the middle gap of the south row,
+            rst_dsp_n, AHB-Lite outputs, scan         2.40 µm pitch
+==========  ========================================  ========================================
+
+Within a group the bus bits are in ascending order. The east pitch shrinks in
+steps of 0.42 µm if a lane's 112 pins would otherwise reach the seed SRAMs.
+The 108 south pins put 52 pins on each side of the four clock and reset pins,
+so that hclk and clk_dsp enter within 1.5 µm of the middle of the edge.
+
+Routing layers
+--------------
+
+Signals route on Metal2 to Metal5 (``MIN_ROUTING_LAYER`` and
+``MAX_ROUTING_LAYER``). Metal1 is used only inside the cells and for the
+rails. The SRAMs block Metal1 to Metal4, so only Metal5 crosses them. Tracks
+on Metal1 to Metal5 follow the cells' grid, 0.48 µm across and 0.42 µm up.
+
+Power grid
+----------
+
+==========  ==========  ====================  ======================================
+Layer       Direction   Width and pitch       Purpose
+==========  ==========  ====================  ======================================
+Metal1      horizontal  0.44 µm, every row    cell rails
+Metal5      horizontal  1.8 µm, 30.24 µm      crosses the SRAMs' Metal4 supply pins
+                        per net
+TopMetal1   vertical    2.2 µm, 75.6 µm       block supply pins, feeds the rails
+                        per net
+==========  ==========  ====================  ======================================
+
+The rails connect to the TopMetal1 straps through via stacks. The Metal5
+straps connect to TopMetal1 above and to every SRAM supply pin below. They
+sit in the middle of a row, because a strap over a rail blocks that rail's
+via stacks of the other supply. A pitch of 30.24 µm is the largest multiple of
+the row height that still puts a VDD strap across the 38.8 µm of every
+``VDD!`` pin, wherever the SRAM lies. TopMetal2 is left to the chip, and the
+block has no ring.
+
+The chip feeds the block from its TopMetal2 straps. For the IR-drop analysis,
+assume VDD and VSS TopMetal2 straps every 151.2 µm for each net, two block
+strap pitches, so that a feed point lies at every crossing of a chip strap
+with a block TopMetal1 strap of the same net. The whole 3% static drop at the
+typical corner is the block's own, because the block is the design's only
+level.
+
+Scan chains
+-----------
+
+``flow/scan_replace.tcl`` swaps every flip-flop for its mux-D scan twin
+(``sg13g2_sdfrbpq_1`` for ``sg13g2_dfrbpq_1``) at the floorplan step, before
+the power grid exists, because ``scan_replace`` crashes on this kit once the
+grid is built. ``flow/scan_stitch.tcl`` stitches eight chains after global
+placement:
+
+=========  =======  ==============================
+Chain      Clock    Ports
+=========  =======  ==============================
+0 to 6     clk_dsp  scan_in[0:6], scan_out[0:6]
+7          hclk     scan_in[7], scan_out[7]
+=========  =======  ==============================
+
+A chain never mixes clocks. The flip-flops of a clock are ordered along a
+snake of 20 µm bands across the core and cut into chains of equal length. A
+flip-flop whose output feeds only the D pin of one flip-flop of the same
+clock, such as a synchronizer's first stage, is followed directly by that
+flip-flop, so no chain ends on a first stage or adds a load to it. Each scan
+port has its own buffer next to the pin, and scan_en reaches every scan
+enable through one buffer, which the resizer then turns into a tree.
+
+Checks
+------
+
+``make check-floorplan`` reads the placed database (``3_3_place_gp.odb``, the
+CI stage) and ``flow/config.mk`` and checks the outline, the utilization
+(52 ± 2%), the SRAM positions and orientations, the pair and middle gaps, the
+SRAM supply vias, the keep-outs and what sits in them, the pin edges and
+order, the routing layers and the scan chains. It prints one line per check
+and ends with PASS or FAIL. ``make check-floorplan-fault`` moves one bank in
+a copy of the database and shows that the check then fails.
