@@ -12,7 +12,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route final views
+.PHONY: all synth floorplan place place-detail cts route final views
 all: final
 
 # Flow stages
@@ -24,6 +24,10 @@ floorplan:
 
 place:
 	$(ORFS) 3_3_place_gp
+
+# Resizing and detailed placement, for timing at the placement stage
+place-detail:
+	$(ORFS) place
 
 cts:
 	$(ORFS) cts
@@ -83,3 +87,15 @@ xcheck:
 
 model-test:
 	python3 model/test_model.py
+
+# Layout picture of the placed design for the run records
+PICTURE ?= runs/placed.png
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+.PHONY: picture
+picture:
+	mkdir -p $(CHECK_DIR)
+	printf 'read_db %s\nwrite_def %s\n' $(PLACED_DB) $(CHECK_DIR)/placed.def > $(CHECK_DIR)/write_def.tcl
+	$(OPENROAD) -exit -no_splash $(CHECK_DIR)/write_def.tcl
+	klayout -b -r scripts/layout_picture.py -rd def_file=$(CHECK_DIR)/placed.def -rd design=dse \
+		-rd lefs=$(PLATFORM_LEFS),$(SRAM_LEF) -rd png=$(PICTURE) -rd width=1200
