@@ -174,6 +174,8 @@ class Pass:
     low: bool
     near: bool
     realign: bool
+    power: int = 0
+    norm: int = 0
 
 
 @dataclass
@@ -191,6 +193,8 @@ class Result:
     final_offset: int = 0
     low: bool = False
     clipped: bool = False
+    power: int = 0
+    norm: int = 0
 
 
 @dataclass
@@ -267,7 +271,7 @@ class LaneModel:
         trigger = near or (self.revision == "B" and low)
         target = clamp(offset + whole, self.limit)
         realign = trigger and whole != 0 and number < 3 and target != offset
-        return Pass(offset, phase, delta, displacement, whole, quality, low, near, realign), clipped
+        return Pass(offset, phase, delta, displacement, whole, quality, low, near, realign, power, norm), clipped
 
     # Process one line: the RF samples received, the paired reference line and
     # optional underrun flags per window
@@ -332,6 +336,8 @@ class LaneModel:
                         continue
                     result.displacement = sat16(step.displacement)
                     result.quality = step.quality
+                    result.power = step.power
+                    result.norm = step.norm
                     result.final_offset = clamp(step.offset + step.shift, self.limit)
                     result.low = step.low
                     break

@@ -399,10 +399,16 @@ def low_frequency(windows, **settings):
     return standard(windows, **values)
 
 
-def echo(case, config, displacement, extra=0, carrier=CARRIER, sigma=5.0):
-    beam = Beam(case.rng, config.rf_samples + extra, carrier, sigma)
+def echo(case, config, displacement, extra=0, carrier=CARRIER, sigma=5.0, level=2500.0, gain=1.0, gap=None):
+    beam = Beam(case.rng, config.rf_samples + extra, carrier, sigma, level=level)
     current = beam.frame(displacement)
     previous = beam.frame()
+
+    # Scale the current frame, and silence a range of its RF samples
+    if gain != 1.0:
+        current = [int(round(v * gain)) for v in current]
+    if gap is not None:
+        current = [0 if gap[0] <= n < gap[1] else v for n, v in enumerate(current)]
     return current, reference_words(config, previous)
 
 
@@ -439,15 +445,51 @@ def workload():
          lambda z: 0.5 + 2.5 * np.sin(z / 13.0),
          lambda z: 1.6 - 3.2 * z / n + 1.3 * (z > 2 * n / 3)],
     ]
+
+    # Add smooth tissue motion: offset, amplitude and scale in baseband samples
+    motions = [
+        [(0.3, 0.4, 6.0), (-1.5, 1.0, 90.0), (0.0, 2.0, 40.0), (0.3, 0.0, 1.0), (-0.9, 0.5, 20.0),
+         (1.1, 0.8, 11.0), (-0.4, 1.6, 70.0), (0.6, 0.2, 3.0), (-2.0, 1.2, 55.0)],
+        [(0.1, 0.6, 9.0), (1.2, 1.1, 120.0), (-0.5, 2.2, 35.0), (-0.2, 0.0, 1.0), (0.8, 0.7, 17.0),
+         (-1.3, 0.9, 8.0), (0.4, 1.8, 60.0), (-0.7, 0.3, 4.0), (1.9, 1.0, 45.0)],
+    ]
+    for lane in (0, 1):
+        profiles[lane] += [lambda z, o=o, a=a, p=p: o + a * np.sin(z / p) for o, a, p in motions[lane]]
+
+    # Vary the RF level, the gain of the current frame against its reference and the echo's center frequency
+    low = 4.0e6
+    signals = [
+        [(2500, 1.0, CARRIER), (2500, 1.0, CARRIER), (2500, 1.0, CARRIER), (300, 1.0, low), (2500, 1 / 4, CARRIER),
+         (60, 1.0, low), (2500, 1 / 16, CARRIER), (15, 1.0, low), (2500, 1 / 64, low), (2500, 1 / 256, CARRIER),
+         (40000, 1.0, CARRIER), (1200, 1.0, CARRIER)],
+        [(2500, 1.0, CARRIER), (2500, 1.0, CARRIER), (2500, 1.0, CARRIER), (150, 1.0, low), (1200, 1 / 8, CARRIER),
+         (40, 1.0, low), (2500, 1 / 32, CARRIER), (10, 1.0, low), (2500, 1 / 128, low), (600, 1 / 2, CARRIER),
+         (40000, 1.0, CARRIER), (800, 1.0, CARRIER)],
+    ]
+
+    # Cycle the echoes through a long run of back-to-back lines on both lanes
+    echoes = [[echo(case, config, profile, carrier=carrier, level=level, gain=gain)
+               for profile, (level, gain, carrier) in zip(profiles[lane], signals[lane])] for lane in (0, 1)]
+    line_count = 42
     for lane in (0, 1):
         start = ready + 120 + 37 * lane
         earliest = ready
-        for profile in profiles[lane]:
-            current, reference = echo(case, config, profile)
+        for number in range(line_count):
+            current, reference = echoes[lane][number % len(echoes[lane])]
             case.line(lane, start, current, reference, [index], ref_param=earliest)
             earliest = start
             start += 3 * config.rf_samples
+    check_levels(case)
     return case
+
+
+def check_levels(case):
+    # Some qualities must come from a small Qd, where its low bits count
+    for lane in (0, 1):
+        outputs = case.simulate(lane)
+        small = sum(1 for line in outputs for r in line[0].results if 0 < r.norm < 1 << 20 and 0 < r.quality < 255)
+        if small < 10:
+            raise ValueError(f"workload: lane {lane} has only {small} qualities from a Qd below 2^20")
 
 
 def lines():
@@ -519,6 +561,25 @@ def pairing():
                 reset_done = case.dsp_reset(start + 200, 12)
                 case.apply(reset_done + 60, check=True)
             start += period
+    last = max(line.last_cycle() for lane in case.lanes for line in lane)
+
+    # Clear ENABLE after a line longer than the reference ring, for two lines sent at the minimum lead
+    long = standard(64)
+    long_index = case.config(long)
+    time = case.setup(last + D + 100, long_index)
+    long_period = 3 * long.rf_samples
+    for lane in (0, 1):
+        start = time + 150 + 31 * lane
+        for number in range(4):
+            current, reference = echo(case, long, lambda z: 0.5 + 0 * z)
+            enabled = number in (0, 3)
+            case.line(lane, start, current, reference, [long_index] if enabled else [None],
+                      count=long.rf_samples, ref_mode=REF_PACED)
+            if lane == 0 and number == 0:
+                case.apply(start + 200, enable=0)
+            if lane == 0 and number == 2:
+                case.apply(start + 200, enable=1)
+            start += long_period
     return case
 
 
@@ -731,7 +792,65 @@ def settings():
     case.configure(start - 192 + 10, wide_index)
     case.apply(start + 192 + 60, check=True)
     check_overwrite(case)
+
+    # Change LINE_WINDOWS for several lines in a row, until the seed epoch has its bit 2 set
+    eight = case.config(low_frequency(8))
+    six = case.config(low_frequency(6))
+    time = max(line.last_cycle() for lane in case.lanes for line in lane) + D + 100
+    widths = [2, 3, 2, 3, 2, 3, 2, 3]
+    while (seed_epoch(case, 0) + len(widths) + 2) & 4 == 0:
+        widths.pop()
+    for windows in widths:
+        filler = case.config(standard(windows))
+        ready = case.setup(time, filler)
+        for lane in (0, 1):
+            current, reference = echo(case, case.configs[filler], lambda z: 0.2 + 0 * z)
+            case.line(lane, ready + 120 + 37 * lane, current, reference, [filler], ref_param=ready)
+        time = ready + 120 + 3 * case.configs[filler].rf_samples - 200
+
+    # Move by about one sample at 1.25 MHz, where no pass realigns and each final offset follows its seed
+    gap = (32 * 2, 32 * 4)
+    plan = [(eight, None), (six, None), (six, None), (six, gap)]
+    for index, silent in plan:
+        config = case.configs[index]
+        ready = case.setup(time + 200, index)
+        for lane in (0, 1):
+            current, reference = echo(case, config, lambda z: -0.8 + 0 * z, carrier=1.25e6, sigma=16.0, gap=silent)
+            case.line(lane, ready + 120 + 37 * lane, current, reference, [index], ref_param=ready)
+        time = ready + 120 + 3 * config.rf_samples
+    check_seeds(case)
     return case
+
+
+def seed_epoch(case, lane):
+    # Count the changes of W between processed lines, as the seed store numbers its epochs
+    epoch = 0
+    previous = 1
+    for line in case.lanes[lane]:
+        if line.alternatives[0] is None:
+            continue
+        windows = case.configs[line.alternatives[0]].windows
+        if windows != previous:
+            epoch += 1
+            previous = windows
+    return epoch
+
+
+def check_seeds(case):
+    for lane in (0, 1):
+        outputs = case.simulate(lane)
+        first, second, third, gapped = [outputs[-4 + n][0].results for n in range(4)]
+        if seed_epoch(case, lane) & 4 == 0:
+            raise ValueError(f"settings: lane {lane} ends in seed epoch {seed_epoch(case, lane)}, without bit 2")
+
+        # The first line of six windows must ignore the stored seed of window 0 left by eight windows
+        if first[0].final_offset == 0 or first[0].quality < 0x80 or second[0].seed != 0:
+            raise ValueError(f"settings: lane {lane} does not test the seeds at the change of W")
+
+        # A window after two silent ones must take its stored seed
+        stored = [r for r in gapped if r.window > 0 and gapped[r.window - 1].low and r.seed != 0]
+        if not stored or any(r.low for r in third):
+            raise ValueError(f"settings: lane {lane} takes no stored seed after a silent window")
 
 
 def sensitive_settings(case, old, new):
@@ -816,6 +935,20 @@ def resets():
     for lane in (0, 1):
         add(lane, accept + period, [a], ready)
         add(lane, accept + 2 * period, [a], accept + period)
+
+    # Reset at each cycle of a line's first samples, then at each phase of its first results
+    sweep = standard(4)
+    sweep_index = case.config(sweep)
+    time = case.configure(accept + 3 * period + D, sweep_index)
+    signals = [echo(case, sweep, lambda z: 0.3 - 0.6 * np.sin(z / 8.0)) for _ in range(2)]
+    delays = list(range(1, 49)) + list(range(800, 896, 2))
+    for delay in delays:
+        ready = case.apply(time)
+        start = ready + 120
+        for lane in (0, 1):
+            current, reference = signals[lane]
+            case.line(lane, start - lane, current, reference, [sweep_index], ref_param=ready - lane)
+        time = case.dsp_reset(start + delay, 8)
     return case
 
 
