@@ -1023,6 +1023,34 @@ def review():
     return case
 
 
+def disabled():
+    case = Case("disabled", 25)
+    config = standard(4)
+    index = case.config(config)
+    ready = case.setup(60, index)
+    period = 3 * config.rf_samples
+
+    # Clear ENABLE for more lines than the reference ring holds, while the frame store leads by a line
+    for lane in (0, 1):
+        start = ready + 120 + 23 * lane
+        earliest = ready
+        for number in range(20):
+            current, reference = echo(case, config, lambda z: 0.3 - 0.4 * np.sin(z / 10.0))
+            dropped = 2 <= number <= 17
+            case.line(lane, start, current, reference, [None] if dropped else [index], count=config.rf_samples,
+                      ref_param=earliest)
+            earliest = start
+            if lane == 0 and number == 1:
+                case.apply(start + 60, enable=0)
+            if lane == 0 and number == 17:
+                case.apply(start + 60, enable=1)
+            start += period
+    last = max(line.last_cycle() for lane in case.lanes for line in lane)
+    done = case.apply(last + D + 100)
+    case.status(done, STATUS_UNDERRUN | STATUS_REF, 0)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "lines": lines,
@@ -1035,6 +1063,7 @@ BUILDERS = {
     "phases": phases,
     "ahb": ahb,
     "review": review,
+    "disabled": disabled,
 }
 
 
