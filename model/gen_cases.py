@@ -458,18 +458,27 @@ def workload():
 
     # Vary the RF level, the gain of the current frame against its reference and the echo's center frequency
     low = 4.0e6
+    high = 8.5e6
     signals = [
-        [(2500, 1.0, CARRIER), (2500, 1.0, CARRIER), (2500, 1.0, CARRIER), (300, 1.0, low), (2500, 1 / 4, CARRIER),
+        [(2500, 1.0, CARRIER), (2500, 1.0, high), (2500, 1.0, CARRIER), (300, 1.0, low), (2500, 1 / 4, CARRIER),
          (60, 1.0, low), (2500, 1 / 16, CARRIER), (15, 1.0, low), (2500, 1 / 64, low), (2500, 1 / 256, CARRIER),
          (40000, 1.0, CARRIER), (1200, 1.0, CARRIER)],
-        [(2500, 1.0, CARRIER), (2500, 1.0, CARRIER), (2500, 1.0, CARRIER), (150, 1.0, low), (1200, 1 / 8, CARRIER),
+        [(2500, 1.0, CARRIER), (2500, 1.0, CARRIER), (2500, 1.0, high), (150, 1.0, low), (1200, 1 / 8, CARRIER),
          (40, 1.0, low), (2500, 1 / 32, CARRIER), (10, 1.0, low), (2500, 1 / 128, low), (600, 1 / 2, CARRIER),
          (40000, 1.0, CARRIER), (800, 1.0, CARRIER)],
     ]
 
+    # Silence window 19 with its filter reach in the last echo of each lane
+    gaps = [None] * 11 + [(592, 680)]
+    echoes = [[echo(case, config, profile, carrier=carrier, level=level, gain=gain, gap=gap)
+               for profile, (level, gain, carrier), gap in zip(profiles[lane], signals[lane], gaps)]
+              for lane in (0, 1)]
+
+    # Start the full-scale echo of lane 0 at the most negative sample
+    current, reference = echoes[0][10]
+    echoes[0][10] = ([-32768] + current[1:], reference)
+
     # Cycle the echoes through a long run of back-to-back lines on both lanes
-    echoes = [[echo(case, config, profile, carrier=carrier, level=level, gain=gain)
-               for profile, (level, gain, carrier) in zip(profiles[lane], signals[lane])] for lane in (0, 1)]
     line_count = 42
     for lane in (0, 1):
         start = ready + 120 + 37 * lane
