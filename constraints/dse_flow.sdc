@@ -4,3 +4,9 @@
 # multiplexers are timed and get hold repair alongside the functional paths.
 set scan_inputs_free 1
 source constraints/dse_func.sdc
+
+# Scan enable changes only while the clocks run at the 40 ns shift rate, so
+# its setup is relaxed to five clk_dsp periods and its hold stays at the
+# launch edge. Without this the flow sizes an 11,760-pin enable tree for 7.52 ns.
+set_multicycle_path -setup 5 -from [get_ports scan_en]
+set_multicycle_path -hold 4 -from [get_ports scan_en]

@@ -144,9 +144,13 @@ the row height that still puts a VDD strap across the 38.8 µm of every
 block has no ring.
 
 The chip feeds the block from its TopMetal2 straps. For the IR-drop analysis,
-assume VDD and VSS TopMetal2 straps every 151.2 µm for each net, two block
-strap pitches, so that a feed point lies at every crossing of a chip strap
-with a block TopMetal1 strap of the same net. The whole 3% static drop at the
+assume horizontal VDD and VSS TopMetal2 straps every 151.2 µm for each net,
+two block strap pitches, the first VDD strap 37.8 µm above the core's lower
+edge and each VSS strap 75.6 µm above a VDD strap. A feed point then lies at
+every crossing of a chip strap with a block TopMetal1 strap of the same net,
+about 380 for VDD and 340 for VSS. ``scripts/power_sources.tcl`` prints
+these points from a placed database as the ``[power]`` sources of the
+sign-off configuration. The whole 3% static drop at the
 typical corner is the block's own, because the block is the design's only
 level.
 
