@@ -178,6 +178,19 @@ flip-flop, so no chain ends on a first stage or adds a load to it. Each scan
 port has its own buffer next to the pin, and scan_en reaches every scan
 enable through one buffer, which the resizer then turns into a tree.
 
+Clock tree
+----------
+
+The tree is built with leaves of at most 8 sinks (``CTS_CLUSTER_SIZE``), the
+Liberty fanout limit. ``flow/post_cts.tcl`` then measures the mean clock
+arrival of the clk_dsp registers at the slow corner and moves each SRAM clock
+pin up the tree, one buffer at a time, while that brings it nearer to 0.5 ns
+ahead of the registers. It splits every leaf that clocks a tracker lane's
+decision and result registers or a strain fitter's history and has more than
+6 sinks, so that a later revision can add flip-flops to those leaves. The
+constraints are read again with the tree in place before setup and hold
+repair. This step has not yet been run on the full design.
+
 Checks
 ------
 

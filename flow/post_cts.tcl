@@ -7,13 +7,19 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
-proc late_arrival {iterm} {
-  set pin [get_pins [$iterm getName]]
+# Latest clock arrival at a pin, in ns; empty where no clock arrives
+proc late_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
   set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
   if {$path eq "NULL"} {
     return ""
   }
-  return [sta::time_sta_ui [$path arrival]]
+  set arrival [sta::time_sta_ui [$path arrival]]
+  if {abs($arrival) > 1000.0} {
+    return ""
+  }
+  return $arrival
 }
 
 proc driver_of {net} {
@@ -25,19 +31,22 @@ proc driver_of {net} {
   return NULL
 }
 
-# Measure the registers' mean clock arrival at the slow corner
+# Measure the clk_dsp registers' mean clock arrival at the slow corner
 set sum 0.0
 set count 0
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {[[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [$inst findITerm Q] eq "NULL"} {
+foreach pin [all_registers -clock clk_dsp -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match "*/A_CLK" $name]} {
     continue
   }
-  set arrival [late_arrival $clock_pin]
+  set arrival [late_arrival $name]
   if {$arrival ne ""} {
     set sum [expr {$sum + $arrival}]
     incr count
   }
+}
+if {!$count} {
+  utl::error FLW 940 "No clk_dsp register has a clock arrival."
 }
 set register_arrival [expr {$sum / $count}]
 utl::info FLW 941 [format "Mean register clock arrival %.3f ns over %d registers." $register_arrival $count]
@@ -54,7 +63,7 @@ foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm A_CLK]
   set target [expr {$register_arrival - $lead}]
   while {1} {
-    set here [late_arrival $clock_pin]
+    set here [late_arrival [$clock_pin getName]]
     set driver [driver_of [$clock_pin getNet]]
     if {$here eq "" || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
       break
@@ -64,7 +73,7 @@ foreach inst [$block getInsts] {
     $clock_pin disconnect
     $clock_pin connect $parent_net
     estimate_parasitics -placement
-    set there [late_arrival $clock_pin]
+    set there [late_arrival [$clock_pin getName]]
     if {$there eq "" || abs($there - $target) >= abs($here - $target)} {
       $clock_pin disconnect
       $clock_pin connect $leaf_net
@@ -72,7 +81,7 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  utl::info FLW 942 [format "%s clock arrives %.3f ns ahead of the registers." [$inst getName] [expr {$register_arrival - [late_arrival $clock_pin]}]]
+  utl::info FLW 942 [format "%s clock arrives %.3f ns ahead of the registers." [$inst getName] [expr {$register_arrival - [late_arrival [$clock_pin getName]]}]]
 }
 
 # Leave room on the leaves of the registers that a revision may extend
