@@ -52,3 +52,52 @@ Write the registers, then write CTRL with APPLY set, and poll until CTRL.APPLY
 reads 0. Writes while an apply is pending get an ERROR response and have no
 effect. A new configuration takes effect at each lane's next line start. After
 hresetn, apply a configuration again before the lanes can process lines.
+
+Placement on the chip
+---------------------
+
+The block is a rectangle twice as wide as tall, with ten SRAMs inside it. Its
+outline and the exact SRAM positions are derived in the floorplan
+description. In short:
+
+=============================  ===========  =====================================================
+SRAMs                          Orientation  Position
+=============================  ===========  =====================================================
+lane 0 current and reference   R0           row along the north edge, pins facing south, current
+                                            pair at the west end, reference pair at the east end
+lane 1 current and reference   MX           mirror row along the south edge, pins facing north
+lane 0 seed                    MX           east end of the centre band, the upper one
+lane 1 seed                    R0           east end of the centre band, the lower one
+=============================  ===========  =====================================================
+
+The SRAMs block Metal1 to Metal4. Route over the block only on TopMetal2.
+
+Pin order
+---------
+
+Signal pins sit on Metal3 on the west and east edges and on Metal2 on the
+south edge. Within a group, bus bits are in ascending order.
+
+=====  ======================================================  =========================================
+Edge   Order                                                   Where
+=====  ======================================================  =========================================
+West   rf0_valid, rf0_first, rf0_data[0..15]                   north half
+West   rf1_valid, rf1_first, rf1_data[0..15]                   south half
+East   ref0 (valid, ready, first, data), wb0 (valid, first,    north half, from the north SRAM row
+       data), res0 (valid, first, displacement, strain,        toward the middle
+       quality, spare)
+East   ref1, wb1, res1 in the same order                       south half, from the south SRAM row
+                                                               toward the middle
+South  AHB-Lite inputs, hresetn, hclk, clk_dsp, rst_dsp_n,     middle gap of the south SRAM row, with
+       AHB-Lite outputs, scan                                  the clocks at the middle of the edge
+=====  ======================================================  =========================================
+
+Power
+-----
+
+The block's supply pins are its vertical TopMetal1 straps, VDD and VSS, 75.6
+µm apart for each net. Connect them from horizontal TopMetal2 straps of the
+chip, at most 151.2 µm apart for each net, at every crossing. The block's
+static IR drop of at most 3% per rail is measured with feed points at exactly
+those crossings, and it does not include the drop of the chip grid above
+TopMetal1.
