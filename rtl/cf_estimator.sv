@@ -10,7 +10,8 @@ module cf_estimator (
     input  logic        bb_first,
     output logic        recip_valid,
     output logic [14:0] recip,
-    output logic [7:0]  recip_window
+    output logic [7:0]  recip_window,
+    output logic [35:0] energy
 );
 
     localparam int SUM_WIDTH = 36;
@@ -25,31 +26,51 @@ module cf_estimator (
     logic signed [15:0]          previous_q;
 
     logic                        select_active;
-    logic [2:0]                  select_step;
+    logic [3:0]                  select_step;
+    logic                        select_first;
     logic                        multiply_active;
-    logic [2:0]                  multiply_step;
+    logic [3:0]                  multiply_step;
+    logic                        multiply_first;
     logic                        accumulate_active;
-    logic [2:0]                  accumulate_step;
-    logic                        pair_done;
+    logic [3:0]                  accumulate_step;
+    logic                        accumulate_first;
     logic                        pair_start;
+    logic                        first_start;
+    logic                        pair_last_step;
     logic [11:0]                 pair_count;
     logic [2:0]                  pair_phase;
     logic                        pair_closes;
     logic                        closing;
 
     logic signed [15:0]          operand_a;
-    logic [15:0]                 operand_b;
+    logic signed [16:0]          addend_a;
+    logic signed [16:0]          addend_b;
+    logic                        operand_subtract;
+    logic signed [16:0]          operand_b;
     logic signed [15:0]          factor_word;
     logic signed [8:0]           factor_byte;
     logic signed [24:0]          product;
+
+    logic [2:0]                  product_index;
     logic signed [SUM_WIDTH-1:0] term;
     logic                        block_start;
-    logic signed [SUM_WIDTH-1:0] accumulator;
-    logic signed [SUM_WIDTH-1:0] accumulated;
+    logic                        energy_start;
+    logic                        to_energy;
+    logic                        to_re;
+    logic                        to_im;
+    logic signed [SUM_WIDTH-1:0] base_a;
+    logic signed [SUM_WIDTH-1:0] base_b;
+    logic signed [SUM_WIDTH-1:0] accumulated_a;
+    logic signed [SUM_WIDTH-1:0] accumulated_b;
     logic signed [SUM_WIDTH-1:0] partial_re;
     logic signed [SUM_WIDTH-1:0] partial_im;
+    logic signed [SUM_WIDTH-1:0] partial_energy;
     logic signed [SUM_WIDTH-1:0] block_re;
     logic signed [SUM_WIDTH-1:0] block_im;
+    logic [34:0]                 block_energy;
+    logic                        block_ready;
+    logic                        energy_block_ready;
+    logic                        energy_pending;
 
     logic                        window_ready;
     logic                        angle_done;
@@ -84,48 +105,91 @@ module cf_estimator (
         end
     end
 
-    // Step through the four products of each pair, low byte then high byte
-    // of the second operand. The 16 x 8 multiplier keeps its stage short,
-    // and the eight steps still fit between samples.
+    // Step through three products of each pair and the two squares of the
+    // newer sample, low byte then high byte of the second operand. The pair
+    // is (I0, Q0) then (I1, Q1), and with k1 = I0 (I1 + Q1), k2 = I1 (I0 + Q0)
+    // and k3 = Q1 (I0 - Q0) the sums take Are = k1 - k3 and Aim = k1 - k2.
+    // A line's first sample runs the two squares alone, from step 6. It can
+    // arrive 10 cycles after the previous line's last sample, which the ten
+    // steps of a pair leave free.
+    assign pair_start = bb_valid && !bb_first;
+    assign first_start = bb_valid && bb_first;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             select_active <= 1'b0;
             select_step <= '0;
+            select_first <= 1'b0;
             multiply_active <= 1'b0;
             multiply_step <= '0;
+            multiply_first <= 1'b0;
             accumulate_active <= 1'b0;
             accumulate_step <= '0;
-            pair_done <= 1'b0;
+            accumulate_first <= 1'b0;
         end else begin
             if (pair_start) begin
                 select_active <= 1'b1;
-                select_step <= '0;
+                select_step <= 4'd0;
+                select_first <= 1'b0;
+            end else if (first_start) begin
+                select_active <= 1'b1;
+                select_step <= 4'd6;
+                select_first <= 1'b1;
             end else if (select_active) begin
-                select_active <= select_step != 3'd7;
-                select_step <= select_step + 3'd1;
+                select_active <= select_step != 4'd9;
+                select_step <= select_step + 4'd1;
             end
             multiply_active <= select_active;
             multiply_step <= select_step;
+            multiply_first <= select_first;
             accumulate_active <= multiply_active;
             accumulate_step <= multiply_step;
-            pair_done <= accumulate_active && accumulate_step == 3'd7;
+            accumulate_first <= multiply_first;
         end
     end
 
-    // Multiply I1 I0, Q1 Q0, Q1 I0, I1 Q0
-    assign operand_a = select_step[2:1] == 2'd1 || select_step[2:1] == 2'd2 ? current_q : current_i;
-    assign operand_b = select_step[1] ? previous_q : previous_i;
+    // Select the word and the pre-added split operand of each product
+    always_comb begin
+        operand_a = current_i;
+        addend_a = 17'(current_i);
+        addend_b = 17'(current_q);
+        operand_subtract = 1'b0;
+        case (select_step[3:1])
+            3'd0: begin
+                operand_a = previous_i;
+            end
+            3'd1: begin
+                addend_a = 17'(previous_i);
+                addend_b = 17'(previous_q);
+            end
+            3'd2: begin
+                operand_a = current_q;
+                addend_a = 17'(previous_i);
+                addend_b = 17'(previous_q);
+                operand_subtract = 1'b1;
+            end
+            3'd3: begin
+                addend_b = 17'sd0;
+            end
+            default: begin
+                operand_a = current_q;
+                addend_a = 17'(current_q);
+                addend_b = 17'sd0;
+            end
+        endcase
+    end
+
+    assign operand_b = operand_subtract ? addend_a - addend_b : addend_a + addend_b;
 
     always_ff @(posedge clk) begin
         factor_word <= operand_a;
-        factor_byte <= select_step[0] ? $signed({operand_b[15], operand_b[15:8]}) : $signed({1'b0, operand_b[7:0]});
+        factor_byte <= select_step[0] ? operand_b[16:8] : $signed({1'b0, operand_b[7:0]});
         product <= factor_word * factor_byte;
     end
 
     // Number the pairs as they start. The next line's first sample can come
     // before the last pair of a line is through the pipeline, so each pair
     // takes its position, and a closing window its frequency word, at once.
-    assign pair_start = bb_valid && !bb_first;
     assign closing = pair_count[2:0] == 3'd6 && pair_count[11:3] != 9'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -133,7 +197,7 @@ module cf_estimator (
             pair_count <= '0;
             pair_phase <= '0;
             pair_closes <= 1'b0;
-        end else if (bb_valid && bb_first) begin
+        end else if (first_start) begin
             pair_count <= '0;
         end else if (pair_start) begin
             pair_count <= pair_count + 12'd1;
@@ -149,40 +213,69 @@ module cf_estimator (
         end
     end
 
-    // Accumulate the pair into the running half-window sums
-    assign block_start = pair_phase == 3'd0;
+    // Accumulate into the running half-window sums. Adder a takes k1 and k3
+    // into Are and the squares into the energy, adder b takes k1 and k2 into
+    // Aim. The pair's position is taken at its last step, because the next
+    // pair can start in the same cycle.
+    assign product_index = accumulate_step[3:1];
+    assign to_energy = product_index >= 3'd3;
+    assign to_re = product_index == 3'd0 || product_index == 3'd2;
+    assign to_im = product_index == 3'd0 || product_index == 3'd1;
+    assign block_start = pair_phase == 3'd0 && accumulate_step == 4'd0;
+    assign energy_start = (pair_phase == 3'd7 || accumulate_first) && accumulate_step == 4'd6;
     assign term = accumulate_step[0] ? SUM_WIDTH'(product) <<< 8 : SUM_WIDTH'(product);
 
     always_comb begin
-        accumulator = accumulate_step >= 3'd4 ? partial_im : partial_re;
-        if (block_start && (accumulate_step == 3'd0 || accumulate_step == 3'd4)) begin
-            accumulator = '0;
+        base_a = to_energy ? partial_energy : partial_re;
+        if (block_start || energy_start) begin
+            base_a = '0;
         end
-        if (accumulate_step >= 3'd6) begin
-            accumulated = accumulator - term;
-        end else begin
-            accumulated = accumulator + term;
-        end
+        base_b = block_start ? '0 : partial_im;
+        accumulated_a = product_index == 3'd2 ? base_a - term : base_a + term;
+        accumulated_b = product_index == 3'd1 ? base_b - term : base_b + term;
     end
 
     always_ff @(posedge clk) begin
         if (accumulate_active) begin
-            if (accumulate_step >= 3'd4) begin
-                partial_im <= accumulated;
-            end else begin
-                partial_re <= accumulated;
+            if (to_energy) begin
+                partial_energy <= accumulated_a;
+            end
+            if (to_re) begin
+                partial_re <= accumulated_a;
+            end
+            if (to_im) begin
+                partial_im <= accumulated_b;
             end
         end
     end
 
-    // Close a window after its 15th pair. Pairs 8k to 8k + 7 are kept as the
-    // previous block, and pairs 8k + 8 to 8k + 14 are the running sums.
-    assign window_ready = pair_done && pair_closes;
+    assign pair_last_step = accumulate_active && accumulate_step == 4'd9 && !accumulate_first;
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_ready <= 1'b0;
+            block_ready <= 1'b0;
+            energy_block_ready <= 1'b0;
+        end else begin
+            window_ready <= pair_last_step && pair_closes;
+            block_ready <= pair_last_step && pair_phase == 3'd7;
+            energy_block_ready <= pair_last_step && pair_phase == 3'd6;
+        end
+    end
+
+    // Close a window after its 15th pair. Pairs 8k to 8k + 7 are kept as the
+    // previous block, and pairs 8k + 8 to 8k + 14 are the running sums. The
+    // energy blocks hold samples 8k to 8k + 7 and 8k + 8 to 8k + 15.
     always_ff @(posedge clk) begin
-        if (pair_done && pair_phase == 3'd7) begin
+        if (block_ready) begin
             block_re <= partial_re;
             block_im <= partial_im;
+        end
+        if (energy_block_ready) begin
+            block_energy <= partial_energy[34:0];
+        end
+        if (window_ready) begin
+            energy <= 36'(block_energy) + 36'(partial_energy[34:0]);
         end
     end
 
@@ -211,5 +304,30 @@ module cf_estimator (
         .done     (recip_valid),
         .quotient (recip)
     );
+
+    // Track the energy that waits for its reciprocal
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            energy_pending <= 1'b0;
+        end else if (window_ready) begin
+            energy_pending <= 1'b1;
+        end else if (recip_valid) begin
+            energy_pending <= 1'b0;
+        end
+    end
+
+    // Check that sequences do not overlap and that the energy leaves with
+    // the reciprocal of its own window
+    always_ff @(posedge clk) begin
+        if (pair_start || first_start) begin
+            multiplier_free: assert (!select_active || select_step == 4'd9);
+        end
+        if (window_ready) begin
+            energy_taken: assert (!energy_pending);
+        end
+        if (recip_valid) begin
+            energy_matches_window: assert (energy_pending);
+        end
+    end
 
 endmodule

@@ -186,6 +186,7 @@ module dse #(
     logic        recip_valid_0;
     logic [14:0] recip_0;
     logic [7:0]  recip_window_0;
+    logic [35:0] energy_0;
 
     rf_front u_rf_front0 (
         .clk                   (clk_dsp),
@@ -257,7 +258,8 @@ module dse #(
         .bb_first     (bb_first_0),
         .recip_valid  (recip_valid_0),
         .recip        (recip_0),
-        .recip_window (recip_window_0)
+        .recip_window (recip_window_0),
+        .energy       (energy_0)
     );
 
     // Lane 0 buffers
@@ -398,6 +400,7 @@ module dse #(
     logic        recip_valid_1;
     logic [14:0] recip_1;
     logic [7:0]  recip_window_1;
+    logic [35:0] energy_1;
 
     rf_front u_rf_front1 (
         .clk                   (clk_dsp),
@@ -469,7 +472,8 @@ module dse #(
         .bb_first     (bb_first_1),
         .recip_valid  (recip_valid_1),
         .recip        (recip_1),
-        .recip_window (recip_window_1)
+        .recip_window (recip_window_1),
+        .energy       (energy_1)
     );
 
     // Lane 1 buffers
@@ -598,6 +602,7 @@ module dse #(
         .recip_valid_0           (recip_valid_0),
         .recip_0                 (recip_0),
         .recip_window_0          (recip_window_0),
+        .energy_0                (energy_0),
         .line_start_1            (line_start_1),
         .window_close_1          (window_close_1),
         .line_windows_m1_1       (line_windows_m1_1),
@@ -607,6 +612,7 @@ module dse #(
         .recip_valid_1           (recip_valid_1),
         .recip_1                 (recip_1),
         .recip_window_1          (recip_window_1),
+        .energy_1                (energy_1),
         .result_valid_0          (result_valid_0),
         .result_displacement_0   (result_displacement_0),
         .result_quality_0        (result_quality_0),

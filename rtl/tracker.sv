@@ -16,6 +16,7 @@ module tracker #(
     input  logic        recip_valid_0,
     input  logic [14:0] recip_0,
     input  logic [7:0]  recip_window_0,
+    input  logic [35:0] energy_0,
 
     // Lane 1 front end
     input  logic        line_start_1,
@@ -27,6 +28,7 @@ module tracker #(
     input  logic        recip_valid_1,
     input  logic [14:0] recip_1,
     input  logic [7:0]  recip_window_1,
+    input  logic [35:0] energy_1,
 
     // Lane 0 results (strain_fitter)
     output logic        result_valid_0,
@@ -117,10 +119,12 @@ module tracker #(
     logic [7:0]  pass_quality_threshold [2];
     logic [15:0] pass_alias_threshold [2];
     logic [14:0] pass_recip [2];
+    logic [35:0] pass_energy [2];
 
     // Shared datapath
     logic signed [36:0] corr_re;
     logic signed [36:0] corr_im;
+    logic               energy_lane;
     logic [35:0]        energy_cur;
     logic [35:0]        energy_ref;
     logic [15:0]        nco_term;
@@ -181,6 +185,7 @@ module tracker #(
         .recip_valid           (recip_valid_0),
         .recip                 (recip_0),
         .recip_window          (recip_window_0),
+        .energy                (energy_0),
         .result_valid          (result_valid_0),
         .result_displacement   (result_displacement_0),
         .result_quality        (result_quality_0),
@@ -215,6 +220,7 @@ module tracker #(
         .pass_quality_threshold(pass_quality_threshold[0]),
         .pass_alias_threshold  (pass_alias_threshold[0]),
         .pass_recip            (pass_recip[0]),
+        .pass_energy           (pass_energy[0]),
         .pass_delta            (delta),
         .pass_whole_shift      (whole_shift),
         .pass_near_alias       (near_alias),
@@ -238,6 +244,7 @@ module tracker #(
         .recip_valid           (recip_valid_1),
         .recip                 (recip_1),
         .recip_window          (recip_window_1),
+        .energy                (energy_1),
         .result_valid          (result_valid_1),
         .result_displacement   (result_displacement_1),
         .result_quality        (result_quality_1),
@@ -272,6 +279,7 @@ module tracker #(
         .pass_quality_threshold(pass_quality_threshold[1]),
         .pass_alias_threshold  (pass_alias_threshold[1]),
         .pass_recip            (pass_recip[1]),
+        .pass_energy           (pass_energy[1]),
         .pass_delta            (delta),
         .pass_whole_shift      (whole_shift),
         .pass_near_alias       (near_alias),
@@ -296,7 +304,6 @@ module tracker #(
         .ref_bank1_data_1(ref_bank1_data_1),
         .corr_re         (corr_re),
         .corr_im         (corr_im),
-        .energy_cur      (energy_cur),
         .energy_ref      (energy_ref)
     );
 
@@ -308,6 +315,18 @@ module tracker #(
         .nco_term(nco_term),
         .angle   (angle)
     );
+
+    // Take the current energy from the window record of the pass's lane. The
+    // quality reads it in phase 15 of the slot and phase 0 of the next one,
+    // so the lane is held in a register from phase 14 to keep the slot
+    // decode off the bit-length path.
+    always_ff @(posedge clk) begin
+        if (phase == 4'd14) begin
+            energy_lane <= slot_lane;
+        end
+    end
+
+    assign energy_cur = energy_lane ? pass_energy[1] : pass_energy[0];
 
     tracker_quality u_quality (
         .clk              (clk),

@@ -1,4 +1,4 @@
-// Complex correlator and energies
+// Complex correlator and reference energy
 
 module tracker_correlator (
     input  logic               clk,
@@ -19,7 +19,6 @@ module tracker_correlator (
 
     output logic signed [36:0] corr_re,
     output logic signed [36:0] corr_im,
-    output logic [35:0]        energy_cur,
     output logic [35:0]        energy_ref
 );
 
@@ -46,15 +45,12 @@ module tracker_correlator (
     logic signed [23:0] rq_ci_high [2];
     logic signed [24:0] ri_cq_low [2];
     logic signed [23:0] ri_cq_high [2];
-    logic [46:0]        ci_square [2];
-    logic [46:0]        cq_square [2];
     logic [46:0]        ri_square [2];
     logic [46:0]        rq_square [2];
 
     // Sums over the pair
     logic signed [33:0] pair_re;
     logic signed [33:0] pair_im;
-    logic [32:0]        pair_cur;
     logic [32:0]        pair_ref;
 
     // Square a sample as three byte products: v = 256 h + l gives
@@ -100,7 +96,7 @@ module tracker_correlator (
         end
     end
 
-    // Multiply ref x conj(cur) and both energies in byte-wide parts
+    // Multiply ref x conj(cur) and the reference energy in byte-wide parts
     always_ff @(posedge clk) begin
         for (int s = 0; s < 2; s++) begin
             ri_ci_low[s] <= ref_i[s] * $signed({1'b0, cur_i[s][7:0]});
@@ -111,8 +107,6 @@ module tracker_correlator (
             rq_ci_high[s] <= ref_q[s] * $signed(cur_i[s][15:8]);
             ri_cq_low[s] <= ref_i[s] * $signed({1'b0, cur_q[s][7:0]});
             ri_cq_high[s] <= ref_i[s] * $signed(cur_q[s][15:8]);
-            ci_square[s] <= square_parts(cur_i[s]);
-            cq_square[s] <= square_parts(cur_q[s]);
             ri_square[s] <= square_parts(ref_i[s]);
             rq_square[s] <= square_parts(ref_q[s]);
         end
@@ -124,8 +118,6 @@ module tracker_correlator (
                  + product_sum(ri_ci_low[1], ri_ci_high[1]) + product_sum(rq_cq_low[1], rq_cq_high[1]);
         pair_im <= product_sum(rq_ci_low[0], rq_ci_high[0]) - product_sum(ri_cq_low[0], ri_cq_high[0])
                  + product_sum(rq_ci_low[1], rq_ci_high[1]) - product_sum(ri_cq_low[1], ri_cq_high[1]);
-        pair_cur <= square_sum(ci_square[0]) + square_sum(cq_square[0])
-                  + square_sum(ci_square[1]) + square_sum(cq_square[1]);
         pair_ref <= square_sum(ri_square[0]) + square_sum(rq_square[0])
                   + square_sum(ri_square[1]) + square_sum(rq_square[1]);
     end
@@ -135,12 +127,10 @@ module tracker_correlator (
         if (accumulate_first) begin
             corr_re <= 37'(pair_re);
             corr_im <= 37'(pair_im);
-            energy_cur <= 36'(pair_cur);
             energy_ref <= 36'(pair_ref);
         end else if (accumulate) begin
             corr_re <= corr_re + 37'(pair_re);
             corr_im <= corr_im + 37'(pair_im);
-            energy_cur <= energy_cur + 36'(pair_cur);
             energy_ref <= energy_ref + 36'(pair_ref);
         end
     end

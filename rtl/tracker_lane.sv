@@ -18,6 +18,7 @@ module tracker_lane #(
     input  logic        recip_valid,
     input  logic [14:0] recip,
     input  logic [7:0]  recip_window,
+    input  logic [35:0] energy,
 
     // Results (strain_fitter)
     output logic        result_valid,
@@ -60,6 +61,7 @@ module tracker_lane #(
     output logic [7:0]  pass_quality_threshold,
     output logic [15:0] pass_alias_threshold,
     output logic [14:0] pass_recip,
+    output logic [35:0] pass_energy,
 
     // Pass outcome from the shared datapath
     input  logic [15:0] pass_delta,
@@ -91,6 +93,7 @@ module tracker_lane #(
     logic [15:0] head_nco_freq;
     logic [14:0] head_recip;
     logic [7:0]  head_recip_window;
+    logic [35:0] head_energy;
     logic        head_underrun;
     logic [8:0]  head_cur_start;
     logic [8:0]  head_ref_start;
@@ -110,6 +113,7 @@ module tracker_lane #(
     logic [15:0] nco_freq;
     logic [14:0] window_recip;
     logic [7:0]  window_recip_tag;
+    logic [35:0] window_energy;
     logic [8:0]  cur_start;
     logic [8:0]  ref_start;
     logic [11:0] release_address;
@@ -173,6 +177,7 @@ module tracker_lane #(
         .recip_valid           (recip_valid),
         .recip                 (recip),
         .recip_window          (recip_window),
+        .energy                (energy),
         .window_ready          (window_ready),
         .window_underrun       (window_underrun),
         .window_cur_start      (window_cur_start),
@@ -189,6 +194,7 @@ module tracker_lane #(
         .head_nco_freq         (head_nco_freq),
         .head_recip            (head_recip),
         .head_recip_window     (head_recip_window),
+        .head_energy           (head_energy),
         .head_underrun         (head_underrun),
         .head_cur_start        (head_cur_start),
         .head_ref_start        (head_ref_start),
@@ -243,6 +249,7 @@ module tracker_lane #(
             nco_freq <= head_nco_freq;
             window_recip <= head_recip;
             window_recip_tag <= head_recip_window;
+            window_energy <= head_energy;
             cur_start <= head_cur_start;
             ref_start <= head_ref_start;
             release_address <= head_release;
@@ -353,6 +360,7 @@ module tracker_lane #(
     assign pass_quality_threshold = quality_threshold;
     assign pass_alias_threshold = alias_threshold;
     assign pass_recip = window_recip;
+    assign pass_energy = window_energy;
 
     // Check the pass loop and the reciprocal's window
     always_ff @(posedge clk or negedge rst_n) begin

@@ -14,6 +14,7 @@ module tracker_window_queue (
     input  logic        recip_valid,
     input  logic [14:0] recip,
     input  logic [7:0]  recip_window,
+    input  logic [35:0] energy,
 
     // Buffer state of each window (buffer_ctrl)
     input  logic        window_ready,
@@ -34,6 +35,7 @@ module tracker_window_queue (
     output logic [15:0] head_nco_freq,
     output logic [14:0] head_recip,
     output logic [7:0]  head_recip_window,
+    output logic [35:0] head_energy,
     output logic        head_underrun,
     output logic [8:0]  head_cur_start,
     output logic [8:0]  head_ref_start,
@@ -57,6 +59,7 @@ module tracker_window_queue (
     logic [15:0] entry_nco_freq [2];
     logic [14:0] entry_recip [2];
     logic [7:0]  entry_recip_window [2];
+    logic [35:0] entry_energy [2];
     logic        entry_underrun [2];
     logic [8:0]  entry_cur_start [2];
     logic [8:0]  entry_ref_start [2];
@@ -118,6 +121,7 @@ module tracker_window_queue (
         if (recip_valid) begin
             entry_recip[recip_pointer[0]] <= recip;
             entry_recip_window[recip_pointer[0]] <= recip_window;
+            entry_energy[recip_pointer[0]] <= energy;
         end
         if (window_ready) begin
             entry_underrun[ready_pointer[0]] <= window_underrun;
@@ -138,6 +142,7 @@ module tracker_window_queue (
     assign head_nco_freq = entry_nco_freq[head_pointer[0]];
     assign head_recip = entry_recip[head_pointer[0]];
     assign head_recip_window = entry_recip_window[head_pointer[0]];
+    assign head_energy = entry_energy[head_pointer[0]];
     assign head_underrun = entry_underrun[head_pointer[0]];
     assign head_cur_start = entry_cur_start[head_pointer[0]];
     assign head_ref_start = entry_ref_start[head_pointer[0]];
@@ -150,6 +155,7 @@ module tracker_window_queue (
         end
         if (recip_valid) begin
             recip_for_closed_window: assert (recip_pointer != close_pointer);
+            energy_matches_record: assert (recip_window == entry_index[recip_pointer[0]]);
         end
         if (window_ready) begin
             ready_for_closed_window: assert (ready_pointer != close_pointer);
