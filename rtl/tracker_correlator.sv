@@ -36,36 +36,65 @@ module tracker_correlator (
     logic signed [15:0] ref_i [2];
     logic signed [15:0] ref_q [2];
 
-    // Products, split by the upper and lower byte of the current sample
-    logic signed [24:0] ri_ci_low [2];
-    logic signed [23:0] ri_ci_high [2];
-    logic signed [24:0] rq_cq_low [2];
-    logic signed [23:0] rq_cq_high [2];
-    logic signed [24:0] rq_ci_low [2];
-    logic signed [23:0] rq_ci_high [2];
-    logic signed [24:0] ri_cq_low [2];
-    logic signed [23:0] ri_cq_high [2];
+    // Pre-added operands, by bytes
+    logic [8:0]         ref_sum_low [2];
+    logic signed [8:0]  ref_sum_high [2];
+    logic [8:0]         cur_sum_low [2];
+    logic signed [8:0]  cur_sum_high [2];
+    logic signed [8:0]  cur_difference_low [2];
+    logic signed [8:0]  cur_difference_high [2];
+
+    // Products by the lower and the upper byte sum of the pre-added operand
+    logic signed [24:0] k1_low [2];
+    logic signed [24:0] k1_high [2];
+    logic signed [24:0] k2_low [2];
+    logic signed [24:0] k2_high [2];
+    logic signed [24:0] k3_low [2];
+    logic signed [24:0] k3_high [2];
     logic [46:0]        ri_square [2];
     logic [46:0]        rq_square [2];
+
+    // Whole products
+    logic signed [32:0] k1 [2];
+    logic signed [32:0] k2 [2];
+    logic signed [32:0] k3 [2];
 
     // Sums over the pair
     logic signed [33:0] pair_re;
     logic signed [33:0] pair_im;
     logic [32:0]        pair_ref;
 
+    // Square a byte with each cross product taken once: bit i of the value
+    // gives 2^(2i), and each pair i < j gives 2^(i + j + 1)
+    function automatic logic [15:0] square_byte(input logic [7:0] value);
+        logic [15:0] sum;
+        logic [15:0] row;
+        sum = '0;
+        for (int i = 0; i < 8; i++) begin
+            row = 16'(value[i]) << (2 * i);
+            for (int j = i + 1; j < 8; j++) begin
+                row[i + j + 1] = value[i] & value[j];
+            end
+            sum = sum + row;
+        end
+        return sum;
+    endfunction
+
     // Square a sample as three byte products: v = 256 h + l gives
     // v^2 = 65536 h^2 + 512 h l + l^2, which are added in the pair sum
     function automatic logic [46:0] square_parts(input logic signed [15:0] value);
         logic signed [7:0]  high;
         logic [7:0]         low;
+        logic [7:0]         high_magnitude;
         logic [14:0]        high_high;
         logic signed [15:0] high_low;
         logic [15:0]        low_low;
         high = value[15:8];
         low = value[7:0];
-        high_high = 15'(high * high);
+        high_magnitude = high[7] ? -high : high;
+        high_high = 15'(square_byte(high_magnitude));
         high_low = high * $signed({1'b0, low});
-        low_low = low * low;
+        low_low = square_byte(low);
         return {high_high, high_low, low_low};
     endfunction
 
@@ -73,8 +102,8 @@ module tracker_correlator (
         return {2'd0, parts[46:32], 16'd0} + {{8{parts[31]}}, parts[31:16], 9'd0} + {17'd0, parts[15:0]};
     endfunction
 
-    function automatic logic [33:0] product_sum(input logic signed [24:0] low, input logic signed [23:0] high);
-        return 34'(low) + {{2{high[23]}}, high, 8'd0};
+    function automatic logic signed [32:0] product_sum(input logic signed [24:0] low, input logic signed [24:0] high);
+        return 33'(low) + {high, 8'd0};
     endfunction
 
     assign load_operands = phase >= 4'd4 && phase <= 4'd11;
@@ -96,28 +125,51 @@ module tracker_correlator (
         end
     end
 
-    // Multiply ref x conj(cur) and the reference energy in byte-wide parts
+    // Pre-add for three real products per complex product. With
+    // k1 = Ic (Ir + Qr), k2 = Ir (Ic + Qc) and k3 = Qr (Ic - Qc),
+    // ref x conj(cur) is (k1 - k3) + j (k1 - k2).
+    //
+    // Add byte by byte without a carry between the bytes, as
+    // a + b = 256 (ah + bh) + (al + bl), so that the multipliers wait for one
+    // 8-bit adder only. The lower sum keeps its ninth bit, which costs one
+    // more partial-product row.
+    always_comb begin
+        for (int s = 0; s < 2; s++) begin
+            ref_sum_low[s] = {1'b0, ref_i[s][7:0]} + {1'b0, ref_q[s][7:0]};
+            ref_sum_high[s] = 9'($signed(ref_i[s][15:8])) + 9'($signed(ref_q[s][15:8]));
+            cur_sum_low[s] = {1'b0, cur_i[s][7:0]} + {1'b0, cur_q[s][7:0]};
+            cur_sum_high[s] = 9'($signed(cur_i[s][15:8])) + 9'($signed(cur_q[s][15:8]));
+            cur_difference_low[s] = $signed({1'b0, cur_i[s][7:0]}) - $signed({1'b0, cur_q[s][7:0]});
+            cur_difference_high[s] = 9'($signed(cur_i[s][15:8])) - 9'($signed(cur_q[s][15:8]));
+        end
+    end
+
+    // Multiply
     always_ff @(posedge clk) begin
         for (int s = 0; s < 2; s++) begin
-            ri_ci_low[s] <= ref_i[s] * $signed({1'b0, cur_i[s][7:0]});
-            ri_ci_high[s] <= ref_i[s] * $signed(cur_i[s][15:8]);
-            rq_cq_low[s] <= ref_q[s] * $signed({1'b0, cur_q[s][7:0]});
-            rq_cq_high[s] <= ref_q[s] * $signed(cur_q[s][15:8]);
-            rq_ci_low[s] <= ref_q[s] * $signed({1'b0, cur_i[s][7:0]});
-            rq_ci_high[s] <= ref_q[s] * $signed(cur_i[s][15:8]);
-            ri_cq_low[s] <= ref_i[s] * $signed({1'b0, cur_q[s][7:0]});
-            ri_cq_high[s] <= ref_i[s] * $signed(cur_q[s][15:8]);
+            k1_low[s] <= cur_i[s] * $signed({1'b0, ref_sum_low[s]});
+            k1_high[s] <= cur_i[s] * ref_sum_high[s];
+            k2_low[s] <= ref_i[s] * $signed({1'b0, cur_sum_low[s]});
+            k2_high[s] <= ref_i[s] * cur_sum_high[s];
+            k3_low[s] <= ref_q[s] * cur_difference_low[s];
+            k3_high[s] <= ref_q[s] * cur_difference_high[s];
             ri_square[s] <= square_parts(ref_i[s]);
             rq_square[s] <= square_parts(ref_q[s]);
         end
     end
 
     // Add the parts of each sum over the pair
+    always_comb begin
+        for (int s = 0; s < 2; s++) begin
+            k1[s] = product_sum(k1_low[s], k1_high[s]);
+            k2[s] = product_sum(k2_low[s], k2_high[s]);
+            k3[s] = product_sum(k3_low[s], k3_high[s]);
+        end
+    end
+
     always_ff @(posedge clk) begin
-        pair_re <= product_sum(ri_ci_low[0], ri_ci_high[0]) + product_sum(rq_cq_low[0], rq_cq_high[0])
-                 + product_sum(ri_ci_low[1], ri_ci_high[1]) + product_sum(rq_cq_low[1], rq_cq_high[1]);
-        pair_im <= product_sum(rq_ci_low[0], rq_ci_high[0]) - product_sum(ri_cq_low[0], ri_cq_high[0])
-                 + product_sum(rq_ci_low[1], rq_ci_high[1]) - product_sum(ri_cq_low[1], ri_cq_high[1]);
+        pair_re <= (34'(k1[0]) - 34'(k3[0])) + (34'(k1[1]) - 34'(k3[1]));
+        pair_im <= (34'(k1[0]) - 34'(k2[0])) + (34'(k1[1]) - 34'(k2[1]));
         pair_ref <= square_sum(ri_square[0]) + square_sum(rq_square[0])
                   + square_sum(ri_square[1]) + square_sum(rq_square[1]);
     end
