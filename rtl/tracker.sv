@@ -133,7 +133,6 @@ module tracker #(
     logic signed [16:0] norm_im;
     logic [15:0]        norm_cur;
     logic [15:0]        norm_ref;
-    logic [15:0]        norm_product_high;
     logic               low_quality;
     logic [7:0]         quality;
     logic signed [16:0] next_factor_a;
@@ -339,17 +338,18 @@ module tracker #(
         .norm_im          (norm_im),
         .norm_cur         (norm_cur),
         .norm_ref         (norm_ref),
-        .norm_product_high(norm_product_high),
         .product          (product),
+        .threshold        (threshold),
         .low_quality      (low_quality),
         .quality          (quality)
     );
 
-    // Share one 17 x 17 multiplier across the pass. Its factors are loaded by
-    // phase: 1 and 2 squares, 3 Qd, 6 and 7 QT * Qd by halves, 8 F * o, 10 scale
-    // by R. The product is ready three cycles after the load.
+    // Take QT of the pass's lane, whose decision falls in the next slot
     assign threshold = slot_lane ? pass_quality_threshold[0] : pass_quality_threshold[1];
 
+    // Share one 17 x 17 multiplier across the pass. Its factors are loaded by
+    // phase: 1 and 2 squares, 3 Qd, 8 F * o, 10 scale by R. The product is
+    // ready three cycles after the load.
     always_comb begin
         next_factor_a = 17'sd0;
         next_factor_b = 17'sd0;
@@ -366,14 +366,6 @@ module tracker #(
             4'd3: begin
                 next_factor_a = {1'b0, norm_cur};
                 next_factor_b = {1'b0, norm_ref};
-            end
-            4'd6: begin
-                next_factor_a = {9'd0, threshold};
-                next_factor_b = {1'b0, product[15:0]};
-            end
-            4'd7: begin
-                next_factor_a = {9'd0, threshold};
-                next_factor_b = {1'b0, norm_product_high};
             end
             4'd8: begin
                 next_factor_a = {1'b0, slot_lane ? pass_nco_freq[1] : pass_nco_freq[0]};

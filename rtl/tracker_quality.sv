@@ -13,9 +13,9 @@ module tracker_quality (
     output logic signed [16:0] norm_im,
     output logic [15:0]        norm_cur,
     output logic [15:0]        norm_ref,
-    output logic [15:0]        norm_product_high,
     input  logic signed [33:0] product,
 
+    input  logic [7:0]         threshold,
     output logic               low_quality,
     output logic [7:0]         quality
 );
@@ -25,8 +25,6 @@ module tracker_quality (
 
     logic [33:0] power;
     logic [31:0] norm_product;
-    logic [23:0] threshold_low;
-    logic [39:0] threshold;
     logic        saturated;
     logic        empty;
     logic        first_step;
@@ -60,7 +58,7 @@ module tracker_quality (
         end
     end
 
-    // Collect P, Qd and QT * Qd from the shared multiplier
+    // Collect P and Qd from the shared multiplier
     always_ff @(posedge clk) begin
         case (phase)
             4'd4: begin
@@ -74,21 +72,10 @@ module tracker_quality (
                 saturated <= power >= 34'(product[31:0]);
                 empty <= product[31:0] == 32'd0;
             end
-            4'd9: begin
-                threshold_low <= product[23:0];
-            end
-            4'd10: begin
-                threshold <= 40'(threshold_low) + {product[23:0], 16'd0};
-            end
-            4'd11: begin
-                low_quality <= empty || {power, 8'd0} < 42'(threshold);
-            end
             default: begin
             end
         endcase
     end
-
-    assign norm_product_high = norm_product[31:16];
 
     // Divide 256 P by Qd one bit a cycle, while P < Qd. The first step takes
     // P and Qd straight from their registers so that the quotient is ready
@@ -106,5 +93,10 @@ module tracker_quality (
     end
 
     assign quality = empty ? 8'd0 : (saturated ? 8'd255 : quotient);
+
+    // Compare the quality with QT instead of 256 P with QT * Qd. The two agree
+    // for an 8-bit QT, because floor(256 P / Qd) < QT exactly when
+    // 256 P < QT * Qd, and a saturated quality is never below QT.
+    assign low_quality = empty || quality < threshold;
 
 endmodule
