@@ -71,7 +71,7 @@ dse             top       instances only
 rf_front        lane      input registers, rate and line checks, window close events
 nco_mixer       lane      phase accumulator, sine and cosine table, two multipliers
 decimator       lane      polyphase low-pass filter, decimate by 4, FIR_TAPS taps
-cf_estimator    lane      lag-one autocorrelation per window, its angle, reciprocal of the center frequency
+cf_estimator    lane      lag-one autocorrelation and energy per window, reciprocal of the center frequency
 buffer_ctrl     lane      current and reference rings, write queues, reference handshake, write-back
 tracker         shared    scheduler, address generation, read pipeline, correlator, CORDIC, scale, decision
 seed_store      lane      seed SRAM, read-ahead and write of each window's final offset and quality
@@ -194,6 +194,8 @@ limited below to ``f' = max(f, 1024)``. The reciprocal is
     ``R = floor(2^24 / f')``
 
 which is at most 16384 and is the carrier period in 2^-8 baseband samples.
+The estimator also sums the window's energy ``Ec`` (see `One pass`_) and
+hands it to the tracker together with R.
 
 Angle
 -----
@@ -272,7 +274,8 @@ offset o computes the following.
    ``Cim = sum of Qr(r0 + i) Ic(m0 + i) - Ir(r0 + i) Qc(m0 + i)``
 
    ``Ec = sum of Ic^2 + Qc^2`` and ``Er = sum of Ir^2 + Qr^2`` over the same
-   samples.
+   samples. Ec is the same in every pass of a window, so the estimator
+   computes it once per window and the window's record carries it.
 3. Quality. Let b be the bit length of max(Ec, Er) and ``sh = max(0, b - 16)``.
    With ``P = (Cre >>> sh)^2 + (Cim >>> sh)^2`` and
    ``Qd = (Ec >> sh) * (Er >> sh)``, the quality is
