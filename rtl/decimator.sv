@@ -17,52 +17,61 @@ module decimator #(
 );
 
     // Size the datapath. Every input sample adds into GROUPS open outputs
-    // for I and Q, and its products are spread over MULTIPLIERS in three
-    // issue cycles.
+    // for I and Q. Product u goes to multiplier u % MULTIPLIERS in slot
+    // u / MULTIPLIERS, so both products of group 0 issue in slot 0. A sum
+    // of FIR_TAPS products of at most 2^30 needs SUM_WIDTH signed bits.
     localparam int GROUPS = (FIR_TAPS + 3) / 4;
     localparam int PRODUCTS = 2 * GROUPS;
     localparam int MULTIPLIERS = (PRODUCTS + 2) / 3;
-    localparam int SUM_WIDTH = 32 + $clog2(FIR_TAPS);
+    localparam int SUM_WIDTH = 31 + $clog2(FIR_TAPS);
+    localparam int LOW_WIDTH = (SUM_WIDTH + 1) / 2;
 
-    logic signed [15:0]          staged [FIR_TAPS];
-    logic signed [15:0]          active [FIR_TAPS];
+    logic signed [15:0]   coef [FIR_TAPS];
+    logic signed [15:0]   near_coef [4];
 
-    logic signed [15:0]          hold_i;
-    logic signed [15:0]          hold_q;
-    logic [1:0]                  phase;
+    logic signed [15:0]   hold_i;
+    logic signed [15:0]   hold_q;
+    logic [1:0]           phase;
+    logic [3:0]           phase_select;
+    logic                 issue_valid;
+    logic [1:0]           issue_slot;
+    logic [2:0]           slot_select;
+    logic                 issue_first;
 
-    logic                        issue_valid;
-    logic [1:0]                  issue_slot;
-    logic                        issue_first;
-    logic                        operand_valid;
-    logic [1:0]                  operand_slot;
-    logic [1:0]                  operand_phase;
-    logic                        operand_first;
-    logic                        product_valid;
-    logic [1:0]                  product_slot;
-    logic [1:0]                  product_phase;
-    logic                        product_first;
+    logic [15:0]          factor [MULTIPLIERS];
+    logic [15:0]          multiplicand [MULTIPLIERS];
+    logic [15:0]          operand_factor [MULTIPLIERS];
+    logic [15:0]          operand_multiplicand [MULTIPLIERS];
+    logic                 operand_valid;
+    logic [1:0]           operand_slot;
+    logic [1:0]           operand_phase;
+    logic                 operand_first;
+    logic [SUM_WIDTH-1:0] sum_row [MULTIPLIERS];
+    logic [SUM_WIDTH-1:0] carry_row [MULTIPLIERS];
 
-    logic signed [15:0]          issue_coef [MULTIPLIERS];
-    logic signed [15:0]          issue_sample [MULTIPLIERS];
-    logic signed [15:0]          operand_coef [MULTIPLIERS];
-    logic signed [15:0]          operand_sample [MULTIPLIERS];
-    logic signed [24:0]          product_low [MULTIPLIERS];
-    logic signed [23:0]          product_high [MULTIPLIERS];
+    logic                 shift_ahead;
+    logic [1:0]           shift;
+    logic                 finish;
+    logic                 start;
+    logic [MULTIPLIERS-1:0] clear;
+    logic [MULTIPLIERS-1:0] turn;
 
-    logic signed [SUM_WIDTH-1:0] partial [PRODUCTS];
-    logic signed [SUM_WIDTH-1:0] addend [MULTIPLIERS];
-    logic signed [SUM_WIDTH-1:0] sum [MULTIPLIERS];
-    logic signed [SUM_WIDTH-1:0] updated [PRODUCTS];
+    logic [SUM_WIDTH-1:0] ring [MULTIPLIERS][3];
+    logic                 ring_carry [MULTIPLIERS][3];
+    logic [SUM_WIDTH-1:0] merged_sum [MULTIPLIERS];
+    logic [SUM_WIDTH-1:0] merged_carry [MULTIPLIERS];
+    logic [SUM_WIDTH-1:0] total [MULTIPLIERS];
+    logic                 total_carry [MULTIPLIERS];
+    logic [SUM_WIDTH-1:0] moved [MULTIPLIERS][3];
+    logic                 moved_carry [MULTIPLIERS][3];
 
-    logic                        restart;
-    logic                        finish;
-    logic                        finished;
-    logic                        finished_first;
-    logic                        shift;
-    logic                        first_pending;
-    logic [15:0]                 result_i;
-    logic [15:0]                 result_q;
+    logic                 finished;
+    logic                 finished_first;
+    logic                 first_pending;
+    logic [SUM_WIDTH-1:0] completed_i;
+    logic [SUM_WIDTH-1:0] completed_q;
+    logic [15:0]          result_i;
+    logic [15:0]          result_q;
 
     // Map product u of an input of phase r to its tap, or -1 beyond the filter
     function automatic int tap_of(int u, int r);
@@ -71,26 +80,121 @@ module decimator #(
         return tap < FIR_TAPS ? tap : -1;
     endfunction
 
-    // Clamp a scaled sum to 16 bits
-    function automatic logic [15:0] saturate(logic signed [SUM_WIDTH-16:0] scaled);
-        if (scaled > 32767) begin
-            return 16'h7fff;
-        end else if (scaled < -32768) begin
-            return 16'h8000;
+    // Count the products of multiplier k, which is the length of its ring
+    function automatic int ring_length(int k);
+        int length;
+        length = 0;
+        for (int s = 0; s < 3; s++) begin
+            if (k + MULTIPLIERS * s < PRODUCTS) begin
+                length++;
+            end
         end
-        return scaled[15:0];
+        return length;
     endfunction
 
-    // Load the next line's taps, and switch to them when its first sample
-    // arrives. The previous line's last samples are then still in the
-    // multipliers, and they must finish with the taps of their own line.
-    always_ff @(posedge clk) begin
-        for (int t = 0; t < FIR_TAPS; t++) begin
-            if (fe_load) begin
-                staged[t] <= cfg_coef[16*t +: 16];
+    // Locate the sum that moves to position q of ring k at the shift
+    function automatic int source_ring(int k, int q);
+        return (k + MULTIPLIERS * q + 2) % MULTIPLIERS;
+    endfunction
+
+    function automatic int source_position(int k, int q);
+        return (k + MULTIPLIERS * q + 2) / MULTIPLIERS;
+    endfunction
+
+    // Add three rows bit by bit into a sum row and a carry row
+    function automatic logic [2*SUM_WIDTH-1:0] compress(
+        logic [SUM_WIDTH-1:0] a,
+        logic [SUM_WIDTH-1:0] b,
+        logic [SUM_WIDTH-1:0] c
+    );
+        logic [SUM_WIDTH-1:0] sum;
+        logic [SUM_WIDTH-1:0] carry;
+        sum = a ^ b ^ c;
+        carry = ((a & b) | (a & c) | (b & c)) << 1;
+        return {carry, sum};
+    endfunction
+
+    // Multiply in radix-4 Booth digits of the factor and reduce the eight
+    // partial products to a sum row and a carry row. Each partial product
+    // carries its inverted sign bit, and one constant row replaces all the
+    // sign extensions. The rows add up to the product modulo 2^SUM_WIDTH.
+    function automatic logic [2*SUM_WIDTH-1:0] product_rows(
+        logic [15:0] factor_bits,
+        logic [15:0] multiplicand_bits
+    );
+        logic [16:0]               bits;
+        logic [16:0]               chosen;
+        logic [16:0]               partial;
+        logic                      one;
+        logic                      two;
+        logic [7:0]                negative;
+        logic [9*SUM_WIDTH-1:0]    rows;
+        logic [6*SUM_WIDTH-1:0]    first_level;
+        logic [4*SUM_WIDTH-1:0]    second_level;
+        logic [3*SUM_WIDTH-1:0]    third_level;
+
+        bits = {factor_bits, 1'b0};
+        rows = '0;
+
+        // Select 0, x or 2x for each digit and invert it when negative
+        for (int j = 0; j < 8; j++) begin
+            one = bits[2*j+1] ^ bits[2*j];
+            two = (bits[2*j+2] && !bits[2*j+1] && !bits[2*j]) || (!bits[2*j+2] && bits[2*j+1] && bits[2*j]);
+            negative[j] = bits[2*j+2];
+            chosen = '0;
+            if (one) begin
+                chosen = {multiplicand_bits[15], multiplicand_bits};
+            end else if (two) begin
+                chosen = {multiplicand_bits, 1'b0};
             end
-            if (mix_valid && mix_first) begin
-                active[t] <= staged[t];
+            partial = chosen ^ {17{negative[j]}};
+            rows[SUM_WIDTH*j +: SUM_WIDTH] = rows[SUM_WIDTH*j +: SUM_WIDTH]
+                | (SUM_WIDTH'({!partial[16], partial[15:0]}) << (2 * j));
+            rows[SUM_WIDTH*(j+1) + 2*j] = negative[j];
+        end
+
+        // Add the sign constant, which leaves bit 14 of its row free
+        for (int j = 0; j < 8; j++) begin
+            rows[SUM_WIDTH*8 +: SUM_WIDTH] = rows[SUM_WIDTH*8 +: SUM_WIDTH] - (SUM_WIDTH'(1) << (16 + 2 * j));
+        end
+
+        // Reduce nine rows to two
+        for (int i = 0; i < 3; i++) begin
+            first_level[2*SUM_WIDTH*i +: 2*SUM_WIDTH] = compress(rows[3*SUM_WIDTH*i +: SUM_WIDTH],
+                rows[3*SUM_WIDTH*i+SUM_WIDTH +: SUM_WIDTH], rows[3*SUM_WIDTH*i+2*SUM_WIDTH +: SUM_WIDTH]);
+        end
+        for (int i = 0; i < 2; i++) begin
+            second_level[2*SUM_WIDTH*i +: 2*SUM_WIDTH] = compress(first_level[3*SUM_WIDTH*i +: SUM_WIDTH],
+                first_level[3*SUM_WIDTH*i+SUM_WIDTH +: SUM_WIDTH], first_level[3*SUM_WIDTH*i+2*SUM_WIDTH +: SUM_WIDTH]);
+        end
+        third_level[0 +: 2*SUM_WIDTH] = compress(second_level[0 +: SUM_WIDTH],
+            second_level[SUM_WIDTH +: SUM_WIDTH], second_level[2*SUM_WIDTH +: SUM_WIDTH]);
+        third_level[2*SUM_WIDTH +: SUM_WIDTH] = second_level[3*SUM_WIDTH +: SUM_WIDTH];
+        return compress(third_level[0 +: SUM_WIDTH], third_level[SUM_WIDTH +: SUM_WIDTH],
+            third_level[2*SUM_WIDTH +: SUM_WIDTH]);
+    endfunction
+
+    // Clamp a scaled sum to 16 bits
+    function automatic logic [15:0] saturate(logic [SUM_WIDTH-1:0] value);
+        if (value[SUM_WIDTH-1:30] == '0 || value[SUM_WIDTH-1:30] == '1) begin
+            return value[30:15];
+        end
+        return value[SUM_WIDTH-1] ? 16'h8000 : 16'h7fff;
+    endfunction
+
+    // Load the next line's taps, and switch taps 0 to 3 to them when its
+    // first sample arrives. The previous line's last samples are then still
+    // in the mixer. Only their products of group 0 can reach an output that
+    // completes, and those use no other tap.
+    always_ff @(posedge clk) begin
+        if (fe_load) begin
+            for (int t = 0; t < FIR_TAPS; t++) begin
+                coef[t] <= cfg_coef[16*t +: 16];
+            end
+        end
+        if (mix_valid && mix_first) begin
+            for (int t = 0; t < 4; t++) begin
+                near_coef[t] <= coef[t];
             end
         end
     end
@@ -124,17 +228,32 @@ module decimator #(
         end
     end
 
-    // Select operands of each multiplier
+    // Keep slot and phase one-hot for the operand selects
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_select <= '0;
+            slot_select <= '0;
+        end else if (mix_valid) begin
+            phase_select <= mix_first ? 4'b0001 : {phase_select[2:0], phase_select[3]};
+            slot_select <= 3'b001;
+        end else begin
+            slot_select <= {slot_select[1:0], 1'b0};
+        end
+    end
+
+    // Select operands
     always_comb begin
         for (int k = 0; k < MULTIPLIERS; k++) begin
-            issue_coef[k] = '0;
-            issue_sample[k] = '0;
+            factor[k] = '0;
+            multiplicand[k] = '0;
             for (int s = 0; s < 3; s++) begin
-                if (k + MULTIPLIERS * s < PRODUCTS && issue_slot == 2'(s)) begin
-                    issue_sample[k] = (k + MULTIPLIERS * s) % 2 == 1 ? hold_q : hold_i;
+                if (k + MULTIPLIERS * s < PRODUCTS && slot_select[s]) begin
+                    factor[k] = factor[k] | ((k + MULTIPLIERS * s) % 2 == 1 ? hold_q : hold_i);
                     for (int r = 0; r < 4; r++) begin
-                        if (tap_of(k + MULTIPLIERS * s, r) >= 0 && phase == 2'(r)) begin
-                            issue_coef[k] = issue_coef[k] | active[tap_of(k + MULTIPLIERS * s, r)];
+                        if (tap_of(k + MULTIPLIERS * s, r) >= 4 && phase_select[r]) begin
+                            multiplicand[k] = multiplicand[k] | coef[tap_of(k + MULTIPLIERS * s, r)];
+                        end else if (tap_of(k + MULTIPLIERS * s, r) >= 0 && phase_select[r]) begin
+                            multiplicand[k] = multiplicand[k] | near_coef[tap_of(k + MULTIPLIERS * s, r)];
                         end
                     end
                 end
@@ -144,90 +263,144 @@ module decimator #(
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < MULTIPLIERS; k++) begin
-            operand_coef[k] <= issue_coef[k];
-            operand_sample[k] <= issue_sample[k];
+            operand_factor[k] <= factor[k];
+            operand_multiplicand[k] <= multiplicand[k];
         end
     end
 
-    // Multiply by the low and high coefficient bytes apart, to keep a
-    // multiplier stage well inside the clock period
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < MULTIPLIERS; k++) begin
-            product_low[k] <= operand_sample[k] * $signed({1'b0, operand_coef[k][7:0]});
-            product_high[k] <= operand_sample[k] * $signed(operand_coef[k][15:8]);
-        end
-    end
-
-    // Carry slot tags along the pipeline
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_valid <= 1'b0;
             operand_slot <= '0;
             operand_phase <= '0;
             operand_first <= 1'b0;
-            product_valid <= 1'b0;
-            product_slot <= '0;
-            product_phase <= '0;
-            product_first <= 1'b0;
         end else begin
             operand_valid <= issue_valid;
             operand_slot <= issue_slot;
             operand_phase <= phase;
             operand_first <= issue_first;
-            product_valid <= operand_valid;
-            product_slot <= operand_slot;
-            product_phase <= operand_phase;
-            product_first <= operand_first;
         end
     end
 
-    // Accumulate. Slot 0 of a line's first sample starts from zero, slot 0
-    // of phase 3 completes the oldest output, and slot 2 of phase 3 moves
-    // every open output one place down.
-    assign restart = product_valid && product_first && product_slot == 2'd0;
-    assign finish = product_valid && product_phase == 2'd3 && product_slot == 2'd0;
-    assign shift = product_valid && product_phase == 2'd3 && product_slot == 2'd2;
-
-    always_comb begin
+    // Register each product as a sum row and a carry row
+    always_ff @(posedge clk) begin
         for (int k = 0; k < MULTIPLIERS; k++) begin
-            addend[k] = '0;
-            for (int s = 0; s < 3; s++) begin
-                if (k + MULTIPLIERS * s < PRODUCTS && product_slot == 2'(s) && !restart) begin
-                    addend[k] = partial[k + MULTIPLIERS * s];
+            {carry_row[k], sum_row[k]} <= product_rows(operand_factor[k], operand_multiplicand[k]);
+        end
+    end
+
+    // Decode the ring controls along with the products. A sum starts from
+    // zero at its first product: every sum on a line's first sample, and the
+    // last group on each phase 0 sample. The head is cleared as it enters
+    // position 0, one cycle before its add, so clear is decoded a stage
+    // earlier than the others. The shift reaches every sum, so it is decoded
+    // from both stages and each copy drives half of the rings. Two copies
+    // decoded alike would be merged in synthesis.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shift_ahead <= 1'b0;
+            shift <= '0;
+            finish <= 1'b0;
+            start <= 1'b0;
+            clear <= '0;
+            turn <= '0;
+        end else begin
+            shift_ahead <= issue_valid && phase == 2'd3 && issue_slot == 2'd2;
+            shift[0] <= operand_valid && operand_phase == 2'd3 && operand_slot == 2'd2;
+            shift[1] <= shift_ahead;
+            finish <= operand_valid && operand_phase == 2'd3 && operand_slot == 2'd0;
+            start <= operand_valid && operand_first && operand_slot == 2'd0;
+            for (int k = 0; k < MULTIPLIERS; k++) begin
+                clear[k] <= issue_first && issue_slot < 2'(ring_length(k));
+                turn[k] <= operand_slot < 2'(ring_length(k));
+                for (int s = 0; s < 3; s++) begin
+                    if (k + MULTIPLIERS * s >= PRODUCTS - 2 && k + MULTIPLIERS * s < PRODUCTS && issue_slot == 2'(s)
+                        && phase == 2'd0) begin
+                        clear[k] <= 1'b1;
+                    end
                 end
             end
-            sum[k] = addend[k] + SUM_WIDTH'(product_low[k]) + (SUM_WIDTH'(product_high[k]) <<< 8);
         end
     end
 
+    // Accumulate in one ring of partial sums per multiplier. The ring turns
+    // at each of its slots, so that the sum of the slot's product is always
+    // at the head, and the new sum goes in at the tail.
+    //
+    // Each sum is kept as two halves with the carry between them pending,
+    // so that no add runs over more than LOW_WIDTH bits. The pending carry
+    // goes into the upper half at the next add, and into the result when
+    // the output completes.
     always_comb begin
-        for (int u = 0; u < PRODUCTS; u++) begin
-            if (product_valid && product_slot == 2'(u / MULTIPLIERS)) begin
-                updated[u] = sum[u % MULTIPLIERS];
-            end else if (restart) begin
-                updated[u] = '0;
-            end else begin
-                updated[u] = partial[u];
+        for (int k = 0; k < MULTIPLIERS; k++) begin
+            {merged_carry[k], merged_sum[k]} = compress(ring[k][0], sum_row[k], carry_row[k]);
+            {total_carry[k], total[k][LOW_WIDTH-1:0]} = (LOW_WIDTH+1)'(merged_sum[k][LOW_WIDTH-1:0])
+                + (LOW_WIDTH+1)'(merged_carry[k][LOW_WIDTH-1:0]);
+            total[k][SUM_WIDTH-1:LOW_WIDTH] = merged_sum[k][SUM_WIDTH-1:LOW_WIDTH]
+                + merged_carry[k][SUM_WIDTH-1:LOW_WIDTH] + (SUM_WIDTH-LOW_WIDTH)'(ring_carry[k][0]);
+        end
+    end
+
+    // Move every open output one group down after slot 2 of phase 3. At
+    // that point a ring of three holds its slot 0 and 1 sums at positions
+    // 1 and 2 and takes its slot 2 sum from the adder. A ring of two is
+    // back in order. Positions of the last group keep turning, since they
+    // restart from zero anyway.
+    always_comb begin
+        for (int k = 0; k < MULTIPLIERS; k++) begin
+            for (int q = 0; q < 3; q++) begin
+                moved[k][q] = '0;
+                moved_carry[k][q] = 1'b0;
+                if (q < ring_length(k) && k + MULTIPLIERS * q + 2 < PRODUCTS) begin
+                    if (ring_length(source_ring(k, q)) < 3) begin
+                        moved[k][q] = ring[source_ring(k, q)][source_position(k, q)];
+                        moved_carry[k][q] = ring_carry[source_ring(k, q)][source_position(k, q)];
+                    end else if (source_position(k, q) == 2) begin
+                        moved[k][q] = total[source_ring(k, q)];
+                        moved_carry[k][q] = total_carry[source_ring(k, q)];
+                    end else begin
+                        moved[k][q] = ring[source_ring(k, q)][source_position(k, q) + 1];
+                        moved_carry[k][q] = ring_carry[source_ring(k, q)][source_position(k, q) + 1];
+                    end
+                end
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        for (int u = 0; u < PRODUCTS; u++) begin
-            if (!shift) begin
-                partial[u] <= updated[u];
-            end else if (u + 2 < PRODUCTS) begin
-                partial[u] <= updated[u + 2];
-            end else begin
-                partial[u] <= '0;
+        for (int k = 0; k < MULTIPLIERS; k++) begin
+            if (ring_length(k) == 3 || turn[k]) begin
+                for (int q = 0; q < ring_length(k) - 1; q++) begin
+                    ring[k][q] <= ring[k][q+1];
+                    ring_carry[k][q] <= ring_carry[k][q+1];
+                end
+                ring[k][ring_length(k)-1] <= total[k];
+                ring_carry[k][ring_length(k)-1] <= total_carry[k];
+            end
+            for (int q = 0; q < ring_length(k); q++) begin
+                if (shift[k % 2] && k + MULTIPLIERS * q + 2 < PRODUCTS) begin
+                    ring[k][q] <= moved[k][q];
+                    ring_carry[k][q] <= moved_carry[k][q];
+                end
+            end
+            if (clear[k]) begin
+                ring[k][0] <= '0;
+                ring_carry[k][0] <= 1'b0;
             end
         end
     end
 
-    // Saturate the completed output a cycle later, from the partial sums.
-    // They keep it until the shift two cycles on, or a restart one cycle on.
-    assign result_i = saturate(partial[0][SUM_WIDTH-1:15]);
-    assign result_q = saturate(partial[1][SUM_WIDTH-1:15]);
+    // Saturate the completed output a cycle later. It then sits at the
+    // tail of rings 0 and 1, which always have three positions, until the
+    // shift. Its pending carry goes in first.
+    always_comb begin
+        completed_i = ring[0][2];
+        completed_q = ring[1][2];
+        completed_i[SUM_WIDTH-1:LOW_WIDTH] = ring[0][2][SUM_WIDTH-1:LOW_WIDTH] + (SUM_WIDTH-LOW_WIDTH)'(ring_carry[0][2]);
+        completed_q[SUM_WIDTH-1:LOW_WIDTH] = ring[1][2][SUM_WIDTH-1:LOW_WIDTH] + (SUM_WIDTH-LOW_WIDTH)'(ring_carry[1][2]);
+        result_i = saturate(completed_i);
+        result_q = saturate(completed_q);
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -237,7 +410,7 @@ module decimator #(
             bb_valid <= 1'b0;
             bb_first <= 1'b0;
         end else begin
-            if (restart) begin
+            if (start) begin
                 first_pending <= 1'b1;
             end else if (finish) begin
                 first_pending <= 1'b0;
