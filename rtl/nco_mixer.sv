@@ -33,14 +33,89 @@ module nco_mixer (
     logic [7:0]         offset;
     logic [8:0]         table_address;
     logic [14:0]        table_magnitude;
-    logic signed [15:0] table_value;
-    logic signed [15:0] product;
+    logic [14:0]        magnitude;
+    logic               negative;
+
+    logic [30:0]        sum_row;
+    logic [30:0]        carry_row;
+
+    // Keep only the carry out of the lower sum
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0]        lower_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:0]        upper_sum;
+    logic [15:0]        upper_carry;
+    logic               lower_carry;
+    logic [15:0]        product;
     logic signed [15:0] in_phase;
 
-    // Keep bits 30:15 of the product, the others are never used
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [31:0] multiplied;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Add three rows bit by bit into a sum row and a carry row
+    function automatic logic [61:0] compress(logic [30:0] a, logic [30:0] b, logic [30:0] c);
+        logic [30:0] sum;
+        logic [30:0] carry;
+        sum = a ^ b ^ c;
+        carry = ((a & b) | (a & c) | (b & c)) << 1;
+        return {carry, sum};
+    endfunction
+
+    // Multiply in radix-4 Booth digits of the factor, negated when asked,
+    // and reduce the eight partial products to a sum row and a carry row.
+    // Negating every digit negates the product, so the table keeps only
+    // magnitudes. Each partial product carries its inverted sign bit, and
+    // one constant row replaces all the sign extensions. The rows add up to
+    // the product modulo 2^31.
+    function automatic logic [61:0] product_rows(
+        logic [15:0] factor_bits,
+        logic        negate,
+        logic [15:0] multiplicand_bits
+    );
+        logic [16:0]  bits;
+        logic [16:0]  chosen;
+        logic [16:0]  partial;
+        logic         one;
+        logic         two;
+        logic [7:0]   negative_digit;
+        logic [278:0] rows;
+        logic [185:0] first_level;
+        logic [123:0] second_level;
+        logic [92:0]  third_level;
+
+        bits = {factor_bits, 1'b0};
+        rows = '0;
+
+        // Select 0, x or 2x for each digit and invert it when negative
+        for (int j = 0; j < 8; j++) begin
+            one = bits[2*j+1] ^ bits[2*j];
+            two = (bits[2*j+2] && !bits[2*j+1] && !bits[2*j]) || (!bits[2*j+2] && bits[2*j+1] && bits[2*j]);
+            negative_digit[j] = bits[2*j+2] ^ negate;
+            chosen = '0;
+            if (one) begin
+                chosen = {multiplicand_bits[15], multiplicand_bits};
+            end else if (two) begin
+                chosen = {multiplicand_bits, 1'b0};
+            end
+            partial = chosen ^ {17{negative_digit[j]}};
+            rows[31*j +: 31] = rows[31*j +: 31] | (31'({!partial[16], partial[15:0]}) << (2 * j));
+            rows[31*(j+1) + 2*j] = negative_digit[j];
+        end
+
+        // Add the sign constant, which leaves bit 14 of its row free
+        for (int j = 0; j < 8; j++) begin
+            rows[31*8 +: 31] = rows[31*8 +: 31] - (31'(1) << (16 + 2 * j));
+        end
+
+        // Reduce nine rows to two
+        for (int i = 0; i < 3; i++) begin
+            first_level[62*i +: 62] = compress(rows[93*i +: 31], rows[93*i+31 +: 31], rows[93*i+62 +: 31]);
+        end
+        for (int i = 0; i < 2; i++) begin
+            second_level[62*i +: 62] = compress(first_level[93*i +: 31], first_level[93*i+31 +: 31],
+                first_level[93*i+62 +: 31]);
+        end
+        third_level[0 +: 62] = compress(second_level[0 +: 31], second_level[31 +: 31], second_level[62 +: 31]);
+        third_level[62 +: 31] = second_level[93 +: 31];
+        return compress(third_level[0 +: 31], third_level[31 +: 31], third_level[62 +: 31]);
+    endfunction
 
     // Load the frequency word
     always_ff @(posedge clk or negedge rst_n) begin
@@ -107,19 +182,23 @@ module nco_mixer (
     );
 
     always_ff @(posedge clk) begin
-        if (lookup_cosine || lookup_sine) begin
-            table_value <= quadrant[1] ? -$signed({1'b0, table_magnitude}) : $signed({1'b0, table_magnitude});
-        end
+        magnitude <= table_magnitude;
+        negative <= quadrant[1];
     end
 
-    // Share one multiplier between the cosine and sine products
-    assign multiplied = sample * table_value;
+    // Share one multiplier between the cosine and sine products. Only the
+    // carry out of bits 14:0 of the rows is kept, and the upper halves are
+    // added in the next cycle.
+    assign {carry_row, sum_row} = product_rows({1'b0, magnitude}, negative, sample);
+    assign lower_sum = 16'(sum_row[14:0]) + 16'(carry_row[14:0]);
 
     always_ff @(posedge clk) begin
-        if (lookup_sine || multiply_sine) begin
-            product <= multiplied[30:15];
-        end
+        upper_sum <= sum_row[30:15];
+        upper_carry <= carry_row[30:15];
+        lower_carry <= lower_sum[15];
     end
+
+    assign product = upper_sum + upper_carry + 16'(lower_carry);
 
     always_ff @(posedge clk) begin
         if (multiply_sine) begin
