@@ -113,6 +113,12 @@ module buffer_ctrl #(
     logic [11:0] ring_protect;
     logic [11:0] ring_used;
     logic        ring_room;
+    logic [1:0]  pending_windows;
+    logic        last_line_skipped;
+    logic [2:0]  next_pairing;
+    logic        next_started;
+    logic [11:0] next_base;
+    logic        ring_idle;
 
     // Line pairing
     logic [2:0]  rf_sequence;
@@ -163,6 +169,8 @@ module buffer_ctrl #(
     logic        cur_caught_up;
     logic        hold_done;
     logic [12:0] release_start;
+    logic [12:0] reach_start;
+    logic [11:0] reach_floor;
     logic [11:0] window_far;
     logic [11:0] window_last;
 
@@ -491,12 +499,52 @@ module buffer_ctrl #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ref_ready <= 1'b0;
-            ring_protect <= 12'd0;
         end else begin
             ref_ready <= ref_queue_count <= 3'd1 && ring_room && lines_room;
-            if (release_valid) begin
-                ring_protect <= release_pointer;
-            end
+        end
+    end
+
+    // Count the windows between close and release. Two bits are enough,
+    // because the tracker holds at most two queued windows and one active.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_windows <= 2'd0;
+        end else if (window_close && !release_valid) begin
+            pending_windows <= pending_windows + 2'd1;
+        end else if (release_valid && !window_close) begin
+            pending_windows <= pending_windows - 2'd1;
+        end
+    end
+
+    // Note whether the newest RF line was skipped
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_line_skipped <= 1'b0;
+        end else if (line_skip) begin
+            last_line_skipped <= 1'b1;
+        end else if (line_start) begin
+            last_line_skipped <= 1'b0;
+        end
+    end
+
+    // Find the base of the next RF line's reference
+    assign next_pairing = ref_sequence - rf_sequence;
+    assign next_started = next_pairing != 3'd0 && next_pairing <= 3'd4;
+    assign next_base = next_started ? ref_base[rf_sequence[1:0]] : ref_next;
+
+    // The tracker never releases the words of a skipped line. While no
+    // window is pending and the newest RF line was skipped, every word
+    // behind the next line's base belongs to a finished or discarded line.
+    assign ring_idle = last_line_skipped && pending_windows == 2'd0;
+
+    // Move the protection with each release, or to the next base when idle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_protect <= 12'd0;
+        end else if (release_valid) begin
+            ring_protect <= release_pointer;
+        end else if (ring_idle) begin
+            ring_protect <= next_base;
         end
     end
 
@@ -526,6 +574,8 @@ module buffer_ctrl #(
     assign hold_done = hold_busy && hold_checked && cur_caught_up
                        && (hold_underrun || (written_margin != 12'd0 && !written_margin[11]));
     assign release_start = {2'b0, hold_index, 3'd0} + 13'd8 - 13'(OFFSET_LIMIT);
+    assign reach_start = {2'b0, hold_index, 3'd0} - 13'(OFFSET_LIMIT);
+    assign reach_floor = reach_start[12] ? hold_base : hold_base + reach_start[11:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -576,6 +626,22 @@ module buffer_ctrl #(
             window_cur_start <= hold_cur_start;
             window_ref_start <= hold_base[8:0] + {hold_index[5:0], 3'd0};
             window_release <= release_start[12] ? hold_base : hold_base + release_start[11:0];
+        end
+    end
+
+    // Check the ring against the pending windows
+    always_ff @(posedge clk) begin
+        if (window_close && !release_valid) begin
+            pending_window_room: assert (pending_windows != 2'd3);
+        end
+        if (release_valid && !window_close) begin
+            release_of_pending_window: assert (pending_windows != 2'd0);
+        end
+        if (hold_done && !hold_underrun) begin
+            window_reach_protected: assert ($signed(reach_floor - ring_protect) >= 0);
+        end
+        if (ref_pop) begin
+            ring_write_protected: assert ($signed(ref_written - ring_protect) < 512);
         end
     end
 
