@@ -81,7 +81,8 @@
       "+test=resets",
       "+test=ahb",
       "+test=phases",
-      "+test=review"
+      "+test=review",
+      "+test=disabled"
     ]
   },
   "spec": "doc/specification.rst",
