@@ -132,7 +132,7 @@ module cf_estimator_angle #(
     end
 
     // Pre-rotate into the right half plane. X >>> sh is w for X >= 0 and ~w
-    // below, so x = w + 1 and y = -(Y >>> sh) when X is negative.
+    // for X < 0, so x = w + 1 and y = -(Y >>> sh) when X is negative.
     assign x_start = 20'(x_shifted) + 20'(x_negative);
     assign y_start = (20'(y_shifted) ^ {20{x_negative ^ y_negative}}) + 20'(x_negative);
 
@@ -152,6 +152,8 @@ module cf_estimator_angle #(
     assign x_step = x >>> iteration;
     assign y_step = y >>> ~remaining;
 
+    // Turn x and y
+
     always_ff @(posedge clk) begin
         if (normalize_step) begin
             x <= x_start;
@@ -165,6 +167,7 @@ module cf_estimator_angle #(
         end
     end
 
+    // Add up the step angles
     always_ff @(posedge clk) begin
         if (normalize_step) begin
             z <= {x_negative, 15'd0};

@@ -16,10 +16,10 @@ module decimator #(
     output logic                   bb_first
 );
 
-    // Size the datapath. Every input sample adds into GROUPS open outputs
-    // for I and Q. Product u goes to multiplier u % MULTIPLIERS in slot
-    // u / MULTIPLIERS, so both products of group 0 issue in slot 0. A sum
-    // of FIR_TAPS products of at most 2^30 needs SUM_WIDTH signed bits.
+    // Size the datapath. Product u of a sample goes to multiplier
+    // u % MULTIPLIERS in slot u / MULTIPLIERS, so both products of group 0
+    // issue in slot 0. A sum of FIR_TAPS products of at most 2^30 needs
+    // SUM_WIDTH signed bits.
     localparam int GROUPS = (FIR_TAPS + 3) / 4;
     localparam int PRODUCTS = 2 * GROUPS;
     localparam int MULTIPLIERS = (PRODUCTS + 2) / 3;
@@ -80,7 +80,7 @@ module decimator #(
         return tap < FIR_TAPS ? tap : -1;
     endfunction
 
-    // Count the products of multiplier k, which is the length of its ring
+    // Count the products of multiplier k
     function automatic int ring_length(int k);
         int length;
         length = 0;
@@ -101,7 +101,7 @@ module decimator #(
         return (k + MULTIPLIERS * q + 2) / MULTIPLIERS;
     endfunction
 
-    // Add three rows bit by bit into a sum row and a carry row
+    // Add three rows into two
     function automatic logic [2*SUM_WIDTH-1:0] compress(
         logic [SUM_WIDTH-1:0] a,
         logic [SUM_WIDTH-1:0] b,
@@ -136,7 +136,7 @@ module decimator #(
         bits = {factor_bits, 1'b0};
         rows = '0;
 
-        // Select 0, x or 2x for each digit and invert it when negative
+        // Select 0, x or 2x per digit
         for (int j = 0; j < 8; j++) begin
             one = bits[2*j+1] ^ bits[2*j];
             two = (bits[2*j+2] && !bits[2*j+1] && !bits[2*j]) || (!bits[2*j+2] && bits[2*j+1] && bits[2*j]);
@@ -153,7 +153,7 @@ module decimator #(
             rows[SUM_WIDTH*(j+1) + 2*j] = negative[j];
         end
 
-        // Add the sign constant, which leaves bit 14 of its row free
+        // Add the sign constant
         for (int j = 0; j < 8; j++) begin
             rows[SUM_WIDTH*8 +: SUM_WIDTH] = rows[SUM_WIDTH*8 +: SUM_WIDTH] - (SUM_WIDTH'(1) << (16 + 2 * j));
         end
@@ -261,6 +261,7 @@ module decimator #(
         end
     end
 
+    // Register operands and tags
     always_ff @(posedge clk) begin
         for (int k = 0; k < MULTIPLIERS; k++) begin
             operand_factor[k] <= factor[k];
@@ -282,7 +283,7 @@ module decimator #(
         end
     end
 
-    // Register each product as a sum row and a carry row
+    // Multiply
     always_ff @(posedge clk) begin
         for (int k = 0; k < MULTIPLIERS; k++) begin
             {carry_row[k], sum_row[k]} <= product_rows(operand_factor[k], operand_multiplicand[k]);
@@ -324,13 +325,10 @@ module decimator #(
     end
 
     // Accumulate in one ring of partial sums per multiplier. The ring turns
-    // at each of its slots, so that the sum of the slot's product is always
-    // at the head, and the new sum goes in at the tail.
-    //
-    // Each sum is kept as two halves with the carry between them pending,
-    // so that no add runs over more than LOW_WIDTH bits. The pending carry
-    // goes into the upper half at the next add, and into the result when
-    // the output completes.
+    // at each of its slots, so the slot's sum is always at the head and
+    // needs no select. Each sum is kept as two halves with the carry between
+    // them pending, so that no add is longer than LOW_WIDTH bits. The carry
+    // goes into the upper half at the next add, or into the output.
     always_comb begin
         for (int k = 0; k < MULTIPLIERS; k++) begin
             {merged_carry[k], merged_sum[k]} = compress(ring[k][0], sum_row[k], carry_row[k]);
@@ -367,6 +365,7 @@ module decimator #(
         end
     end
 
+    // Turn, shift and clear the rings
     always_ff @(posedge clk) begin
         for (int k = 0; k < MULTIPLIERS; k++) begin
             if (ring_length(k) == 3 || turn[k]) begin
@@ -390,9 +389,8 @@ module decimator #(
         end
     end
 
-    // Saturate the completed output a cycle later. It then sits at the
-    // tail of rings 0 and 1, which always have three positions, until the
-    // shift. Its pending carry goes in first.
+    // Saturate the completed output a cycle later, from the tails of rings
+    // 0 and 1, which always have three positions
     always_comb begin
         completed_i = ring[0][2];
         completed_q = ring[1][2];
@@ -402,6 +400,7 @@ module decimator #(
         result_q = saturate(completed_q);
     end
 
+    // Flag the outputs
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_pending <= 1'b0;
@@ -422,6 +421,7 @@ module decimator #(
         end
     end
 
+    // Register the output word
     always_ff @(posedge clk) begin
         if (finished) begin
             bb_data <= {result_i, result_q};

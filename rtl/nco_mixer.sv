@@ -49,7 +49,7 @@ module nco_mixer (
     logic [15:0]        product;
     logic signed [15:0] in_phase;
 
-    // Add three rows bit by bit into a sum row and a carry row
+    // Add three rows into two
     function automatic logic [61:0] compress(logic [30:0] a, logic [30:0] b, logic [30:0] c);
         logic [30:0] sum;
         logic [30:0] carry;
@@ -83,7 +83,7 @@ module nco_mixer (
         bits = {factor_bits, 1'b0};
         rows = '0;
 
-        // Select 0, x or 2x for each digit and invert it when negative
+        // Select 0, x or 2x per digit
         for (int j = 0; j < 8; j++) begin
             one = bits[2*j+1] ^ bits[2*j];
             two = (bits[2*j+2] && !bits[2*j+1] && !bits[2*j]) || (!bits[2*j+2] && bits[2*j+1] && bits[2*j]);
@@ -99,7 +99,7 @@ module nco_mixer (
             rows[31*(j+1) + 2*j] = negative_digit[j];
         end
 
-        // Add the sign constant, which leaves bit 14 of its row free
+        // Add the sign constant
         for (int j = 0; j < 8; j++) begin
             rows[31*8 +: 31] = rows[31*8 +: 31] - (31'(1) << (16 + 2 * j));
         end
@@ -181,6 +181,7 @@ module nco_mixer (
         .value  (table_magnitude)
     );
 
+    // Register the magnitude and its sign
     always_ff @(posedge clk) begin
         magnitude <= table_magnitude;
         negative <= quadrant[1];
@@ -198,6 +199,7 @@ module nco_mixer (
         lower_carry <= lower_sum[15];
     end
 
+    // Add the upper halves and keep the cosine product
     assign product = upper_sum + upper_carry + 16'(lower_carry);
 
     always_ff @(posedge clk) begin
