@@ -85,7 +85,8 @@ module cf_estimator_angle #(
     // gives the length of ~X for negative X and of X otherwise. |X| = ~X + 1
     // is one bit longer when X is a negative power of two, 1...10...0, and
     // b then grows by one if X is also the longer operand. Both hold when
-    // no edge of either operand falls on a one of X below its sign.
+    // no edge of either operand falls on a one of X below its sign. Lengths
+    // up to 16 give no shift, so edges below bit 15 are not encoded.
     assign x_negative = x_value[WIDTH-1];
     assign y_negative = y_value[WIDTH-1];
     assign edges = (x_value[WIDTH-2:0] ^ x_value[WIDTH-1:1]) | (y_value[WIDTH-2:0] ^ y_value[WIDTH-1:1]);
@@ -93,8 +94,8 @@ module cf_estimator_angle #(
         || (y_negative && (edges & y_value[WIDTH-2:0]) == '0);
 
     always_comb begin
-        edge_length = '0;
-        for (int i = 0; i < WIDTH - 1; i++) begin
+        edge_length = 6'd15;
+        for (int i = 15; i < WIDTH - 1; i++) begin
             if (edges[i]) begin
                 edge_length = 6'(i + 1);
             end
@@ -107,7 +108,7 @@ module cf_estimator_angle #(
     // Register the shift and the zero flag in every cycle, since they follow
     // the held vector
     always_ff @(posedge clk) begin
-        zero <= edge_length == 6'd0 && !x_negative && !y_negative;
+        zero <= edges == '0 && !x_negative && !y_negative;
         coarse_shift <= shift_next[4:2];
         fine_shift <= 4'b0001 << shift_next[1:0];
     end
@@ -167,16 +168,16 @@ module cf_estimator_angle #(
         end
     end
 
-    // Add up the step angles
+    // Add up the step angles. A zero vector starts from z = 0 and keeps it.
     always_ff @(posedge clk) begin
         if (normalize_step) begin
             z <= {x_negative, 15'd0};
-        end else if (rotate_step) begin
+        end else if (rotate_step && !zero) begin
             z <= y >= 0 ? z + ALPHA[16 * remaining +: 16] : z - ALPHA[16 * remaining +: 16];
         end
     end
 
-    assign angle = zero ? 16'd0 : z;
+    assign angle = z;
 
     // Check that a new vector waits for the previous angle
     always_ff @(posedge clk) begin
