@@ -15,32 +15,62 @@ Outline
 -------
 
 The outline is sized for 52% utilization, counting the standard cells after
-scan insertion and the ten SRAMs, at the first synthesis. You read the cell
-area from the floorplan database, after the scan flip-flops and the tie cells
-are in and the synthesis buffers are gone.
+scan insertion and the ten SRAMs. You read the cell area from the floorplan
+database (``2_floorplan.odb``), after the scan flip-flops and the tie cells
+are in and the synthesis buffers are gone. The figures below are for the RTL
+of commit 8ec123b.
 
 ============================================  =====================
 Item                                          Value
 ============================================  =====================
-Standard cells at first synthesis             103,792 (217,449 with ABC buffers)
-Flip-flops                                    11,760
-Standard-cell area after scan insertion       1,676,057 µm²
+Logic cells after synthesis                   84,651 (178,122 with ABC buffers)
+Standard cells at the floorplan               85,940
+Scan flip-flops                               10,321
+Tie cells                                     1,289
+Standard-cell area at the floorplan           1,337,915 µm²
 SRAM area (10 × 416.64 × 118.78 µm)           494,885 µm²
-Core area for 52%                             4,174,888 µm²
-Core                                          2,891.52 × 1,443.96 µm
-Die                                           2,901.12 × 1,450.56 µm
+Core area for 52%                             3,524,615 µm²
+Core                                          2,649.60 × 1,323.00 µm
+Die                                           2,659.20 × 1,329.60 µm
+Utilization at the floorplan                  52.3%
 ============================================  =====================
 
-The core height is 382 rows of 3.78 µm and its width 6,024 sites of 0.48 µm,
-which gives 52.0%. The die adds 4.80 µm on the west and east sides, 3.78 µm
-at the south and 2.82 µm at the north, so that it is exactly twice as wide as
-tall.
+The die adds 4.80 µm on the west and east sides, 3.78 µm at the south and
+2.82 µm at the north, so its width is exactly twice its height when the core
+width is twice the core height plus 3.60 µm. The core height is a whole number
+of 3.78 µm rows and the core width a whole number of 0.48 µm sites, and both
+hold only for a row count of the form 4k + 2. You take the row count of that
+form that comes nearest to 52%. Here 350 rows (5,520 sites) give 52.3%, while
+354 rows would give 51.1%.
 
-The first synthesis is about 3.3 times the 31,000 cells of the plan, so the
-outline is larger than the 2,126 × 1,063 µm that the plan expected. When the
-cell count changes, you derive the outline again from the new floorplan
-database and update ``DIE_AREA`` and ``CORE_AREA``. Nothing else needs to
-change.
+When the cell count changes, you derive the outline again from the new
+floorplan database and update ``DIE_AREA`` and ``CORE_AREA``. Nothing else
+needs to change. The synthesis is still about 2.8 times the 31,000 cells of
+the plan, so the outline is larger than the 2,126 × 1,063 µm that the plan
+expected.
+
+Tie cells
+---------
+
+Every IHP flip-flop has a reset pin, so each flip-flop without a reset has
+its ``RESET_B`` tied high, and the SRAMs' unused BIST, mask and delay inputs
+are tied as well. Synthesis leaves one tie-high and one tie-low cell for all
+of these loads. The flow sets ``SKIP_REPAIR_TIE_FANOUT``, which would
+otherwise give each of the 10,005 loads a tie of its own, and
+``flow/tie_cells.tcl`` groups them instead:
+
+* At the floorplan, each tie drives up to 8 loads, the Liberty fanout limit.
+  Register bits are grouped in name order, SRAM pins per SRAM in order along
+  its pin edge, and every tied output port (the scan outputs, for one) gets a
+  tie of its own.
+* After global placement, and after the SRAM interface registers have moved
+  into their channels, the register loads are grouped again by location.
+  The groups are cut by recursive bisection, and a group whose loads span
+  more than 200 µm (width plus height) is halved again. Each tie is placed
+  at the centre of its loads, and detailed placement legalizes it.
+
+This gives about 1,300 ties in place of 11,400, and no load lies more than
+about 130 µm from its tie.
 
 SRAM placement
 --------------
@@ -71,7 +101,7 @@ The two banks of a pair are 20 µm apart, and a hard placement blockage fills
 the gap. The 40 µm between each row end and the core edge, and the gaps
 inside the pairs, have their rows removed: a row piece there would reach only
 one of the TopMetal1 supplies. The current pair and the reference pair of a
-row are 1,104.96 µm apart on the present outline. The floorplan script stops
+row are 863.04 µm apart on the present outline. The floorplan script stops
 if this middle gap falls below 200 µm.
 
 Pin-edge channels

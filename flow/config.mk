@@ -41,23 +41,30 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
+# The stock Kogge-Stone adder map stays. Booth multipliers (SYNTH_OPERATIONS_ARGS
+# = -booth) saved 11% of the logic cells but lost 0.47 ns of setup at placement.
+
 #-----------------------------------------------------------------------------
 # Floorplan
 #-----------------------------------------------------------------------------
-# Outline and core from 52% utilization at the first synthesis (see the
+# Outline and core from 52% utilization at the floorplan database (see the
 # floorplan guide). The die is exactly twice as wide as tall.
-export DIE_AREA = 0 0 2901.12 1450.56
-export CORE_AREA = 4.80 3.78 2896.32 1447.74
+export DIE_AREA = 0 0 2659.20 1329.60
+export CORE_AREA = 4.80 3.78 2654.40 1326.78
 
 export MAKE_TRACKS = $(DSE_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(DSE_ROOT)/flow/fastroute.tcl
-export POST_FLOORPLAN_TCL = $(DSE_ROOT)/flow/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(DSE_ROOT)/flow/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(DSE_ROOT)/flow/floorplan.tcl
 export TAPCELL_TCL = $(DSE_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(DSE_ROOT)/flow/pdn.tcl
 
 # Macros are placed by script; the halo only sizes the rows cut around them.
 export MACRO_PLACE_HALO = 0 0
+
+# Ties are grouped by flow/tie_cells.tcl, up to 8 loads a tie, in place of
+# one tie for every load.
+export SKIP_REPAIR_TIE_FANOUT = 1
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

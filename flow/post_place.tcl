@@ -72,6 +72,10 @@ dict for {name points} $pin_sum {
 }
 utl::info FLW 921 "Moved $moved SRAM interface cells into their channels; $shared serve SRAMs beyond one bank pair and stay."
 
+# Regroup the logic ties by location, with the interface registers in place
+source [file join [file dirname [info script]] tie_cells.tcl]
+group_ties_by_place
+
 # Clear the channels of other cells
 # The placer treats a soft blockage as a density target, so a few cells
 # still land inside. Each one moves to the nearer long edge of its channel.
