@@ -11,7 +11,6 @@ module tracker_angle (
 
     logic               measure;
     logic               normalize;
-    logic               load;
     logic               iterate;
 
     // Normalization
@@ -28,16 +27,15 @@ module tracker_angle (
     logic               zero;
     logic signed [16:0] start_x;
     logic signed [16:0] start_y;
-    logic               start_zero;
 
     // Iterations
     logic signed [19:0] x;
     logic signed [19:0] y;
+    logic signed [19:0] next_y;
     logic               frozen;
     logic [2:0]         step;
-    logic [4:0]         shift_even;
-    logic [4:0]         shift_odd;
-    logic [4:0]         shift_both;
+    logic [7:0]         step_select_x;
+    logic [7:0]         step_select_y;
     logic [19:0]        low_mask;
     logic               turn_down;
     logic [19:0]        toward_down;
@@ -62,12 +60,15 @@ module tracker_angle (
     logic [19:0]        x_minus;
     logic [19:0]        y_plus;
     logic [19:0]        y_minus;
-    logic [15:0]        mid_angle;
+    logic               rotate;
+    logic               rotated_down;
+    logic               rotated_below;
+    logic [15:0]        even_term;
+    logic [15:0]        odd_term;
 
     assign measure = phase == 4'd15;
     assign normalize = phase == 4'd0;
-    assign load = phase == 4'd1;
-    assign iterate = phase >= 4'd2 && phase <= 4'd9;
+    assign iterate = phase >= 4'd1 && phase <= 4'd8;
 
     function automatic logic [15:0] alpha(input logic [3:0] index);
         case (index)
@@ -88,6 +89,21 @@ module tracker_angle (
             4'd14:   return 16'd1;
             default: return 16'd0;
         endcase
+    endfunction
+
+    // Shift right by scale * k + offset for the one-hot select k
+    function automatic logic [19:0] shift_by_select(
+        input logic signed [19:0] value,
+        input logic [7:0]         select,
+        input int                 scale,
+        input int                 offset
+    );
+        logic [19:0] result;
+        result = '0;
+        for (int k = 0; k < 8; k++) begin
+            result = result | ({20{select[k]}} & 20'(value >>> (scale * k + offset)));
+        end
+        return result;
     endfunction
 
     // Take the bit length of |value| from ~value, which is |value| - 1, and add
@@ -119,30 +135,48 @@ module tracker_angle (
     always_ff @(posedge clk) begin
         if (measure) begin
             shift <= length > 6'd16 ? 5'(length - 6'd16) : 5'd0;
-            zero <= length == 6'd0;
-        end
-        if (normalize) begin
-            start_x <= 17'(corr_re >>> shift);
-            start_y <= 17'(corr_im >>> shift);
-            start_zero <= zero;
+            zero <= corr_re == 37'sd0 && corr_im == 37'sd0;
         end
     end
 
-    // Rotate into the right half-plane and start from minus the NCO term
+    assign start_x = 17'(corr_re >>> shift);
+    assign start_y = 17'(corr_im >>> shift);
+
+    // Rotate into the right half-plane at the start
+    always_comb begin
+        next_y = mid_below ? y_minus : y_plus;
+        if (normalize) begin
+            next_y = start_x[16] ? -20'(start_y) : 20'(start_y);
+        end
+    end
+
+    // Hold the direction in a flop of its own, apart from the sign of y,
+    // because the sign already drives the fill of every shifted copy of y.
     always_ff @(posedge clk) begin
-        if (load) begin
+        if (normalize) begin
             x <= start_x[16] ? -20'(start_x) : 20'(start_x);
-            y <= start_x[16] ? -20'(start_y) : 20'(start_y);
-            angle <= (start_x[16] ? 16'h8000 : 16'h0000) - nco_term;
-            frozen <= start_zero;
-            step <= 3'd0;
+            frozen <= zero;
         end else if (iterate) begin
             x <= mid_below ? x_minus : x_plus;
-            y <= mid_below ? y_minus : y_plus;
-            if (!frozen) begin
-                angle <= mid_angle + (mid_below ? -alpha({step, 1'b1}) : alpha({step, 1'b1}));
-            end
-            step <= step + 3'd1;
+        end
+        if (normalize || iterate) begin
+            y <= next_y;
+            turn_down <= !next_y[19];
+        end
+    end
+
+    // Keep the step one-hot in two copies, one for each of x and y, and the
+    // mask of the odd shift in a register, so that the shifters start from
+    // flops instead of a decoder and its fanout tree.
+    always_ff @(posedge clk) begin
+        if (normalize) begin
+            step_select_x <= 8'd1;
+            step_select_y <= 8'd1;
+            low_mask <= 20'h00001;
+        end else if (iterate) begin
+            step_select_x <= {step_select_x[6:0], step_select_x[7]};
+            step_select_y <= {step_select_y[6:0], step_select_y[7]};
+            low_mask <= {low_mask[17:0], 2'b11};
         end
     end
 
@@ -151,20 +185,15 @@ module tracker_angle (
     // floor((a +- b) / 2^k) = (a >> k) +- (b >> k) + a carry or borrow of the
     // low k bits, so both of its outcomes are summed while the sign of the
     // middle y settles, and that sign only selects.
-    assign shift_even = {1'b0, step, 1'b0};
-    assign shift_odd = {1'b0, step, 1'b1};
-    assign shift_both = {step, 2'b01};
-    assign low_mask = ~(20'hFFFFF << shift_odd);
-    assign turn_down = !y[19];
     assign toward_down = {20{turn_down}};
     assign toward_up = {20{!turn_down}};
 
-    assign x_even = x >>> shift_even;
-    assign y_even = y >>> shift_even;
-    assign x_odd = x >>> shift_odd;
-    assign y_odd = y >>> shift_odd;
-    assign x_both = x >>> shift_both;
-    assign y_both = y >>> shift_both;
+    assign x_even = shift_by_select(x, step_select_x, 2, 0);
+    assign y_even = shift_by_select(y, step_select_y, 2, 0);
+    assign x_odd = shift_by_select(x, step_select_x, 2, 1);
+    assign y_odd = shift_by_select(y, step_select_y, 2, 1);
+    assign x_both = shift_by_select(x, step_select_x, 4, 1);
+    assign y_both = shift_by_select(y, step_select_y, 4, 1);
 
     assign x_low = x & low_mask;
     assign y_low = y & low_mask;
@@ -189,6 +218,27 @@ module tracker_angle (
     assign y_minus = y + (x_even ^ toward_down) + x_odd + (y_both ^ toward_up)
                    + (turn_down ? {19'd0, x_carry} : {20{x_borrow}}) + 20'd1;
 
-    assign mid_angle = turn_down ? angle + alpha({step, 1'b0}) : angle - alpha({step, 1'b0});
+    // Add the two rotations of a cycle to the angle one cycle later, from
+    // registered directions, so that the middle sign drives only the x and y
+    // selects. The last update still lands in phase 9.
+    always_ff @(posedge clk) begin
+        rotate <= iterate && !frozen;
+        rotated_down <= turn_down;
+        rotated_below <= mid_below;
+    end
+
+    assign even_term = rotated_down ? alpha({step, 1'b0}) : -alpha({step, 1'b0});
+    assign odd_term = rotated_below ? -alpha({step, 1'b1}) : alpha({step, 1'b1});
+
+    // Start from minus the NCO term
+    always_ff @(posedge clk) begin
+        if (normalize) begin
+            angle <= (start_x[16] ? 16'h8000 : 16'h0000) - nco_term;
+            step <= 3'd0;
+        end else if (rotate) begin
+            angle <= angle + even_term + odd_term;
+            step <= step + 3'd1;
+        end
+    end
 
 endmodule
