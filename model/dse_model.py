@@ -30,9 +30,9 @@ def trunc_div(numerator, denominator):
     return quotient if (numerator < 0) == (denominator < 0) else -quotient
 
 
-def angle(x_in, y_in):
+def angle(x_in, y_in, skip_zero_vector=False):
     magnitude = max(abs(x_in), abs(y_in))
-    if magnitude == 0:
+    if magnitude == 0 and not skip_zero_vector:
         return 0
 
     # Normalize to 16 bits
@@ -131,7 +131,7 @@ def unpack(word):
     return wrap16(word >> 16), wrap16(word)
 
 
-def reciprocal(config, current, k):
+def reciprocal(config, current, k, skip_zero_vector=False):
     are = 0
     aim = 0
     for m in range(8 * k, 8 * k + 15):
@@ -139,7 +139,7 @@ def reciprocal(config, current, k):
         i1, q1 = current[m + 1]
         are += i1 * i0 + q1 * q0
         aim += q1 * i0 - i1 * q0
-    psi = angle(are, aim)
+    psi = angle(are, aim, skip_zero_vector)
     f = max(psi + 4 * config.freq, 1024)
     return (1 << 24) // f
 
@@ -206,13 +206,15 @@ class LineOutput:
 
 
 # Faults for the self-test: nco_sign scales the NCO-term removal (0 drops it,
-# -1 flips it), and keep_seed_offset keeps the offset that clipping replaces
+# -1 flips it), keep_seed_offset keeps the offset that clipping replaces, and
+# skip_zero_vector lets the estimator's angle iterate on a zero vector
 class LaneModel:
 
-    def __init__(self, revision="A", nco_sign=1, keep_seed_offset=False):
+    def __init__(self, revision="A", nco_sign=1, keep_seed_offset=False, skip_zero_vector=False):
         self.revision = revision
         self.nco_sign = nco_sign
         self.keep_seed_offset = keep_seed_offset
+        self.skip_zero_vector = skip_zero_vector
         self.limit = 16 if revision == "B" else 32
         self.reset()
 
@@ -227,7 +229,7 @@ class LaneModel:
                 self.seeds_valid, self.previous_windows)
 
     def copy(self):
-        other = LaneModel(self.revision, self.nco_sign, self.keep_seed_offset)
+        other = LaneModel(self.revision, self.nco_sign, self.keep_seed_offset, self.skip_zero_vector)
         other.seed_offset = list(self.seed_offset)
         other.seed_quality = list(self.seed_quality)
         other.seeds_valid = self.seeds_valid
@@ -323,7 +325,7 @@ class LaneModel:
                 result.final_offset = seed
                 result.low = True
             else:
-                recip = reciprocal(config, current, k)
+                recip = reciprocal(config, current, k, self.skip_zero_vector)
                 offset = seed
                 for number in (1, 2, 3):
                     step, clipped = self.track_pass(config, current, ref_samples, m0, offset, recip, number)

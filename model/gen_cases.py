@@ -1021,6 +1021,22 @@ def review():
             current, reference = echo(case, low, lambda z, t=top: t + 0 * z, carrier=1.25e6, sigma=16.0)
             case.line(lane, start, current, reference, [low_index], ref_param=ready if number == 0 else start - period)
             start += period
+
+    # Silence all but the last baseband sample of window 2, then all but the first of window 5. Every
+    # lag-one product of these windows is zero, so the estimator takes the angle of a zero vector, while
+    # the correlation with the reference still gives a phase.
+    time = max(l.last_cycle() for lane in case.lanes for l in lane) + D + 100
+    ready = case.setup(time, index)
+    silences = [(32 * 2 - 12, 32 * 2 + 60), (32 * 5 - 8, 32 * 5 + 64)]
+    for lane in (0, 1):
+        start = ready + 120 + 5 * lane
+        shift = 0.2 if lane == 0 else -0.4
+        for number, silence in enumerate(silences):
+            current, reference = echo(case, config, lambda z, s=shift: s + 0 * z, gap=silence)
+            case.line(lane, start, current, reference, [index], ref_param=ready if number == 0 else start - period)
+            start += period
+
+    # Check that the results show each fault
     for lane in (0, 1):
         for sign in (0, -1):
             if not sensitive(case, lane, [0, 1], nco_sign=sign):
@@ -1029,6 +1045,8 @@ def review():
             raise ValueError(f"review: lane {lane} does not detect an unclipped offset at the line end")
         if not sensitive(case, lane, [4, 6], keep_seed_offset=True):
             raise ValueError(f"review: lane {lane} does not detect an unclipped offset at the line start")
+        if not sensitive(case, lane, [7, 8], skip_zero_vector=True):
+            raise ValueError(f"review: lane {lane} does not detect the angle of a zero vector")
     return case
 
 

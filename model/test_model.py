@@ -125,6 +125,22 @@ def displaced(length, motion, seed=5):
     return [int(v) for v in np.round(trace * scale)]
 
 
+def test_zero_vector():
+    # Silence window 2 but for its last baseband sample, which leaves no lag-one product
+    cfg = config(4)
+    current = [0 if 52 <= n < 124 else v for n, v in enumerate(speckle(cfg.rf_samples, 1.0))]
+    reference = words(cfg, speckle(cfg.rf_samples, 0.0))
+    samples = model.baseband(cfg, current)
+    assert all(s == (0, 0) for s in samples[16:31]) and samples[31] != (0, 0)
+    assert model.angle(0, 0) == 0 and model.angle(0, 0, skip_zero_vector=True) != 0
+    assert model.reciprocal(cfg, samples, 2) == (1 << 24) // (4 * FREQ)
+
+    # Iterating on the zero vector must change the window's displacement
+    right = lane().run_line(cfg, current, reference).results[2]
+    wrong = LaneModel(skip_zero_vector=True).run_line(cfg, current, reference).results[2]
+    assert right.displacement != wrong.displacement, f"window 2 gives {right.displacement} either way"
+
+
 def test_seeds_and_underrun():
     cfg = config(4)
     current = speckle(cfg.rf_samples, 2.0)
