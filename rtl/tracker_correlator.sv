@@ -36,6 +36,11 @@ module tracker_correlator (
     logic signed [15:0] ref_i [2];
     logic signed [15:0] ref_q [2];
 
+    // Factors of the products, a cycle after the operands
+    logic signed [15:0] factor_cur_i [2];
+    logic signed [15:0] factor_ref_i [2];
+    logic signed [15:0] factor_ref_q [2];
+
     // Pre-added operands, by bytes
     logic [8:0]         ref_sum_low [2];
     logic signed [8:0]  ref_sum_high [2];
@@ -63,6 +68,7 @@ module tracker_correlator (
     logic signed [33:0] pair_re;
     logic signed [33:0] pair_im;
     logic [32:0]        pair_ref;
+    logic [32:0]        next_pair_ref;
 
     // Square a byte with each cross product taken once: bit i of the value
     // gives 2^(2i), and each pair i < j gives 2^(i + j + 1)
@@ -130,31 +136,36 @@ module tracker_correlator (
     // ref x conj(cur) is (k1 - k3) + j (k1 - k2).
     //
     // Add byte by byte without a carry between the bytes, as
-    // a + b = 256 (ah + bh) + (al + bl), so that the multipliers wait for one
-    // 8-bit adder only. The lower sum keeps its ninth bit, which costs one
-    // more partial-product row.
-    always_comb begin
+    // a + b = 256 (ah + bh) + (al + bl), so that each byte sum is one 8-bit
+    // adder. The lower sum keeps its ninth bit, which costs one more
+    // partial-product row. The sums are registered, so the multipliers start
+    // from flops, and the pair sum moves into the accumulator to keep the
+    // latency.
+    always_ff @(posedge clk) begin
         for (int s = 0; s < 2; s++) begin
-            ref_sum_low[s] = {1'b0, ref_i[s][7:0]} + {1'b0, ref_q[s][7:0]};
-            ref_sum_high[s] = 9'($signed(ref_i[s][15:8])) + 9'($signed(ref_q[s][15:8]));
-            cur_sum_low[s] = {1'b0, cur_i[s][7:0]} + {1'b0, cur_q[s][7:0]};
-            cur_sum_high[s] = 9'($signed(cur_i[s][15:8])) + 9'($signed(cur_q[s][15:8]));
-            cur_difference_low[s] = $signed({1'b0, cur_i[s][7:0]}) - $signed({1'b0, cur_q[s][7:0]});
-            cur_difference_high[s] = 9'($signed(cur_i[s][15:8])) - 9'($signed(cur_q[s][15:8]));
+            factor_cur_i[s] <= cur_i[s];
+            factor_ref_i[s] <= ref_i[s];
+            factor_ref_q[s] <= ref_q[s];
+            ref_sum_low[s] <= {1'b0, ref_i[s][7:0]} + {1'b0, ref_q[s][7:0]};
+            ref_sum_high[s] <= 9'($signed(ref_i[s][15:8])) + 9'($signed(ref_q[s][15:8]));
+            cur_sum_low[s] <= {1'b0, cur_i[s][7:0]} + {1'b0, cur_q[s][7:0]};
+            cur_sum_high[s] <= 9'($signed(cur_i[s][15:8])) + 9'($signed(cur_q[s][15:8]));
+            cur_difference_low[s] <= $signed({1'b0, cur_i[s][7:0]}) - $signed({1'b0, cur_q[s][7:0]});
+            cur_difference_high[s] <= 9'($signed(cur_i[s][15:8])) - 9'($signed(cur_q[s][15:8]));
+            ri_square[s] <= square_parts(ref_i[s]);
+            rq_square[s] <= square_parts(ref_q[s]);
         end
     end
 
     // Multiply
     always_ff @(posedge clk) begin
         for (int s = 0; s < 2; s++) begin
-            k1_low[s] <= cur_i[s] * $signed({1'b0, ref_sum_low[s]});
-            k1_high[s] <= cur_i[s] * ref_sum_high[s];
-            k2_low[s] <= ref_i[s] * $signed({1'b0, cur_sum_low[s]});
-            k2_high[s] <= ref_i[s] * cur_sum_high[s];
-            k3_low[s] <= ref_q[s] * cur_difference_low[s];
-            k3_high[s] <= ref_q[s] * cur_difference_high[s];
-            ri_square[s] <= square_parts(ref_i[s]);
-            rq_square[s] <= square_parts(ref_q[s]);
+            k1_low[s] <= factor_cur_i[s] * $signed({1'b0, ref_sum_low[s]});
+            k1_high[s] <= factor_cur_i[s] * ref_sum_high[s];
+            k2_low[s] <= factor_ref_i[s] * $signed({1'b0, cur_sum_low[s]});
+            k2_high[s] <= factor_ref_i[s] * cur_sum_high[s];
+            k3_low[s] <= factor_ref_q[s] * cur_difference_low[s];
+            k3_high[s] <= factor_ref_q[s] * cur_difference_high[s];
         end
     end
 
@@ -167,11 +178,14 @@ module tracker_correlator (
         end
     end
 
+    assign pair_re = (34'(k1[0]) - 34'(k3[0])) + (34'(k1[1]) - 34'(k3[1]));
+    assign pair_im = (34'(k1[0]) - 34'(k2[0])) + (34'(k1[1]) - 34'(k2[1]));
+    assign next_pair_ref = square_sum(ri_square[0]) + square_sum(rq_square[0])
+                         + square_sum(ri_square[1]) + square_sum(rq_square[1]);
+
+    // Keep the squares a cycle behind, level with the products
     always_ff @(posedge clk) begin
-        pair_re <= (34'(k1[0]) - 34'(k3[0])) + (34'(k1[1]) - 34'(k3[1]));
-        pair_im <= (34'(k1[0]) - 34'(k2[0])) + (34'(k1[1]) - 34'(k2[1]));
-        pair_ref <= square_sum(ri_square[0]) + square_sum(rq_square[0])
-                  + square_sum(ri_square[1]) + square_sum(rq_square[1]);
+        pair_ref <= next_pair_ref;
     end
 
     // Accumulate the eight pairs
