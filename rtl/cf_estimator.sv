@@ -58,6 +58,13 @@ module cf_estimator (
     logic                        to_energy;
     logic                        to_re;
     logic                        to_im;
+    logic                        term_shifted;
+    logic                        subtract_a;
+    logic                        subtract_b;
+    logic                        clear_a;
+    logic                        clear_b;
+    logic signed [SUM_WIDTH-1:0] addend_term_a;
+    logic signed [SUM_WIDTH-1:0] addend_term_b;
     logic signed [SUM_WIDTH-1:0] base_a;
     logic signed [SUM_WIDTH-1:0] base_b;
     logic signed [SUM_WIDTH-1:0] accumulated_a;
@@ -217,22 +224,38 @@ module cf_estimator (
     // into Are and the squares into the energy, adder b takes k1 and k2 into
     // Aim. The pair's position is taken at its last step, because the next
     // pair can start in the same cycle.
-    assign product_index = accumulate_step[3:1];
-    assign to_energy = product_index >= 3'd3;
-    assign to_re = product_index == 3'd0 || product_index == 3'd2;
-    assign to_im = product_index == 3'd0 || product_index == 3'd1;
-    assign block_start = pair_phase == 3'd0 && accumulate_step == 4'd0;
-    assign energy_start = (pair_phase == 3'd7 || accumulate_first) && accumulate_step == 4'd6;
-    assign term = accumulate_step[0] ? SUM_WIDTH'(product) <<< 8 : SUM_WIDTH'(product);
+    // Decode the accumulate controls a cycle early from the multiply step,
+    // so that the 36-bit adders see flops instead of a decoder. The pair
+    // position read at steps 0 and 6 is still that of the pair, because the
+    // next pair starts at select step 9 at the earliest.
+    assign product_index = multiply_step[3:1];
+    assign block_start = pair_phase == 3'd0 && multiply_step == 4'd0;
+    assign energy_start = (pair_phase == 3'd7 || multiply_first) && multiply_step == 4'd6;
+
+    always_ff @(posedge clk) begin
+        to_energy <= product_index >= 3'd3;
+        to_re <= product_index == 3'd0 || product_index == 3'd2;
+        to_im <= product_index == 3'd0 || product_index == 3'd1;
+        term_shifted <= multiply_step[0];
+        subtract_a <= product_index == 3'd2;
+        subtract_b <= product_index == 3'd1;
+        clear_a <= block_start || energy_start;
+        clear_b <= block_start;
+    end
+
+    // Subtract by inverting the term and carrying in one
+    assign term = term_shifted ? SUM_WIDTH'(product) <<< 8 : SUM_WIDTH'(product);
+    assign addend_term_a = term ^ {SUM_WIDTH{subtract_a}};
+    assign addend_term_b = term ^ {SUM_WIDTH{subtract_b}};
 
     always_comb begin
         base_a = to_energy ? partial_energy : partial_re;
-        if (block_start || energy_start) begin
+        if (clear_a) begin
             base_a = '0;
         end
-        base_b = block_start ? '0 : partial_im;
-        accumulated_a = product_index == 3'd2 ? base_a - term : base_a + term;
-        accumulated_b = product_index == 3'd1 ? base_b - term : base_b + term;
+        base_b = clear_b ? '0 : partial_im;
+        accumulated_a = base_a + addend_term_a + SUM_WIDTH'(subtract_a);
+        accumulated_b = base_b + addend_term_b + SUM_WIDTH'(subtract_b);
     end
 
     always_ff @(posedge clk) begin
