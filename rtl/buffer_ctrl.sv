@@ -131,13 +131,17 @@ module buffer_ctrl #(
     logic        ref_closed [4];
     logic        ref_line_open;
     logic [11:0] ref_open_count;
-    logic [2:0]  word_sequence;
+    logic [2:0]  open_sequence;
     logic [1:0]  closing_sequence;
-    logic [2:0]  word_pairing;
-    logic        word_paired;
-    logic        word_processed;
-    logic [11:0] word_index;
-    logic [11:0] word_line_words;
+    logic [2:0]  first_pairing;
+    logic [2:0]  open_pairing;
+    logic        first_paired;
+    logic        open_paired;
+    logic        first_processed;
+    logic        open_processed;
+    logic [11:0] open_line_words;
+    logic        first_write;
+    logic        open_write;
     logic        word_write;
     logic [2:0]  ahead;
     logic [2:0]  check_pairing;
@@ -366,15 +370,25 @@ module buffer_ctrl #(
         ref_in_first <= ref_first;
     end
 
-    // Classify the word in the port register by its line
-    assign word_sequence = ref_in_first ? ref_sequence : ref_sequence - 3'd1;
+    // Classify the word in the port register by its line. A first word
+    // belongs to the line it opens and any other word to the open line. Both
+    // cases are decided side by side from registers, and the first flag only
+    // selects, because it comes with the word and drives the queue enables.
+    assign open_sequence = ref_sequence - 3'd1;
     assign closing_sequence = ref_sequence[1:0] - 2'd1;
-    assign word_pairing = rf_sequence - word_sequence;
-    assign word_paired = word_pairing != 3'd0 && word_pairing <= 3'd4;
-    assign word_processed = rf_processed[word_sequence[1:0]];
-    assign word_index = ref_in_first ? 12'd0 : ref_open_count;
-    assign word_line_words = {1'b0, rf_windows_m1[word_sequence[1:0]], 3'd0} + 12'd16;
-    assign word_write = (ref_in_first || ref_line_open) && (!word_paired || (word_processed && word_index < word_line_words));
+    assign first_pairing = rf_sequence - ref_sequence;
+    assign open_pairing = rf_sequence - open_sequence;
+    assign first_paired = first_pairing != 3'd0 && first_pairing <= 3'd4;
+    assign open_paired = open_pairing != 3'd0 && open_pairing <= 3'd4;
+    assign first_processed = rf_processed[ref_sequence[1:0]];
+    assign open_processed = rf_processed[open_sequence[1:0]];
+    assign open_line_words = {1'b0, rf_windows_m1[open_sequence[1:0]], 3'd0} + 12'd16;
+
+    // Write a first word whenever its line is processed or not yet paired,
+    // since index 0 is always inside the line
+    assign first_write = !first_paired || first_processed;
+    assign open_write = ref_line_open && (!open_paired || (open_processed && ref_open_count < open_line_words));
+    assign word_write = ref_in_first ? first_write : open_write;
     assign ref_push = ref_in_valid && word_write;
 
     // Keep the words of a line ahead of its RF line until the pairing decides

@@ -75,7 +75,6 @@ module rf_front (
 
     // Locate the sample in its line
     assign group = sample_count[13:5];
-    assign windows = {1'b0, line_windows_m1} + 9'd1;
     assign window_end = sample_count[4:0] == 5'd31 && group != 9'd0;
     assign last_sample = accept && window_end && group == windows;
 
@@ -138,11 +137,13 @@ module rf_front (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             line_windows_m1 <= '0;
+            windows <= 9'd1;
             line_quality_threshold <= '0;
             line_alias_threshold <= '0;
             line_nco_freq <= '0;
         end else if (processed) begin
             line_windows_m1 <= cfg_line_windows_m1;
+            windows <= {1'b0, cfg_line_windows_m1} + 9'd1;
             line_quality_threshold <= cfg_quality_threshold;
             line_alias_threshold <= cfg_alias_threshold;
             line_nco_freq <= cfg_nco_freq;
