@@ -75,6 +75,8 @@ module cf_estimator (
     logic signed [SUM_WIDTH-1:0] block_re;
     logic signed [SUM_WIDTH-1:0] block_im;
     logic [34:0]                 block_energy;
+    logic signed [SUM_WIDTH-1:0] window_re;
+    logic signed [SUM_WIDTH-1:0] window_im;
     logic                        block_ready;
     logic                        energy_block_ready;
     logic                        energy_pending;
@@ -302,6 +304,14 @@ module cf_estimator (
         end
     end
 
+    // Add the two halves of the window a cycle ahead of the angle unit. At
+    // the pair's last step both halves are final, and neither changes before
+    // window_ready, so the registered sum is the window's.
+    always_ff @(posedge clk) begin
+        window_re <= block_re + partial_re;
+        window_im <= block_im + partial_im;
+    end
+
     // Take the angle of the autocorrelation
     cf_estimator_angle #(
         .WIDTH(SUM_WIDTH)
@@ -309,8 +319,8 @@ module cf_estimator (
         .clk   (clk),
         .rst_n (rst_n),
         .start (window_ready),
-        .x_in  (block_re + partial_re),
-        .y_in  (block_im + partial_im),
+        .x_in  (window_re),
+        .y_in  (window_im),
         .done  (angle_done),
         .angle (angle)
     );
