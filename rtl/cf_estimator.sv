@@ -226,6 +226,7 @@ module cf_estimator (
     // into Are and the squares into the energy, adder b takes k1 and k2 into
     // Aim. The pair's position is taken at its last step, because the next
     // pair can start in the same cycle.
+
     // Decode the accumulate controls a cycle early from the multiply step,
     // so that the 36-bit adders see flops instead of a decoder. The pair
     // position read at steps 0 and 6 is still that of the pair, because the

@@ -208,15 +208,18 @@ module tracker_angle (
     assign mid_y = y + (x_even ^ toward_down) + {19'd0, turn_down};
     assign mid_below = mid_y < 20'sd0;
 
-    // Sum the second iteration for a middle y at or above zero, and below it
+    // Sum the second iteration for a middle y at or above zero, and below it.
+    // The carry or borrow of the low bits is folded with the constant into a
+    // constant and a single carry bit, so that the compare only adds a
+    // carry-in instead of a full row.
     assign x_plus = x + (y_even ^ toward_up) + y_odd + (x_both ^ toward_down)
-                  + (turn_down ? {20{y_borrow}} : {19'd0, y_carry}) + 20'd1;
+                  + (turn_down ? 20'd0 : 20'd1) + {19'd0, turn_down ? !y_borrow : y_carry};
     assign x_minus = x + (y_even ^ toward_up) + ~y_odd + (x_both ^ toward_up)
-                   + (turn_down ? {19'd0, y_borrow} : {20{y_carry}}) + (turn_down ? 20'd1 : 20'd3);
+                   + (turn_down ? 20'd1 : 20'd2) + {19'd0, turn_down ? y_borrow : !y_carry};
     assign y_plus = y + (x_even ^ toward_down) + ~x_odd + (y_both ^ toward_down)
-                  + (turn_down ? {20{x_carry}} : {19'd0, x_borrow}) + (turn_down ? 20'd3 : 20'd1);
+                  + (turn_down ? 20'd2 : 20'd1) + {19'd0, turn_down ? !x_carry : x_borrow};
     assign y_minus = y + (x_even ^ toward_down) + x_odd + (y_both ^ toward_up)
-                   + (turn_down ? {19'd0, x_carry} : {20{x_borrow}}) + 20'd1;
+                   + (turn_down ? 20'd1 : 20'd0) + {19'd0, turn_down ? x_carry : !x_borrow};
 
     // Add the two rotations of a cycle to the angle one cycle later, from
     // registered directions, so that the middle sign drives only the x and y
