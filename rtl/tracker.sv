@@ -316,11 +316,11 @@ module tracker #(
     );
 
     // Take the current energy from the window record of the pass's lane. The
-    // quality reads it in phase 15 of the slot and phase 0 of the next one,
-    // so the lane is held in a register from phase 14 to keep the slot
-    // decode off the bit-length path.
+    // quality reads it in phases 0 and 1 of the next slot, so the lane is held
+    // in a register from phase 15 to keep the slot decode off the bit-length
+    // path.
     always_ff @(posedge clk) begin
-        if (phase == 4'd14) begin
+        if (phase == 4'd15) begin
             energy_lane <= slot_lane;
         end
     end
@@ -348,22 +348,22 @@ module tracker #(
     assign threshold = slot_lane ? pass_quality_threshold[0] : pass_quality_threshold[1];
 
     // Share one 17 x 17 multiplier across the pass. Its factors are loaded by
-    // phase: 1 and 2 squares, 3 Qd, 8 F * o, 10 scale by R. The product is
+    // phase: 2 and 3 squares, 4 Qd, 8 F * o, 11 scale by R. The product is
     // ready three cycles after the load.
     always_comb begin
         next_factor_a = 17'sd0;
         next_factor_b = 17'sd0;
         load_factors = 1'b1;
         case (phase)
-            4'd1: begin
+            4'd2: begin
                 next_factor_a = norm_re;
                 next_factor_b = norm_re;
             end
-            4'd2: begin
+            4'd3: begin
                 next_factor_a = norm_im;
                 next_factor_b = norm_im;
             end
-            4'd3: begin
+            4'd4: begin
                 next_factor_a = {1'b0, norm_cur};
                 next_factor_b = {1'b0, norm_ref};
             end
@@ -371,7 +371,7 @@ module tracker #(
                 next_factor_a = {1'b0, slot_lane ? pass_nco_freq[1] : pass_nco_freq[0]};
                 next_factor_b = 17'(signed'(slot_lane ? pass_offset[1] : pass_offset[0]));
             end
-            4'd10: begin
+            4'd11: begin
                 next_factor_a = 17'(signed'(angle));
                 next_factor_b = {2'd0, slot_lane ? pass_recip[0] : pass_recip[1]};
             end
@@ -412,7 +412,7 @@ module tracker #(
     assign near_limit = alias_high >= 18'sd0 || alias_low <= 18'sd0;
 
     always_ff @(posedge clk) begin
-        if (phase == 4'd13) begin
+        if (phase == 4'd14) begin
             delta <= product[31:16];
             whole_shift <= 7'(product[31:24] + {7'd0, product[23]});
             near_alias <= near_limit;

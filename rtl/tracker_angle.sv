@@ -66,9 +66,9 @@ module tracker_angle (
     logic [15:0]        even_term;
     logic [15:0]        odd_term;
 
-    assign measure = phase == 4'd15;
-    assign normalize = phase == 4'd0;
-    assign iterate = phase >= 4'd1 && phase <= 4'd8;
+    assign measure = phase == 4'd0;
+    assign normalize = phase == 4'd1;
+    assign iterate = phase >= 4'd2 && phase <= 4'd9;
 
     function automatic logic [15:0] alpha(input logic [3:0] index);
         case (index)
@@ -223,7 +223,7 @@ module tracker_angle (
 
     // Add the two rotations of a cycle to the angle one cycle later, from
     // registered directions, so that the middle sign drives only the x and y
-    // selects. The last update still lands in phase 9.
+    // selects. The last update lands in phase 10.
     always_ff @(posedge clk) begin
         rotate <= iterate && !frozen;
         rotated_down <= turn_down;

@@ -29,6 +29,8 @@ module tracker_correlator (
     logic        load_operands;
     logic        accumulate;
     logic        accumulate_first;
+    logic        accumulate_energy;
+    logic        accumulate_energy_first;
 
     // Operands, even and odd sample of the pair
     logic signed [15:0] cur_i [2];
@@ -65,6 +67,8 @@ module tracker_correlator (
     logic signed [32:0] k3 [2];
 
     // Sums over the pair
+    logic signed [33:0] next_pair_re;
+    logic signed [33:0] next_pair_im;
     logic signed [33:0] pair_re;
     logic signed [33:0] pair_im;
     logic [32:0]        pair_ref;
@@ -113,8 +117,10 @@ module tracker_correlator (
     endfunction
 
     assign load_operands = phase >= 4'd4 && phase <= 4'd11;
-    assign accumulate = phase >= 4'd7 && phase <= 4'd14;
-    assign accumulate_first = phase == 4'd7;
+    assign accumulate = phase >= 4'd8;
+    assign accumulate_first = phase == 4'd8;
+    assign accumulate_energy = phase >= 4'd7 && phase <= 4'd14;
+    assign accumulate_energy_first = phase == 4'd7;
 
     // Select the lane and put the even sample first
     assign cur_bank0 = lane ? cur_bank0_data_1 : cur_bank0_data_0;
@@ -139,8 +145,7 @@ module tracker_correlator (
     // a + b = 256 (ah + bh) + (al + bl), so that each byte sum is one 8-bit
     // adder. The lower sum keeps its ninth bit, which costs one more
     // partial-product row. The sums are registered, so the multipliers start
-    // from flops, and the pair sum moves into the accumulator to keep the
-    // latency.
+    // from flops.
     always_ff @(posedge clk) begin
         for (int s = 0; s < 2; s++) begin
             factor_cur_i[s] <= cur_i[s];
@@ -178,13 +183,15 @@ module tracker_correlator (
         end
     end
 
-    assign pair_re = (34'(k1[0]) - 34'(k3[0])) + (34'(k1[1]) - 34'(k3[1]));
-    assign pair_im = (34'(k1[0]) - 34'(k2[0])) + (34'(k1[1]) - 34'(k2[1]));
+    assign next_pair_re = (34'(k1[0]) - 34'(k3[0])) + (34'(k1[1]) - 34'(k3[1]));
+    assign next_pair_im = (34'(k1[0]) - 34'(k2[0])) + (34'(k1[1]) - 34'(k2[1]));
     assign next_pair_ref = square_sum(ri_square[0]) + square_sum(rq_square[0])
                          + square_sum(ri_square[1]) + square_sum(rq_square[1]);
 
-    // Keep the squares a cycle behind, level with the products
+    // Register the pair sums
     always_ff @(posedge clk) begin
+        pair_re <= next_pair_re;
+        pair_im <= next_pair_im;
         pair_ref <= next_pair_ref;
     end
 
@@ -193,10 +200,19 @@ module tracker_correlator (
         if (accumulate_first) begin
             corr_re <= 37'(pair_re);
             corr_im <= 37'(pair_im);
-            energy_ref <= 36'(pair_ref);
         end else if (accumulate) begin
             corr_re <= corr_re + 37'(pair_re);
             corr_im <= corr_im + 37'(pair_im);
+        end
+    end
+
+    // Accumulate the reference energy a cycle ahead of the correlation. The
+    // squares take one stage less than the products, and the quality reads
+    // the energy only once the correlation is complete.
+    always_ff @(posedge clk) begin
+        if (accumulate_energy_first) begin
+            energy_ref <= 36'(pair_ref);
+        end else if (accumulate_energy) begin
             energy_ref <= energy_ref + 36'(pair_ref);
         end
     end

@@ -73,14 +73,15 @@ module tracker_lane #(
 
     localparam logic [6:0] LIMIT = 7'(OFFSET_LIMIT);
     localparam int LIMIT_WINDOWS = (OFFSET_LIMIT + 7) / 8;
-    localparam logic [4:0] DECIDE_STEP = 5'd30;
+    localparam logic [4:0] DECIDE_STEP = 5'd31;
 
     logic [7:0] lane_offset;
     logic [6:0] lane_cycle;
     logic [4:0] pass_step;
     logic [1:0] pass_index;
     logic       activate_step;
-    logic       emit_step;
+    logic       underrun_step;
+    logic       decide;
 
     // Oldest pending window
     logic        head_valid;
@@ -125,6 +126,8 @@ module tracker_lane #(
     logic [7:0]  span_after;
     logic [6:0]  head_clip_low;
     logic [6:0]  head_clip_high;
+    logic        previous_low;
+    logic [6:0]  previous_offset;
     logic        previous_usable;
     logic        stored_usable;
     logic [6:0]  seed_choice;
@@ -138,6 +141,12 @@ module tracker_lane #(
     logic [7:0]  quality;
     logic [6:0]  final_offset;
     logic        low;
+
+    // Window of the reported result
+    logic [7:0]  report_index;
+    logic [3:0]  report_epoch;
+    logic        report_last;
+    logic [11:0] report_release;
 
     // Decision of one pass
     logic [7:0]  shifted_sum;
@@ -162,7 +171,6 @@ module tracker_lane #(
     assign lane_cycle = lane_offset[7] ? 7'(lane_offset + 8'd96) : lane_offset[6:0];
     assign pass_step = lane_cycle[4:0];
     assign pass_index = lane_cycle[6:5];
-    assign emit_step = lane_cycle == 7'd94;
     assign activate_step = lane_cycle == 7'd95;
 
     tracker_window_queue u_queue (
@@ -219,10 +227,16 @@ module tracker_lane #(
     assign head_ready = head_valid && head_complete && seed_requested && !seed_busy;
     assign pop = activate_step && head_ready;
 
+    // Take the previous window's outcome straight from its last pass when
+    // that pass decides in the cycle of the pop, because its low flag and
+    // final offset reach their registers only at the end of that cycle.
+    assign previous_low = live ? pass_low_quality : low;
+    assign previous_offset = live ? target : final_offset;
+
     // Choose the seed from the previous window, the seed store or zero
-    assign previous_usable = head_index != 8'd0 && !low;
+    assign previous_usable = head_index != 8'd0 && !previous_low;
     assign stored_usable = seed_valid && seed_quality >= head_quality_threshold;
-    assign seed_choice = previous_usable ? final_offset : (stored_usable ? seed_offset : 7'd0);
+    assign seed_choice = previous_usable ? previous_offset : (stored_usable ? seed_offset : 7'd0);
     assign seed_clamped = clamp_offset({seed_choice[6], seed_choice});
 
     // Limit offsets so that the reference start stays inside its line
@@ -291,6 +305,9 @@ module tracker_lane #(
     assign realign_trigger = pass_near_alias;
     assign realign = realign_trigger && moved && pass_index != 2'd2;
 
+    // Decide in the last step of the pass loop
+    assign decide = pass_step == DECIDE_STEP && live;
+
     // Finish an underrun window from its seed before any pass
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -302,7 +319,7 @@ module tracker_lane #(
                 if (head_underrun) begin
                     low <= 1'b1;
                 end
-            end else if (pass_step == DECIDE_STEP && live && !realign) begin
+            end else if (decide && !realign) begin
                 finished <= 1'b1;
                 low <= pass_low_quality;
             end
@@ -312,28 +329,45 @@ module tracker_lane #(
     always_ff @(posedge clk) begin
         if (pop) begin
             offset <= seed_clamped;
-            if (head_underrun) begin
-                displacement <= {seed_clamped[6], seed_clamped, 8'd0};
-                quality <= 8'd0;
-                final_offset <= seed_clamped;
-            end
-        end else if (pass_step == DECIDE_STEP && live) begin
-            if (realign) begin
-                offset <= target;
-            end else begin
-                displacement <= pass_displacement;
-                quality <= pass_quality;
-                final_offset <= target;
-            end
+        end else if (decide && realign) begin
+            offset <= target;
         end
     end
 
-    // Report the window at the end of its frame
+    // Record the final pass. An underrun window takes its seed as the result
+    // a cycle after the pop, because the previous window's result is still
+    // reported in that cycle.
+    assign underrun_step = lane_cycle == 7'd0;
+
+    always_ff @(posedge clk) begin
+        if (decide && !realign) begin
+            displacement <= pass_displacement;
+            quality <= pass_quality;
+            final_offset <= target;
+        end else if (underrun_step && active && finished) begin
+            displacement <= {offset[6], offset, 8'd0};
+            quality <= 8'd0;
+            final_offset <= offset;
+        end
+    end
+
+    // Report the window in the first cycle of the next frame. The last pass
+    // decides in the cycle of the pop, so the window's tags are kept apart
+    // from those of the window that the pop takes.
+    always_ff @(posedge clk) begin
+        if (activate_step) begin
+            report_index <= window_index;
+            report_epoch <= window_epoch;
+            report_last <= window_last;
+            report_release <= release_address;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
         end else begin
-            result_valid <= emit_step && active;
+            result_valid <= activate_step && active;
         end
     end
 
@@ -341,18 +375,18 @@ module tracker_lane #(
     assign result_quality = quality;
     // Leave the spare flag at 0
     assign result_spare = 1'b0;
-    assign result_first = window_index == 8'd0;
-    assign result_window = window_index;
+    assign result_first = report_index == 8'd0;
+    assign result_window = report_index;
 
     assign seed_write = result_valid;
-    assign seed_write_index = window_index;
+    assign seed_write_index = report_index;
     assign seed_write_offset = final_offset;
     assign seed_write_quality = quality;
-    assign seed_write_epoch = window_epoch;
-    assign seed_write_completes = window_last;
+    assign seed_write_epoch = report_epoch;
+    assign seed_write_completes = report_last;
 
     assign release_valid = result_valid;
-    assign release_pointer = release_address;
+    assign release_pointer = report_release;
 
     // Settings of this lane's pass in the shared datapath
     assign pass_nco_freq = nco_freq;

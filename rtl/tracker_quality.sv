@@ -43,14 +43,14 @@ module tracker_quality (
     );
 
     always_ff @(posedge clk) begin
-        if (phase == 4'd15) begin
+        if (phase == 4'd0) begin
             shift <= length > 6'd16 ? 5'(length - 6'd16) : 5'd0;
         end
     end
 
     // Normalize to 16 bits a cycle later
     always_ff @(posedge clk) begin
-        if (phase == 4'd0) begin
+        if (phase == 4'd1) begin
             norm_re <= 17'(corr_re >>> shift);
             norm_im <= 17'(corr_im >>> shift);
             norm_cur <= 16'(energy_cur >> shift);
@@ -61,13 +61,13 @@ module tracker_quality (
     // Collect P and Qd from the shared multiplier
     always_ff @(posedge clk) begin
         case (phase)
-            4'd4: begin
+            4'd5: begin
                 power <= 34'(product);
             end
-            4'd5: begin
+            4'd6: begin
                 power <= power + 34'(product);
             end
-            4'd6: begin
+            4'd7: begin
                 norm_product <= product[31:0];
                 saturated <= power >= 34'(product[31:0]);
                 empty <= product[31:0] == 32'd0;
@@ -80,13 +80,13 @@ module tracker_quality (
     // Divide 256 P by Qd one bit a cycle, while P < Qd. The first step takes
     // P and Qd straight from their registers so that the quotient is ready
     // at the decision.
-    assign first_step = phase == 4'd6;
+    assign first_step = phase == 4'd7;
     assign divisor = first_step ? product[31:0] : norm_product;
     assign doubled = first_step ? {power[31:0], 1'b0} : {remainder, 1'b0};
     assign fits = doubled >= {1'b0, divisor};
 
     always_ff @(posedge clk) begin
-        if (phase >= 4'd6 && phase <= 4'd13) begin
+        if (phase >= 4'd7 && phase <= 4'd14) begin
             remainder <= fits ? 32'(doubled - {1'b0, divisor}) : doubled[31:0];
             quotient <= {first_step ? 7'd0 : quotient[6:0], fits};
         end
