@@ -252,6 +252,11 @@ alias and quality decision, whole-sample shift, clamp, new offset      1
 total                                                                  27
 =====================================================================  ======
 
+The table is the budget of the plan. The RTL spends the 5 spare cycles on
+timing: the correlator registers its pre-adds and its pair sums in stages of
+their own, and the normalize takes two cycles. Its loop closes in exactly 32
+cycles, which an assertion in the tracker checks in every pass.
+
 The quality comparison runs beside the arctangent and is ready at the
 decision step of every pass.
 
