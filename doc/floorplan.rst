@@ -211,15 +211,41 @@ enable through one buffer, which the resizer then turns into a tree.
 Clock tree
 ----------
 
-The tree is built with leaves of at most 8 sinks (``CTS_CLUSTER_SIZE``), the
-Liberty fanout limit. ``flow/post_cts.tcl`` then measures the mean clock
-arrival of the clk_dsp registers at the slow corner and moves each SRAM clock
-pin up the tree, one buffer at a time, while that brings it nearer to 0.5 ns
-ahead of the registers. It splits every leaf that clocks a tracker lane's
-decision and result registers or a strain fitter's history and has more than
-6 sinks, so that a later revision can add flip-flops to those leaves. The
-constraints are read again with the tree in place before setup and hold
-repair. This step has not yet been run on the full design.
+clk_dsp and hclk each get a tree with leaves of at most 8 sinks
+(``CTS_CLUSTER_SIZE``), the Liberty fanout limit, and a buffer at least every
+100 µm on the trunk (``CTS_BUF_DISTANCE``). The clock gates get subtrees of
+their own. Two hooks finish the tree.
+
+``flow/pre_cts.tcl`` takes the ten SRAM clock pins off clk_dsp before the
+tree is built. Otherwise the tree builder would balance them with the
+registers on a macro tree of their own.
+
+``flow/post_cts.tcl`` then does the following, in order:
+
+#. It finds the registers that capture each SRAM's read data (the
+   registers on the paths from ``A_DOUT``) and their mean clock arrival at
+   the slow corner, midway between early and late.
+#. It hangs each SRAM clock pin on the buffered clk_dsp net that arrives
+   latest while still leaving 0.5 ns of lead, counting the wire to the SRAM
+   and charging 0.1 ns for every 100 µm of distance. A net takes an SRAM
+   only while it has fewer than 8 sinks. An SRAM that still leads by more
+   than 0.6 ns gets one ``sg13g2_buf_2`` next to its clock pin, kept only if
+   that brings the lead nearer to 0.5 ns.
+#. It splits every leaf that clocks a tracker lane's registers
+   (``u_tracker.u_lane*``) or a strain fitter's history and has more than
+   6 sinks. A clone of the leaf buffer takes the far half of the sinks, and a
+   full parent net is split first, so no clock net exceeds 8 sinks.
+   A later revision can then add flip-flops to these leaves.
+#. It reads the constraints again with ``clock_tree_built`` set, so the port
+   budgets count from the registers' mean clock arrival, and repairs setup
+   and hold at the slow and fast corners with a hold margin of 0.05 ns
+   (``HOLD_SLACK_MARGIN``).
+#. It removes the chains of single-load ``rebuffer`` cells that setup repair
+   leaves on some paths, and repairs hold once more.
+
+The lead gains read-path setup and cuts the SRAMs' input hold (up to 1.02 ns
+at the slow corner) at the same time. The hook prints each SRAM's lead at the
+slow and fast corners after repair (``FLW-0959``).
 
 Checks
 ------

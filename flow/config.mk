@@ -84,6 +84,7 @@ export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export DSE_FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(DSE_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(DSE_ROOT)/flow/post_cts.tcl
 
 #-----------------------------------------------------------------------------
