@@ -543,12 +543,35 @@ foreach load [loads_of [[$block findBTerm scan_en] getNet]] {
 }
 expect {$enable_loads == [dict size $scan_flops]} "scan_en reaches every scan enable ($enable_loads of [dict size $scan_flops])"
 
+# Tell a buffer that only carries the scan path (to a scan output port or
+# to scan data inputs) from one that carries functional loads
+proc scan_path_buffer {inst} {
+  if {![is_buffer $inst]} {
+    return 0
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD" && ![scan_path_buffer [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The register of the same clock that a flip-flop alone feeds (a
 # synchronizer's first stage feeding its second) must follow it directly.
+# A placement buffer on the output carries functional loads, so the
+# flip-flop then feeds more than one register and forms no pair.
 proc sole_successor {inst} {
   set functional {}
   foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]] && [[$iterm getMTerm] getName] ne "SCD"} {
+    if {[$iterm isInputSignal] && ![scan_path_buffer [$iterm getInst]] && [[$iterm getMTerm] getName] ne "SCD"} {
       lappend functional $iterm
     }
   }
