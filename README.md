@@ -20,14 +20,16 @@ and what covers each). `runs/README.rst` lists the flow runs.
 ## Status
 
 Revision A is not signed off. The RTL, its testbench and the flow through
-detailed placement are in place, and the figures below come from them. The
-clock tree, routing, GDS and a whole sign-off run have not been done yet.
+the clock tree are in place, and the figures below come from them. Routing,
+GDS and a whole sign-off run have not been done yet. The open items are the
+setup timing of the tracker's CORDIC step at placement and the cell count,
+which is well above the plan's estimate.
 
 | Target | Measured | Source |
 |---|---|---|
-| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | WNS −1.87 ns after detailed placement, ideal clocks, before repair; not met | run 04, RTL 8ec123b |
+| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | WNS −1.28 ns, TNS −21.0 ns after detailed placement, ideal clocks, before repair; not met | `runs/placement-a1c872c.rst` |
 | hclk 14.99 ns | WNS +2.71 ns after detailed placement | run 04 |
-| Hold, 50 ps, slow and fast | −0.50 ns (slow), −0.21 ns (fast) at SRAM data inputs before the clock tree and SRAM clock lead; not met yet | run 04 |
+| Hold, 50 ps, slow and fast | +0.050 ns after the clock tree, SRAM clock lead and hold repair (RTL 8ec123b); not yet measured after routing | run 05 |
 | One result per lane every 96 cycles | 96 cycles (`FIGURE cycles_per_result`) | bench `test=workload`, `make ci` on 00667e2 |
 | Result latency fixed, at most 1,000 cycles | 640 cycles in every run, spread 0 | bench, all 12 runs, `make ci` on 00667e2 |
 | About 31,000 placed cells (ceiling 62,000, synthesis at most 93,000 logic cells) | 84,651 logic cells after synthesis, 101,581 placed cells; above the plan | run 04 |
