@@ -32,7 +32,7 @@ which is well above the plan's estimate.
 | Hold, 50 ps, slow and fast | +0.050 ns after the clock tree, SRAM clock lead and hold repair (RTL 8ec123b); not yet measured after routing | run 05 |
 | One result per lane every 96 cycles | 96 cycles (`FIGURE cycles_per_result`) | bench `test=workload`, `make ci` on 00667e2 |
 | Result latency fixed, at most 1,000 cycles | 640 cycles in every run, spread 0 | bench, all 12 runs, `make ci` on 00667e2 |
-| About 31,000 placed cells (ceiling 62,000, synthesis at most 93,000 logic cells) | 84,651 logic cells after synthesis, 101,581 placed cells; above the plan | run 04 |
+| About 31,000 placed cells (ceiling 62,000, synthesis at most 93,000 logic cells) | 85,823 logic cells after synthesis (RTL 51fd7f4); 101,581 placed cells in run 04 (RTL 8ec123b); above the plan | floorplan guide, run 04 |
 | 2:1 outline from 52% utilization | 2,659.20 × 1,329.60 µm, 52.3% at the floorplan | run 04, `make check-floorplan` |
 | Signals on Metal2 to Metal5, grid on Metal5 and TopMetal1 | set in the flow and the grid script; not routed yet | `make check-floorplan` |
 | Static IR drop within 3% per rail | not measured yet | |
