@@ -18,21 +18,21 @@ The outline is sized for 52% utilization, counting the standard cells after
 scan insertion and the ten SRAMs. You read the cell area from the floorplan
 database (``2_floorplan.odb``), after the scan flip-flops and the tie cells
 are in and the synthesis buffers are gone. The figures below are for the RTL
-of commit 8ec123b.
+of commit 51fd7f4.
 
 ============================================  =====================
 Item                                          Value
 ============================================  =====================
-Logic cells after synthesis                   84,651 (178,122 with ABC buffers)
-Standard cells at the floorplan               85,940
-Scan flip-flops                               10,321
-Tie cells                                     1,289
-Standard-cell area at the floorplan           1,337,915 µm²
+Logic cells after synthesis                   85,823 (180,804 with ABC buffers)
+Standard cells at the floorplan               87,162
+Scan flip-flops                               10,740
+Tie cells                                     1,339
+Standard-cell area at the floorplan           1,371,158 µm²
 SRAM area (10 × 416.64 × 118.78 µm)           494,885 µm²
-Core area for 52%                             3,524,615 µm²
-Core                                          2,649.60 × 1,323.00 µm
-Die                                           2,659.20 × 1,329.60 µm
-Utilization at the floorplan                  52.3%
+Core area for 52%                             3,588,544 µm²
+Core                                          2,679.84 × 1,338.12 µm
+Die                                           2,689.44 × 1,344.72 µm
+Utilization at the floorplan                  52.0%
 ============================================  =====================
 
 The die adds 4.80 µm on the west and east sides, 3.78 µm at the south and
@@ -40,8 +40,8 @@ The die adds 4.80 µm on the west and east sides, 3.78 µm at the south and
 width is twice the core height plus 3.60 µm. The core height is a whole number
 of 3.78 µm rows and the core width a whole number of 0.48 µm sites, and both
 hold only for a row count of the form 4k + 2. You take the row count of that
-form that comes nearest to 52%. Here 350 rows (5,520 sites) give 52.3%, while
-354 rows would give 51.1%.
+form that comes nearest to 52%. Here 354 rows (5,583 sites) give 52.0%, while
+350 rows would give 53.2%.
 
 When the cell count changes, you derive the outline again from the new
 floorplan database and update ``DIE_AREA`` and ``CORE_AREA``. Nothing else
@@ -56,7 +56,7 @@ Every IHP flip-flop has a reset pin, so each flip-flop without a reset has
 its ``RESET_B`` tied high, and the SRAMs' unused BIST, mask and delay inputs
 are tied as well. Synthesis leaves one tie-high and one tie-low cell for all
 of these loads. The flow sets ``SKIP_REPAIR_TIE_FANOUT``, which would
-otherwise give each of the 10,005 loads a tie of its own, and
+otherwise give each of the 10,406 loads a tie of its own, and
 ``flow/tie_cells.tcl`` groups them instead:
 
 * At the floorplan, each tie drives up to 8 loads, the Liberty fanout limit.
@@ -101,7 +101,7 @@ The two banks of a pair are 20 µm apart, and a hard placement blockage fills
 the gap. The 40 µm between each row end and the core edge, and the gaps
 inside the pairs, have their rows removed: a row piece there would reach only
 one of the TopMetal1 supplies. The current pair and the reference pair of a
-row are 863.04 µm apart on the present outline. The floorplan script stops
+row are 893.28 µm apart on the present outline. The floorplan script stops
 if this middle gap falls below 200 µm.
 
 Pin-edge channels

@@ -49,8 +49,8 @@ export REMOVE_ABC_BUFFERS = 1
 #-----------------------------------------------------------------------------
 # Outline and core from 52% utilization at the floorplan database (see the
 # floorplan guide). The die is exactly twice as wide as tall.
-export DIE_AREA = 0 0 2659.20 1329.60
-export CORE_AREA = 4.80 3.78 2654.40 1326.78
+export DIE_AREA = 0 0 2689.44 1344.72
+export CORE_AREA = 4.80 3.78 2684.64 1341.90
 
 export MAKE_TRACKS = $(DSE_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(DSE_ROOT)/flow/fastroute.tcl
