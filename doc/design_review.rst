@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. Each finding below is a failing case that they
-worked through, with the fix that the specification carries and the test or
-run that covers it. A second review of the plan, by reading alone, added the
-cases S1 to S4.
+The plan was reviewed before any design work, against the requirements
+alone. Each finding below is a failing case worked through step by step, with
+the fix that the specification carries and the test or run that covers it. A
+second review of the plan, by reading alone, added the cases S1 to S4.
 
 Runs named ``test=...`` are runs of the top-level testbench, listed in
 ``design.json``.
