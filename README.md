@@ -30,14 +30,14 @@ which is well above the plan's estimate.
 | clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | WNS −1.24 ns at detailed placement before repair; −0.26 ns (TNS −0.97 ns, 11 endpoints in the tracker) after the clock tree and repair, placement parasitics; not met | run 06, RTL 51fd7f4 |
 | hclk 14.99 ns | WNS +2.07 ns after the clock tree | run 06 |
 | Hold, 50 ps, slow and fast | +0.093 ns (slow), +0.050 ns (fast) after the clock tree, SRAM clock lead and hold repair; not yet measured after routing | run 06 |
-| One result per lane every 96 cycles | 96 cycles (`FIGURE cycles_per_result`) | bench `test=workload`, `make ci` on 00667e2 |
-| Result latency fixed, at most 1,000 cycles | 640 cycles in every run, spread 0 | bench, all 12 runs, `make ci` on 00667e2 |
+| One result per lane every 96 cycles | 96 cycles (`FIGURE cycles_per_result`) | bench `test=workload`, `make ci` on 6e90659 |
+| Result latency fixed, at most 1,000 cycles | 640 cycles in every run, spread 0 | bench, all 12 runs, `make ci` on 6e90659 |
 | About 31,000 placed cells (ceiling 62,000, synthesis at most 93,000 logic cells) | 85,823 logic cells after synthesis, 97,094 placed cells; above the plan | run 06, RTL 51fd7f4 |
 | 2:1 outline from 52% utilization | 2,689.44 × 1,344.72 µm, 52.0% at the floorplan | run 06, `make check-floorplan` |
 | Signals on Metal2 to Metal5, grid on Metal5 and TopMetal1 | set in the flow and the grid script; not routed yet | `make check-floorplan` |
 | Static IR drop within 3% per rail | not measured yet | |
-| Coverage 90% of lines and branches | 100% of lines, 99.4% of branches | `make ci` on 00667e2 |
-| Mutants 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | `make ci` on 00667e2 |
+| Coverage 90% of lines and branches | 100% of lines, 99.4% of branches | `make ci` on 6e90659 |
+| Mutants 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | `make ci` on 6e90659 |
 
 The cell count is about 2.7 times the plan's estimate. The plan counted about
 700 cells for a 16x16 multiplier, while one takes about 1,300 cells in this
