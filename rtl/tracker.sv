@@ -110,8 +110,10 @@ module tracker #(
 );
 
     logic [6:0] frame_cycle;
+    logic [6:0] next_frame_cycle;
     logic [3:0] phase;
     logic       slot_lane;
+    logic       next_lane;
 
     // Pass settings from each lane
     logic [15:0] pass_nco_freq [2];
@@ -158,12 +160,13 @@ module tracker #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_cycle <= 7'd0;
-        end else if (frame_cycle == 7'd95) begin
-            frame_cycle <= 7'd0;
         end else begin
-            frame_cycle <= frame_cycle + 7'd1;
+            frame_cycle <= next_frame_cycle;
         end
     end
+
+    assign next_frame_cycle = frame_cycle == 7'd95 ? 7'd0 : frame_cycle + 7'd1;
+    assign next_lane = next_frame_cycle[4];
 
     assign phase = frame_cycle[3:0];
     assign slot_lane = frame_cycle[4];
@@ -289,10 +292,15 @@ module tracker #(
     // Correlate the slot's lane, whose reads land in phases 4 to 11
     tracker_correlator u_correlator (
         .clk             (clk),
+        .rst_n           (rst_n),
         .phase           (phase),
+        .next_phase      (next_frame_cycle[3:0]),
         .lane            (slot_lane),
         .cur_swap        (slot_lane ? read_cur_start_1[0] : read_cur_start_0[0]),
         .ref_swap        (slot_lane ? read_ref_start_1[0] : read_ref_start_0[0]),
+        .next_lane       (next_lane),
+        .next_cur_swap   (next_lane ? read_cur_start_1[0] : read_cur_start_0[0]),
+        .next_ref_swap   (next_lane ? read_ref_start_1[0] : read_ref_start_0[0]),
         .cur_bank0_data_0(cur_bank0_data_0),
         .cur_bank1_data_0(cur_bank1_data_0),
         .ref_bank0_data_0(ref_bank0_data_0),

@@ -2,12 +2,17 @@
 
 module tracker_correlator (
     input  logic               clk,
+    input  logic               rst_n,
     input  logic [3:0]         phase,
+    input  logic [3:0]         next_phase,
 
     // Bank data of both lanes at the read pins
     input  logic               lane,
     input  logic               cur_swap,
     input  logic               ref_swap,
+    input  logic               next_lane,
+    input  logic               next_cur_swap,
+    input  logic               next_ref_swap,
     input  logic [31:0]        cur_bank0_data_0,
     input  logic [31:0]        cur_bank1_data_0,
     input  logic [31:0]        ref_bank0_data_0,
@@ -22,13 +27,9 @@ module tracker_correlator (
     output logic [35:0]        energy_ref
 );
 
-    logic [31:0] cur_bank0;
-    logic [31:0] cur_bank1;
-    logic [31:0] ref_bank0;
-    logic [31:0] ref_bank1;
-    logic        load_operands;
-    logic        accumulate;
-    logic        accumulate_first;
+    logic        next_load;
+    logic [2:0]  accumulate;
+    logic [2:0]  accumulate_first;
 
     // Operands, even and odd sample of the pair
     logic signed [15:0] cur_i [2];
@@ -114,22 +115,81 @@ module tracker_correlator (
         return 33'(low) + {high, 8'd0};
     endfunction
 
-    assign load_operands = phase >= 4'd4 && phase <= 4'd11;
-    assign accumulate = phase >= 4'd8;
-    assign accumulate_first = phase == 4'd8;
+    // Pick one of the four banks by a one-hot select
+    function automatic logic [15:0] pick(
+        input logic [3:0]  select,
+        input logic [15:0] lane0_bank0,
+        input logic [15:0] lane0_bank1,
+        input logic [15:0] lane1_bank0,
+        input logic [15:0] lane1_bank1
+    );
+        return ({16{select[0]}} & lane0_bank0) | ({16{select[1]}} & lane0_bank1)
+             | ({16{select[2]}} & lane1_bank0) | ({16{select[3]}} & lane1_bank1);
+    endfunction
 
-    // Select the lane and put the even sample first
-    assign cur_bank0 = lane ? cur_bank0_data_1 : cur_bank0_data_0;
-    assign cur_bank1 = lane ? cur_bank1_data_1 : cur_bank1_data_0;
-    assign ref_bank0 = lane ? ref_bank0_data_1 : ref_bank0_data_0;
-    assign ref_bank1 = lane ? ref_bank1_data_1 : ref_bank1_data_0;
+    // Decode the operand selects a cycle early, one registered copy for each
+    // 16-bit operand, so that no select fans out to all 128 operand bits.
+    // The copies are kept apart in synthesis. The read starts behind the
+    // swaps hold from phase 1 to the end of the slot, so a copy taken in
+    // phase 3 to 10 matches the load cycle after it.
+    assign next_load = next_phase >= 4'd4 && next_phase <= 4'd11;
 
+    for (genvar k = 0; k < 8; k++) begin : g_operand_select
+        localparam bit REFERENCE = k >= 4;
+        localparam bit ODD = k % 4 >= 2;
+        logic       swap;
+        logic [3:0] select;
+        logic       load;
+
+        assign swap = REFERENCE ? next_ref_swap : next_cur_swap;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            select <= 4'd1 << {next_lane, swap ^ ODD};
+        end
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                load <= 1'b0;
+            end else begin
+                load <= next_load;
+            end
+        end
+
+        // Check the early copy against the slot's own selects
+        always_ff @(posedge clk) begin
+            if (load) begin
+                early_select_matches: assert (select == 4'd1 << {lane, (REFERENCE ? ref_swap : cur_swap) ^ ODD});
+            end
+        end
+    end
+
+    // Load the operands, even sample first
     always_ff @(posedge clk) begin
-        if (load_operands) begin
-            {cur_i[0], cur_q[0]} <= cur_swap ? cur_bank1 : cur_bank0;
-            {cur_i[1], cur_q[1]} <= cur_swap ? cur_bank0 : cur_bank1;
-            {ref_i[0], ref_q[0]} <= ref_swap ? ref_bank1 : ref_bank0;
-            {ref_i[1], ref_q[1]} <= ref_swap ? ref_bank0 : ref_bank1;
+        if (g_operand_select[0].load) begin
+            cur_q[0] <= pick(g_operand_select[0].select, cur_bank0_data_0[15:0], cur_bank1_data_0[15:0], cur_bank0_data_1[15:0], cur_bank1_data_1[15:0]);
+        end
+        if (g_operand_select[1].load) begin
+            cur_i[0] <= pick(g_operand_select[1].select, cur_bank0_data_0[31:16], cur_bank1_data_0[31:16], cur_bank0_data_1[31:16], cur_bank1_data_1[31:16]);
+        end
+        if (g_operand_select[2].load) begin
+            cur_q[1] <= pick(g_operand_select[2].select, cur_bank0_data_0[15:0], cur_bank1_data_0[15:0], cur_bank0_data_1[15:0], cur_bank1_data_1[15:0]);
+        end
+        if (g_operand_select[3].load) begin
+            cur_i[1] <= pick(g_operand_select[3].select, cur_bank0_data_0[31:16], cur_bank1_data_0[31:16], cur_bank0_data_1[31:16], cur_bank1_data_1[31:16]);
+        end
+        if (g_operand_select[4].load) begin
+            ref_q[0] <= pick(g_operand_select[4].select, ref_bank0_data_0[15:0], ref_bank1_data_0[15:0], ref_bank0_data_1[15:0], ref_bank1_data_1[15:0]);
+        end
+        if (g_operand_select[5].load) begin
+            ref_i[0] <= pick(g_operand_select[5].select, ref_bank0_data_0[31:16], ref_bank1_data_0[31:16], ref_bank0_data_1[31:16], ref_bank1_data_1[31:16]);
+        end
+        if (g_operand_select[6].load) begin
+            ref_q[1] <= pick(g_operand_select[6].select, ref_bank0_data_0[15:0], ref_bank1_data_0[15:0], ref_bank0_data_1[15:0], ref_bank1_data_1[15:0]);
+        end
+        if (g_operand_select[7].load) begin
+            ref_i[1] <= pick(g_operand_select[7].select, ref_bank0_data_0[31:16], ref_bank1_data_0[31:16], ref_bank0_data_1[31:16], ref_bank1_data_1[31:16]);
         end
     end
 
@@ -193,22 +253,43 @@ module tracker_correlator (
         pair_ref <= square_total[0] + square_total[1];
     end
 
+    // Decode the accumulator controls a cycle early, one copy for each of
+    // the three accumulators
+    for (genvar c = 0; c < 3; c++) begin : g_accumulate_control
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                accumulate[c] <= 1'b0;
+                accumulate_first[c] <= 1'b0;
+            end else begin
+                accumulate[c] <= next_phase >= 4'd8;
+                accumulate_first[c] <= next_phase == 4'd8;
+            end
+        end
+    end
+
     // Accumulate the eight pairs
     always_ff @(posedge clk) begin
-        if (accumulate_first) begin
+        if (accumulate_first[0]) begin
             corr_re <= 37'(pair_re);
-            corr_im <= 37'(pair_im);
-        end else if (accumulate) begin
+        end else if (accumulate[0]) begin
             corr_re <= corr_re + 37'(pair_re);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accumulate_first[1]) begin
+            corr_im <= 37'(pair_im);
+        end else if (accumulate[1]) begin
             corr_im <= corr_im + 37'(pair_im);
         end
     end
 
     // Accumulate the reference energy beside the correlation
     always_ff @(posedge clk) begin
-        if (accumulate_first) begin
+        if (accumulate_first[2]) begin
             energy_ref <= 36'(pair_ref);
-        end else if (accumulate) begin
+        end else if (accumulate[2]) begin
             energy_ref <= energy_ref + 36'(pair_ref);
         end
     end
