@@ -30,7 +30,7 @@ East   resL_first                 out   1      with the result of window 0 of a 
 East   resL_displacement          out   16     signed, 2^-8 baseband samples
 East   resL_strain                out   16     signed, 2^-14
 East   resL_quality               out   8      squared normalized correlation, 2^-8
-East   resL_spare                 out   1      0 in revision A, realignment flag in revision B
+East   resL_spare                 out   1      window realigned on low quality alone (revision B only)
 South  hsel                       in    1      AHB-Lite slave select
 South  haddr                      in    12     byte address
 South  htrans                     in    2      IDLE, BUSY, NONSEQ, SEQ
@@ -87,6 +87,10 @@ Result output
 One result per window of every processed line, in order, exactly 640 cycles
 after the window's last RF sample (RF sample 32k + 63 of the line). There is
 no back pressure.
+
+resL_spare is always 0 in revision A. In revision B it is 1 for a window that
+the tracker realigned on low quality alone, as the specification defines under
+Revision B.
 
 Reset timing
 ~~~~~~~~~~~~

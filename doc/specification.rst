@@ -16,7 +16,7 @@ pass, so any partition boundary would cut the widest buses of the design.
 
 Two revisions are built from one repository. Revision A is the frozen design.
 Revision B is a functional ECO on revision A's routed database (see
-`Revisions`_).
+`Revision B`_).
 
 Ports and registers are listed in the interface description. This document
 defines the function, the schedule and the physical plan. The bit-accurate
@@ -92,9 +92,9 @@ clamps to the range -32768 to 32767. ``wrap16(v)`` takes ``v`` modulo 2^16 and
 reads the result as a signed 16-bit value. ``clamp(v, a)`` limits ``v`` to the
 range -a to a.
 
-=====================  ======  ========================================================
+=====================  ======  ==============================================================
 Quantity               Bits    Format
-=====================  ======  ========================================================
+=====================  ======  ==============================================================
 RF sample              16      signed integer
 Baseband I, Q          16      signed integer, packed as I in bits 31:16, Q in 15:0
 Angle, phase           16      signed, 2^16 units per turn
@@ -103,8 +103,8 @@ Reciprocal R           15      unsigned, 2^-8 baseband samples per turn
 Displacement           16      signed, 2^-8 baseband samples (Q7.8)
 Strain                 16      signed, 2^-14 (Q1.14), displacement per depth
 Quality                8       unsigned, squared normalized correlation, 2^-8 (Q0.8)
-Whole-sample offset    7       signed, baseband samples, -32 to 32
-=====================  ======  ========================================================
+Whole-sample offset    7       signed, baseband samples, -32 to 32 (-16 to 16 in revision B)
+=====================  ======  ==============================================================
 
 Lines and windows
 -----------------
@@ -330,7 +330,7 @@ Reference arrival and underrun
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Window k's reach is reference sample ``min(m0 + 47, N - 1)`` of its line
-(``m0 + 31`` in revision B). If that sample has not been accepted at the
+(in both revisions). If that sample has not been accepted at the
 reference port by the cycle of the window's last RF sample plus 32, the window
 underruns. It is not waited for. Its passes leave no mark, its result leaves
 at the usual time with displacement ``256 o``, where o is its seed offset,
@@ -479,20 +479,157 @@ test_mode. In test mode each synchronized reset is replaced by its raw reset
 pin. The scan ports are declared in the RTL with the outputs tied low, and the
 flow stitches the chains.
 
-Revisions
----------
+Revision B
+----------
 
-Revision A is frozen at RTL freeze. Revision B is an ECO on revision A's
-routed database, with its RTL change as a patch in ``eco/``. It makes three
-changes:
+Revision A is frozen at RTL freeze. Revision B is a functional ECO on
+revision A's routed database, with its RTL change as a patch in ``eco/``.
+Macros, pins, clock tree and power grid stay frozen, and at most 150 cells are
+added or moved. New flip-flops join existing clock leaves and scan chains.
+Everything that this section does not name is the same in both revisions.
 
-- The tracker also realigns when a pass is of low quality. Step 7 of a pass
-  then realigns when the pass is near the alias limit or of low quality.
-- The whole-sample offset is clamped to 16 instead of 32, in step 7, in the
-  final offset and in every seed.
-- resL_spare is 1 when some pass of the window realigned while it was of low
-  quality and not near the alias limit, which is a realignment that revision A
-  would not have made. In revision A resL_spare is 0.
+Revision B makes three changes:
 
-Macros, pins, clock tree and grid stay frozen, and at most 150 cells are added
-or moved. New flip-flops join existing clock leaves and scan chains.
+- A pass of low quality can realign a window, as well as a pass near the
+  alias limit.
+- The whole-sample offset is clamped to 16 instead of 32.
+- resL_spare flags a window that was realigned on low quality alone.
+
+Decision
+~~~~~~~~
+
+In revision B, step 7 of `One pass`_ reads:
+
+7. Decide. The pass is near the alias limit when ``abs(p) >= AT``, and it is
+   of low quality as defined in step 3. It realigns when it is near the alias
+   limit or of low quality, n is not 0, it is pass 1 or 2, and
+   ``clamp(o + n, 16)`` differs from o. The next pass then runs with offset
+   ``clamp(o + n, 16)``. Otherwise the window is final after this pass.
+
+The final pass gives the window's displacement and quality as in revision A,
+and its final offset ``clamp(o + n, 16)``.
+
+A realignment on low quality alone needs n other than 0 while ``abs(p)`` is
+below AT, which is possible only when ``min(AT - 1, 32768) R`` is at least
+2^23. At the reset values of NCO_FREQ and ALIAS_THRESHOLD (R about 567) it
+cannot occur.
+
+Note that a pass with Qd = 0 is of low quality, so in revision B it realigns
+whenever n is not 0. When the current or the reference samples of the pass
+are all zero, its phase is only the NCO term ``wrap16(-4 F o)``.
+
+Clamp
+~~~~~
+
+The clamp of 16 applies to the target of step 7, to the final offset of a
+window, and to the seed offset, whichever of its three sources it comes from
+(and so to the offset of an underrun window). The clip limits of step 1 near
+a line's start and end follow from the clamp as in revision A.
+
+The reference buffer keeps revision A's limits, so that the change stays
+inside the tracker. The reach of `Reference arrival and underrun`_ stays
+``min(m0 + 47, N - 1)`` and the ring guard of `Memories`_ stays the clipped
+start minus 32. Revision B reads no reference sample outside m0 - 16 to
+m0 + 31, so it waits for 16 samples that it does not read, and an underrun
+that only those samples cause is still flagged.
+
+Step 1 is unchanged. Clipping never moves an offset away from 0, so a clipped
+offset also lies within -16 to 16, and a pass reads no reference sample
+outside m0 - 16 to m0 + 31. The frame store's lead of 48 baseband samples is
+kept, and the seed SRAM and the offset registers keep their 7 bits.
+
+With the offset held at 16, the phase still measures a shift beyond 16
+samples, up to 16 samples plus half a carrier period (R / 512 samples). A
+larger shift aliases.
+
+Passes and timing
+~~~~~~~~~~~~~~~~~
+
+In revision A a window takes pass 2 only when pass 1 realigned near the alias
+limit, and pass 3 only when pass 2 did. In revision B a quality trigger in
+pass 1 can also add pass 2, and one in pass 2 can add pass 3. Pass 3 never
+realigns, so a window still takes at most three passes, in the three fixed
+slots of its lane's frame.
+
+The pass loop still closes in exactly 32 cycles. The quality comparison runs
+beside the arctangent and is ready at the decision step of every pass, so the
+new trigger only adds one term to the one-cycle decision.
+
+D = 640 and the result rate are unchanged. Every slot runs in both revisions,
+and a window's result is taken at the end of its frame whatever the number of
+passes, so the worst case of `Result timing`_ still holds and each lane still
+returns one result every 96 cycles within a line.
+
+Realignment flag
+~~~~~~~~~~~~~~~~
+
+resL_spare is 1 for a window when at least one of its passes realigned while
+that pass was of low quality and not near the alias limit. Revision A would
+not have made such a realignment. resL_spare is 0 for every other window,
+which includes:
+
+- a window that no pass realigned, for example because its pass of low
+  quality had n = 0, or its target ``clamp(o + n, 16)`` was equal to o, or it
+  was of low quality only in pass 3,
+- a window whose every realignment was near the alias limit, whether or not
+  the pass was also of low quality,
+- an underrun window, whose passes leave no mark.
+
+A window with one realignment of each kind (for example pass 1 on low quality
+alone and pass 2 near the alias limit) has resL_spare 1. A pass whose
+realignment the clamp blocks does not set the flag, and it does not clear a
+flag that an earlier pass of the window has set. The flag does not describe
+the final pass, so a window can have resL_spare 1 and a quality of QT or more.
+
+resL_spare is presented with the rest of the window's result, in the cycle in
+which resL_valid is high, D = 640 cycles after the window's last RF sample. It
+is 0 in every other cycle, and always 0 in revision A.
+
+Examples
+~~~~~~~~
+
+The examples are windows with R = 2048 (a carrier period of 8 baseband
+samples, for example F = 0x0800), AT = 0x2000 and QT = 0x80 (128). Each row of
+the first table is one pass of revision B.
+
+=======  ====  ===  ===  ======  =====  ===  ================================================
+Example  Pass  o    q    p       delta  n    Decision
+=======  ====  ===  ===  ======  =====  ===  ================================================
+1        1     3    90   3000    93     0    low quality, final because n is 0
+2        1     15   220  19648   614    2    near, realigns to ``clamp(17, 16)`` = 16
+2        2     16   220  11456   358    1    near, final because ``clamp(17, 16)`` equals o
+3        1     3    200  20000   625    2    near, realigns to 5
+3        2     5    210  3616    113    0    final
+4        1     0    110  6000    187    1    low quality and not near, realigns to 1
+4        2     1    190  -2208   -69    0    final
+=======  ====  ===  ===  ======  =====  ===  ================================================
+
+=======  ============  =======  ============  ==========
+Example  Displacement  Quality  Final offset  resL_spare
+=======  ============  =======  ============  ==========
+1        861           90       3             0
+2        4454          220      16            0
+3        1393          210      5             0
+4        187           190      1             1
+=======  ============  =======  ============  ==========
+
+Example 1 is of low quality at a shift that needs no whole-sample move. The
+quality trigger is set, but n is 0, so the window is final after pass 1
+exactly as in revision A, with resL_spare 0. Because the window is of low
+quality, the next window does not take its final offset 3 as a seed.
+
+Example 2 has a true shift of 17.4 samples (4454). Pass 1 aims for offset 17,
+and the clamp holds it at 16. At offset 16 the phase carries the remaining 1.4
+samples, so pass 2 is final with the full displacement. Revision A moves to 17
+instead, and its pass 2 (p = 3264, delta = 102, n = 0) gives the same
+displacement with a final offset of 17. A shift of more than 20 samples
+(16 plus R / 512) would alias in revision B.
+
+Example 3 realigns only near the alias limit, in both revisions alike, so
+resL_spare is 0.
+
+Example 4 is of low quality but not near the alias limit in pass 1. Revision B
+realigns it to offset 1 and sets resL_spare, although its final pass is of
+good quality, and the next window can take its final offset as a seed.
+Revision A finishes it after pass 1 with displacement 187, quality 110 and
+resL_spare 0.

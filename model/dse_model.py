@@ -361,8 +361,8 @@ class LaneModel:
 
 
 def reach(config, k, revision="A"):
-    extra = 31 if revision == "B" else 47
-    return min(8 * k + extra, config.samples - 1)
+    # Both revisions wait for the reach of the clamp of 32
+    return min(8 * k + 47, config.samples - 1)
 
 
 # Flag every window whose reach arrived after its deadline, with arrival[s] the

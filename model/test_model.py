@@ -194,8 +194,8 @@ def test_revision_b():
     assert step_a.low and not step_a.near and step_a.shift != 0 and not step_a.realign
     assert step_b.low and not step_b.near and step_b.realign
 
-    # Reach 31 samples ahead
-    assert model.reach(cfg, 2, "B") == 47 and model.reach(cfg, 2, "A") == 63
+    # Same reach in both revisions
+    assert model.reach(cfg, 2, "B") == 63 and model.reach(cfg, 2, "A") == 63
 
 
 def test_faults_are_detected():
