@@ -49,18 +49,68 @@ final:
 	$(ORFS) do-finish do-gds
 
 # Repair load, slew and timing on the extracted routed database, then
-# finish again. The database before the repair stays as 5_route_pre_eco.odb.
+# finish again, in up to two rounds. A second round reads the wires that the
+# first one routed, since new nets have no parasitics until they are
+# extracted. It stops after the first round that changes no cell. The
+# database before the repair stays as 5_route_pre_eco.odb.
+ECO_LOGS := $(WORK_HOME)/logs/ihp-sg13g2/dse/$(FLOW_VARIANT)
 .PHONY: eco
 eco:
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	grep -q FLW-0974 $(WORK_HOME)/logs/ihp-sg13g2/dse/$(FLOW_VARIANT)/5_4_eco_extract.log
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q FLW-0973 $(WORK_HOME)/logs/ihp-sg13g2/dse/$(FLOW_VARIANT)/5_4_eco.log
-	$(ORFS) do-finish do-gds
+	for round in 1 2; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round || exit 1; \
+		grep -q FLW-0974 $(ECO_LOGS)/5_4_eco_extract_$$round.log || exit 1; \
+		ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
+		grep -q FLW-0973 $(ECO_LOGS)/5_4_eco_$$round.log || exit 1; \
+		$(ORFS) do-finish do-gds || exit 1; \
+		if grep -q "FLW-0980.* changed 0 cells" $(ECO_LOGS)/5_4_eco_$$round.log; then break; fi; \
+	done
 
-views: final
-	$(ORFS) generate_abstract
+# Hand-off views of one revision, from its results folder
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_OUT ?= build/views/a
+VIEW_THREADS ?= 4
+VIEW_DB = $(VIEW_RESULTS)/6_final.odb
+VIEW_SDC = constraints/dse_func.sdc
+VIEW_CORNERS = slow typ fast
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/dse_$(corner).spef)
+VIEW_CONSTRAINTS = constraints/dse_func.sdc constraints/dse_shift.sdc \
+	constraints/dse_common.tcl constraints/dse_ports.tcl constraints/dse_scan.tcl
+VIEW_RUN = VIEW_RESULTS=$(VIEW_RESULTS) VIEW_OUT=$(VIEW_OUT) VIEW_SDC=$(VIEW_SDC) \
+	$(ORFS) NUM_CORES=$(VIEW_THREADS) LOG_DIR=$(VIEW_OUT)/logs run RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+
+views: $(VIEW_OUT)/dse.gds $(VIEW_OUT)/dse.lef $(VIEW_OUT)/dse.v $(VIEW_OUT)/dse_power.v $(VIEW_SPEFS) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/dse_$(corner).lib) \
+	$(addprefix $(VIEW_OUT)/,$(VIEW_CONSTRAINTS))
+
+$(VIEW_OUT)/dse.gds: $(VIEW_RESULTS)/6_final.gds
+	mkdir -p $(VIEW_OUT)
+	cp $< $@
+
+$(VIEW_OUT)/dse.lef: $(VIEW_DB) flow/views.tcl
+	VIEW_STEP=lef $(VIEW_RUN) RUN_LOG_NAME_STEM=lef
+
+$(VIEW_OUT)/dse.v $(VIEW_OUT)/dse_power.v &: $(VIEW_DB) flow/views.tcl
+	VIEW_STEP=netlist $(VIEW_RUN) RUN_LOG_NAME_STEM=netlist
+
+# Extract once and scale to each corner
+$(VIEW_SPEFS) &: $(VIEW_DB) flow/views.tcl
+	VIEW_STEP=parasitics $(VIEW_RUN) RUN_LOG_NAME_STEM=parasitics
+
+# Write each timing model in a session of its own, because with several
+# corners loaded the fast model takes the slow corner's clock-to-output
+$(VIEW_OUT)/dse_%.lib: $(VIEW_OUT)/dse_%.spef $(VIEW_DB) $(VIEW_SDC) flow/views.tcl
+	VIEW_STEP=timing VIEW_CORNER=$* $(VIEW_RUN) RUN_LOG_NAME_STEM=timing_$*
+
+$(addprefix $(VIEW_OUT)/,$(VIEW_CONSTRAINTS)): $(VIEW_OUT)/%: %
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# Revision B's RTL, bench and vectors, patched into a copy
+REVB_SRC ?= build/revb/src
+.PHONY: revb-sources
+revb-sources:
+	bash eco/sources.sh $(REVB_SRC)
 
 # Rerun a stage and everything after it from the saved database before it
 .PHONY: redo-synth redo-floorplan redo-place redo-cts redo-route redo-final

@@ -24,6 +24,14 @@ export TYP_LIB_FILES = $(STDCELL_LIBS)_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(SRA
 # Map against the slow corner, so that ABC's delay target means the sign-off corner.
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Estimate wires at each corner's sign-off RC, from placement on
+export LAYER_PARASITICS_FILE = $(DSE_ROOT)/flow/layer_rc.tcl
+
+# Keep the smallest buffer out of repair. Fanout repair sizes a buffer at
+# the estimated load, and run 10's ECO left a sg13g2_buf_1 that drove 129 fF
+# in 0.79 ns once routed, on the worst path. Synthesis leaves no buffers.
+export DONT_USE_CELLS += sg13g2_buf_1
+
 #-----------------------------------------------------------------------------
 # Synthesis
 #-----------------------------------------------------------------------------

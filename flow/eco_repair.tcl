@@ -17,10 +17,12 @@ proc elapsed {} {
   return "[expr {[clock seconds] - $::start}] s"
 }
 
-# Margins of this repair
+# Margins of this repair. Run 10 kept only +0.035 ns of hold at the fast
+# corner after a repair to 0.03 ns, so hold is repaired to the flow's 0.05.
 set cap_share 0.8
 set setup_margin 0.1
-set hold_margin 0.03
+set hold_margin 0.05
+set round $::env(ECO_ROUND)
 
 # Load both corners
 define_corners slow fast
@@ -150,7 +152,7 @@ foreach inst [$block getInsts] {
     set net [get_nets -of_objects $pin]
     set load [$net capacitance $slow max]
     if {$load > $cap_share * [dict get $limits $bus]} {
-      buffer_after [$iterm getNet] $iterm $buffer_master "eco_sram_buf_$buffered"
+      buffer_after [$iterm getNet] $iterm $buffer_master "eco${round}_sram_buf_$buffered"
       utl::info FLW 977 "Buffered [$inst getName]/[$mterm getName]: [format %.1f [expr {$load * 1e15}]] fF."
       incr buffered
     }
@@ -174,11 +176,13 @@ utl::info FLW 971 "Repaired at extracted parasitics ([elapsed])."
 
 # Drop the wires of every net whose pins were added, moved or resized
 set touched [dict create]
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -191,6 +195,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+utl::info FLW 980 "Round $round changed $changed cells."
 utl::info FLW 972 "Rerouting [dict size $touched] nets whose pins changed."
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
