@@ -45,9 +45,11 @@ form that comes nearest to 52%. Here 354 rows (5,583 sites) give 52.0%, while
 
 When the cell count changes, you derive the outline again from the new
 floorplan database and update ``DIE_AREA`` and ``CORE_AREA``. Nothing else
-needs to change. The synthesis is still about 2.8 times the 31,000 cells of
-the plan, so the outline is larger than the 2,126 × 1,063 µm that the plan
-expected.
+needs to change. The RTL at freeze (commit a93e9fb) synthesizes to 86,719
+cells without ABC's buffers, and run 10 had 88,074 cells at the floorplan.
+That is about 2.8 times the 31,000 cells that the plan estimated, so the
+outline is larger than the 2,126 × 1,063 µm that the plan expected. The
+specification gives the count by unit (section Size).
 
 Tie cells
 ---------
