@@ -226,3 +226,25 @@ scan-shift:
 # Show that the run fails on a copy with two chains broken
 scan-shift-fault:
 	bash scripts/scan_shift.sh --fault $(DB)
+
+# Integration notes against the final database
+INTEGRATION_DB ?= $(RESULTS)/6_final.odb
+INTEGRATION_DIR ?= build/integration
+CHECK_INTEGRATION = CHECK_DB=$(INTEGRATION_DB) $(OPENROAD) -threads 4 -exit -no_splash scripts/check_integration.tcl
+
+.PHONY: check-integration check-integration-fault
+check-integration:
+	CHECK_DOC=doc/integration.rst $(CHECK_INTEGRATION)
+
+# Show that the check fails on a copy of the notes with two east pins swapped
+check-integration-fault:
+	mkdir -p $(INTEGRATION_DIR)
+	python3 tests/integration/swap_pins.py doc/integration.rst $(INTEGRATION_DIR)/swapped.rst
+	@if CHECK_DOC=$(INTEGRATION_DIR)/swapped.rst $(CHECK_INTEGRATION) > $(INTEGRATION_DIR)/fault.log 2>&1; then \
+		echo "check-integration-fault: the check passed the swapped pins"; exit 1; fi
+	@grep -F "FAIL  East 1 (ref0_ready): ref0_ready is at 1219.26 um" $(INTEGRATION_DIR)/fault.log
+	@grep -F "FAIL  East 2 (ref0_valid): ref0_valid is at 1221.78 um" $(INTEGRATION_DIR)/fault.log
+	@grep -F "FAIL  east edge: pin 1 is ref0_ready in the table and ref0_valid in the database" $(INTEGRATION_DIR)/fault.log
+	@if grep "^  FAIL" $(INTEGRATION_DIR)/fault.log | grep -v "ref0_"; then \
+		echo "check-integration-fault: the check failed on more than the swapped pins"; exit 1; fi
+	@echo "check-integration-fault: the check failed on the swapped pins, as it must"

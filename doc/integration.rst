@@ -72,11 +72,34 @@ lane 1 seed                    R0           east end of the centre band, the low
 
 The SRAMs block Metal1 to Metal4. Route over the block only on TopMetal2.
 
+The die is 2689.44 by 1344.72 µm. The table below gives each SRAM's lower-left
+corner after orientation, as in DEF, from the south-west corner of the die.
+Every SRAM outline is 416.64 by 118.78 µm. The positions were read from run
+10's final database, and ``make check-integration`` compares the table with
+the database.
+
+==================================  ===============================  ========  ========  ===========
+Instance                            Master                           x (µm)    y (µm)    Orientation
+==================================  ===============================  ========  ========  ===========
+u_buffer_ctrl0.u_cur_bank0.u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  44.80     1223.12   R0
+u_buffer_ctrl0.u_cur_bank1.u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  481.44    1223.12   R0
+u_buffer_ctrl0.u_ref_bank0.u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  1791.36   1223.12   R0
+u_buffer_ctrl0.u_ref_bank1.u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  2228.00   1223.12   R0
+u_buffer_ctrl1.u_cur_bank0.u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  44.80     3.78      MX
+u_buffer_ctrl1.u_cur_bank1.u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  481.44    3.78      MX
+u_buffer_ctrl1.u_ref_bank0.u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  1791.36   3.78      MX
+u_buffer_ctrl1.u_ref_bank1.u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  2228.00   3.78      MX
+u_seed_store0.u_seed.u_macro        RM_IHPSG13_1P_256x32_c2_bm_bist  2228.00   676.62    MX
+u_seed_store1.u_seed.u_macro        RM_IHPSG13_1P_256x32_c2_bm_bist  2228.00   550.28    R0
+==================================  ===============================  ========  ========  ===========
+
 Pin order
 ---------
 
 Signal pins sit on Metal3 on the west and east edges and on Metal2 on the
-south edge. Within a group, bus bits are in ascending order.
+south edge. Each group below is listed from the outer end of its edge toward
+the middle, and on the south edge from west to east. Within a group, bus bits
+are in ascending order.
 
 =====  ======================================================  =========================================
 Edge   Order                                                   Where
@@ -92,6 +115,70 @@ South  AHB-Lite inputs, hresetn, hclk, clk_dsp, rst_dsp_n,     middle gap of the
        AHB-Lite outputs, scan                                  the clocks at the middle of the edge
 =====  ======================================================  =========================================
 
+The exact order follows. The west and east pins are 1.0 by 0.28 µm and 2.52
+µm apart, and the south pins are 0.28 by 1.0 µm and 2.40 µm apart. Rows run
+from north to south on the west and east edges and from west to east on the
+south edge, so that lane 1's buses read from their highest bit. First and Last
+are the centres of the row's first and last pins, measured along the edge
+from the south-west corner of the die. The pins of a row are evenly spaced
+between them. The offsets were read from run 10's final database, and ``make
+check-integration`` compares the table with the database.
+
+=====  =====  =======================  ======  ==========  =========
+Edge   Order  Pins                     Layer   First (µm)  Last (µm)
+=====  =====  =======================  ======  ==========  =========
+West   1      rf0_valid                Metal3  949.20      949.20
+West   2      rf0_first                Metal3  946.68      946.68
+West   3      rf0_data[0:15]           Metal3  944.16      906.36
+West   4      rf1_data[15:0]           Metal3  439.32      401.52
+West   5      rf1_first                Metal3  399.00      399.00
+West   6      rf1_valid                Metal3  396.48      396.48
+East   1      ref0_valid               Metal3  1221.78     1221.78
+East   2      ref0_ready               Metal3  1219.26     1219.26
+East   3      ref0_first               Metal3  1216.74     1216.74
+East   4      ref0_data[0:31]          Metal3  1214.22     1136.10
+East   5      wb0_valid                Metal3  1133.58     1133.58
+East   6      wb0_first                Metal3  1131.06     1131.06
+East   7      wb0_data[0:31]           Metal3  1128.54     1050.42
+East   8      res0_valid               Metal3  1047.90     1047.90
+East   9      res0_first               Metal3  1045.38     1045.38
+East   10     res0_displacement[0:15]  Metal3  1042.86     1005.06
+East   11     res0_strain[0:15]        Metal3  1002.54     964.74
+East   12     res0_quality[0:7]        Metal3  962.22      944.58
+East   13     res0_spare               Metal3  942.06      942.06
+East   14     res1_spare               Metal3  403.62      403.62
+East   15     res1_quality[7:0]        Metal3  401.10      383.46
+East   16     res1_strain[15:0]        Metal3  380.94      343.14
+East   17     res1_displacement[15:0]  Metal3  340.62      302.82
+East   18     res1_first               Metal3  300.30      300.30
+East   19     res1_valid               Metal3  297.78      297.78
+East   20     wb1_data[31:0]           Metal3  295.26      217.14
+East   21     wb1_first                Metal3  214.62      214.62
+East   22     wb1_valid                Metal3  212.10      212.10
+East   23     ref1_data[31:0]          Metal3  209.58      131.46
+East   24     ref1_first               Metal3  128.94      128.94
+East   25     ref1_ready               Metal3  126.42      126.42
+East   26     ref1_valid               Metal3  123.90      123.90
+South  1      hsel                     Metal2  1216.32     1216.32
+South  2      hready                   Metal2  1218.72     1218.72
+South  3      htrans[0:1]              Metal2  1221.12     1223.52
+South  4      hwrite                   Metal2  1225.92     1225.92
+South  5      hsize[0:2]               Metal2  1228.32     1233.12
+South  6      haddr[0:11]              Metal2  1235.52     1261.92
+South  7      hwdata[0:31]             Metal2  1264.32     1338.72
+South  8      hresetn                  Metal2  1341.12     1341.12
+South  9      hclk                     Metal2  1343.52     1343.52
+South  10     clk_dsp                  Metal2  1345.92     1345.92
+South  11     rst_dsp_n                Metal2  1348.32     1348.32
+South  12     hreadyout                Metal2  1350.72     1350.72
+South  13     hresp                    Metal2  1353.12     1353.12
+South  14     hrdata[0:31]             Metal2  1355.52     1429.92
+South  15     scan_en                  Metal2  1432.32     1432.32
+South  16     test_mode                Metal2  1434.72     1434.72
+South  17     scan_in[0:7]             Metal2  1437.12     1453.92
+South  18     scan_out[0:7]            Metal2  1456.32     1473.12
+=====  =====  =======================  ======  ==========  =========
+
 Power
 -----
 
@@ -101,6 +188,89 @@ chip, at most 151.2 µm apart for each net, at every crossing. The block's
 static IR drop of at most 3% per rail is measured with feed points at exactly
 those crossings, and it does not include the drop of the chip grid above
 TopMetal1.
+
+Views
+-----
+
+``make views`` writes the views of one revision into one folder. It reads the
+final database and GDS in the results folder named by ``VIEW_RESULTS`` and
+writes into ``VIEW_OUT``. By default these are revision A's results under
+``build/dse`` and ``build/views/a``. For another revision, name both::
+
+    make views VIEW_RESULTS=<results folder> VIEW_OUT=build/views/b
+
+Each file has its own make rule, so it is written again only when its inputs
+change. A step stops with an error when an input is missing. The OpenROAD
+steps run ``flow/views.tcl`` with 4 threads and log to the ``logs`` folder of
+the output.
+
+======================  ===================================  ==========================================
+File                    Content                              Written by
+======================  ===================================  ==========================================
+dse.gds                 layout                               copy of the final GDS
+dse.lef                 abstract                             ``write_abstract_lef -bloat_occupied_layers``
+dse.v                   netlist without supply pins          ``write_verilog``, fillers left out
+dse_power.v             netlist with VDD and VSS             ``write_verilog -include_pwr_gnd``, fillers
+                                                             left out
+dse_CORNER.spef         parasitics at max (slow), nominal    ``extract_parasitics`` with the kit's
+                        (typ) and min RC (fast)              extraction rules, once for all three
+dse_CORNER.lib          timing model                         ``write_timing_model``, one session for
+                                                             each corner
+constraints/            SDC of the func and shift modes      copies of the mode SDCs and the files
+                                                             they source
+======================  ===================================  ==========================================
+
+CORNER is slow, typ or fast. To write one file alone, name it as the target
+(``make build/views/a/dse_slow.lib``). The views of run 10's layout took 2.7
+minutes in all: 11 s for the LEF, 5 s for the netlists, 36 s for the
+parasitics and 41 to 42 s for each timing model.
+
+Some figures of the views rest on an abstract of the layout rather than on
+the layout itself:
+
+* The LEF blocks every layer that the block uses, Metal1 to TopMetal1, over
+  the whole outline. It shows the signal pins at the edges and the TopMetal1
+  supply straps, but no free track inside, so TopMetal2 is the only layer
+  that the chip can route over the block.
+* The slow and fast SPEF files are the nominal extraction with every
+  capacitance scaled by 1.12 and 0.88 and the resistance left at nominal,
+  as in the ECO stage. They are not extracted at the kit's RC corners. The
+  typical SPEF is the nominal extraction itself.
+* Each Liberty model is made from one corner's Liberty files, that corner's
+  SPEF and the functional mode's SDC. With several corners loaded in one
+  session the fast model would take the slow corner's clock-to-output, so
+  each corner is written in a session of its own.
+* The models are written without the SDC's driving cells, because
+  ``write_timing_model`` adds the clock port's driving cell to every arc. On
+  run 10 the SDC's drivers would have added 0.094 to 0.107 ns to the slow
+  model's clock-to-output.
+* Setup and hold are single values for an ideal edge at the port, so the
+  chip must add the delay of its own slow input edges. Clock-to-output
+  depends on the output load only. The SDC's derating of ±5%, its port
+  budgets and its output loads are not in the models.
+* scan_en and test_mode have no arcs, because the functional mode holds them
+  at 0. Time the shift mode on the netlist and SPEF with the shift SDC. The
+  constant outputs (hrdata[31:16], res0_spare and res1_spare) and the unread
+  inputs (hwdata[31:16] and htrans[0]) have no arcs either.
+* The netlists leave out the filler cells. They keep the 61 antenna diodes,
+  because the SPEF names their pins.
+
+The mode SDCs source the files in ``constraints/`` by relative path, so read
+them from the output folder. They also source the sign-off tool's SDC
+procedures, which take each port budget from the layout's mean clock
+arrival, so the layout and its SPEF must be loaded before them.
+
+Run 10's models give these clock insertion delays (rising edge, shortest and
+longest) and clock-to-output delays at the smallest load (1 fF):
+
+======  ==============  ==============  ===============
+Corner  clk_dsp (ns)    hclk (ns)       Clock to output
+                                        (ns)
+======  ==============  ==============  ===============
+slow    1.655 to 2.324  0.523 to 0.702  1.200 to 3.830
+typ     1.085 to 1.515  0.349 to 0.475  0.775 to 2.395
+fast    0.764 to 1.061  0.247 to 0.339  0.531 to 1.553
+======  ==============  ==============  ===============
 
 Fill and density
 ----------------
