@@ -36,6 +36,7 @@ EVENT_APPLY = 2
 EVENT_DSP_RESET = 3
 EVENT_H_RESET = 4
 EVENT_STATUS = 5
+EVENT_H_RESET_TIMED = 6
 
 REF_FREE = 0
 REF_PACED = 1
@@ -191,6 +192,9 @@ class Case:
         self.events.append((cycle, EVENT_H_RESET, length, int(probe)))
         if probe:
             self.bus_free = max(self.bus_free, cycle + 2 * length + 40)
+
+    def h_reset_timed(self, cycle, length):
+        self.events.append((cycle, EVENT_H_RESET_TIMED, length, 0))
 
     # Lines
 
@@ -1078,6 +1082,78 @@ def disabled():
     return case
 
 
+def capture():
+    case = Case("capture", 26)
+    old = case.config(standard(1))
+    new = case.config(standard(1, freq=carrier_word(CARRIER) + 48, taps=lowpass_taps(0.125, "blackman"),
+                               quality_threshold=0x60, alias_threshold=0x2400))
+    config = case.configs[old]
+    period = 3 * config.rf_samples
+    signals = [echo(case, config, lambda z, s=s: s + 0 * z) for s in (0.15, -0.25, 0.35, -0.1)]
+    ready = case.setup(60, old)
+    for lane in (0, 1):
+        current, reference = signals[lane]
+        case.line(lane, ready + 120 + 7 * lane, current, reference, [old], ref_param=ready)
+
+    # Assert hresetn one cycle too late for its synchronizer to stop the shadow move. The move then takes
+    # the staging copy captured before the reset, so the new shadow is valid for one cycle. The delays
+    # were found on the bench's clock phases for an apply in cycle 912. A line that starts one cycle
+    # later must be dropped, so the case fails if the handshake moves by a cycle.
+    time = ready + 120 + period + 100
+    case.configure(time, new)
+    apply_cycle = time + 200
+    case.apply(apply_cycle, check=False)
+    case.h_reset_timed(apply_cycle + 10, 8)
+    start = apply_cycle + 11
+    for lane in (0, 1):
+        current, reference = signals[2 + lane]
+        case.line(lane, start + lane, current, reference, [new] if lane == 0 else [None], count=config.rf_samples,
+                  ref_param=start - 150)
+    if apply_cycle != 912:
+        raise ValueError(f"capture: the apply moved to cycle {apply_cycle}")
+
+    # Apply again and run a line on each lane
+    ready = case.setup(start + 200, old)
+    for lane in (0, 1):
+        current, reference = signals[lane]
+        case.line(lane, ready + 120 + 7 * lane, current, reference, [old], ref_param=start + 100)
+
+    # Check that the old settings give other results for the line at the move
+    outputs = case.simulate(0)
+    line = case.lanes[0][1]
+    line.alternatives = [old]
+    changed = case.simulate(0)
+    line.alternatives = [new]
+    case.simulate(0)
+    if outputs[1][0].writeback == changed[1][0].writeback:
+        raise ValueError("capture: the old and the new settings give the same write-back")
+    return case
+
+
+def ring():
+    case = Case("ring", 27)
+    config = standard(256, quality_threshold=0x20)
+    index = case.config(config)
+    ready = case.setup(60, index)
+    profile = lambda z: np.minimum(0.025 * z, 32.3)
+    for lane in (0, 1):
+        current, reference = echo(case, config, profile, extra=160)
+        case.line(lane, ready + 120 + 29 * lane, current, reference, [index], ref_param=ready)
+    check_ring(case, config)
+    return case
+
+
+def check_ring(case, config):
+    # Some window must realign onto offset 32 while the ring already holds the word 512 above its reach
+    for lane in (0, 1):
+        results = case.simulate(lane)[0][0].results
+        onto = [r.window for r in results if r.seed < 32 and r.passes >= 2 and r.final_offset == 32
+                and 8 * r.window - 32 + 512 < config.samples]
+        if not onto:
+            raise ValueError(f"ring: lane {lane} has no pass that realigns onto offset 32 in time")
+        print(f"ring: lane {lane} realigns onto offset 32 in windows {onto}", flush=True)
+
+
 BUILDERS = {
     "workload": workload,
     "lines": lines,
@@ -1091,6 +1167,8 @@ BUILDERS = {
     "ahb": ahb,
     "review": review,
     "disabled": disabled,
+    "capture": capture,
+    "ring": ring,
 }
 
 

@@ -32,6 +32,11 @@ step clock_report make clock-report
 step clock_report_fault make clock-report-fault
 step utilization make utilization
 step utilization_fault make utilization-fault
+step integration make check-integration
+step integration_fault make check-integration-fault
+
+# Write the hand-off views
+step views make views VIEW_OUT=build/views/a
 
 # Keep the own checks that are listed as open apart from new failures
 open=()
