@@ -109,3 +109,71 @@ Second review
      - A later line overwrites a two-entry settings table while an older line's window is still tracked.
      - Every window record carries its own line's settings.
      - ``test=settings``: LINE_WINDOWS 1, back-to-back lines, an apply of LINE_WINDOWS 64 during line 1.
+
+Review of revision B
+--------------------
+
+The Revision B section of the specification was reviewed twice,
+independently, against the requirements and the documents alone. A finding
+that both reviews made is listed once. Two items stay open until the ECO run
+is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - medium
+     - At the reset values (NCO_FREQ 0x1CDF, ALIAS_THRESHOLD 0x2000) a window with psi = -16384 has R = 1272. A pass of low quality at offset 0 with p = 7000 gives delta = 135 and n = 1, so revision B realigns on quality alone, which the specification said cannot occur there. Its bound ``min(AT - 1, 32768) R >= 2^23`` was also one too low for AT above 32768 (the true bound there is R >= 257).
+     - The claim is deleted. The condition is ``min(AT - 1, 32767) R >= 2^23`` with R the window's own reciprocal, so it holds window by window. Verification sets a low NCO_FREQ or a high ALIAS_THRESHOLD.
+     - Revision B bench, quality realignment case.
+   * - B2
+     - medium
+     - W = 1, window 0, seed 0, R = 2048: pass 1 with p = 6000 and q = 100 realigns to offset 1, the clip takes pass 2 back to offset 0 and it realigns again, and pass 3 gives revision A's result with resL_spare 1. The same holds in every window where the clip binds.
+     - None. Revision A already realigns near the alias limit towards a target that the clip takes back. Revision B keeps that rule for both triggers so that one decision serves both, and the flag reports the decision. The specification now says so.
+     - None.
+   * - B3
+     - medium
+     - With QT = 0 and Qd = 0 the pass is of low quality, but step 3 also called this the same as q < QT, which q = 0 is not.
+     - Low quality is Qd = 0 or ``256 P < QT Qd``, as in the model. The equivalence with q < QT is removed.
+     - Revision B bench, zero-energy case at QUALITY_THRESHOLD 0.
+   * - B4
+     - medium
+     - The requirement flags a quality-triggered realignment, yet a pass with q = 100, p = 20000 (near the alias limit) and n = 2 realigns on both triggers with the flag at 0, and two realignments on quality alone in one window show 1.
+     - Recorded as the decision: the flag marks a window, not a count, in which at least one realignment was made that revision A would not have made (low quality, not near the alias limit), so that revision B's extra realignments can be told apart. Stated in the specification and the interface description.
+     - Revision B bench, realignment flag case.
+   * - B5
+     - medium
+     - No clock leaf is reserved for the flag's flip-flops. Revision A ties resL_spare to 0, so none of them exists in its database, and the flag also passes the fitter's history and hold registers.
+     - Open. The flag takes 13 flip-flops per lane: the tracker's sticky bit, 10 history bits, and the hold and output registers. They go on tracker and fitter history leaves with room, the history bits on the history's gated clock. The ECO run checks the output register's leaf and the cell count against the limit of 150.
+     - Open: ECO run not yet made.
+   * - B6
+     - medium
+     - The clamp of 16 on the seed can never act, because every value that can become a seed already lies within -16 to 16, so it cannot be verified and costs ECO cells.
+     - Accepted. Revision B keeps revision A's seed clamp of 32, which never acts, and the specification says so.
+     - None for the seed clamp, which no input can reach. The clamp of 16 on the target and the final offset: revision B bench, clamp case.
+   * - B7
+     - low
+     - The underrun result did not say whether the seed offset is clipped (window W - 1 with a seed of -5).
+     - The seed offset is used as it is, without the clip, as in the model: displacement -1280 and final offset -5.
+     - ``test=reference`` has underrun windows with a seed of 1 in mid-line. None has a seed that the clip would change.
+   * - B8
+     - low
+     - The clip limits were said to follow from the clamp, which step 1 does not use. Revision B's clip binds only in windows 0, 1, W - 2 and W - 1, and example 4 fails in window 0.
+     - The clip limits of both revisions are listed, and every example is window 8 of a line of 64 windows. The example numbers were recomputed with the model's formulas.
+     - None.
+   * - B9
+     - high
+     - W = 256 with a 5,000-cycle RF pause before line n + 1, and the frame store sending as refL_ready allows: the documents let samples 512 to 514 of line n + 1 overwrite its samples 0 to 2, and with W = 1 line 33 overwrite line 1. This applies to revision A as well.
+     - None in the RTL, which prevents it in both revisions. The ring limit moves only when a window finishes, so it stays in line n through the pause, and refL_ready keeps the reference at most one line ahead of the RF. The specification (Memories) and the integration notes now say so.
+     - ``test=lines``: pauses of 700 and 900 cycles between lines of 8 windows, with the reference sent as refL_ready allows. ``test=disabled``: 16 dropped lines with the frame store a line ahead. The ring assertions in buffer_ctrl run in every bench run. No bench run pauses the RF before a line longer than the ring.
+   * - B10
+     - medium
+     - The schedule table summed to 27 and the changes in its paragraph to 31, not 32. A seven-cycle CORDIC seemed to leave out alpha(14) = 1. The one-term decision of revision B rested on a routed slack that was not stated.
+     - The table lists the RTL's stages, which sum to 32. The CORDIC runs iterations 0 to 13 in seven cycles, and the angle sum adds alpha(14) a cycle later from the sign of y. The slack of the path into the offset register is recorded in the ECO run.
+     - Schedule read from the RTL, with the tracker's pass-loop assertion in every bench run. Slack: open, ECO run not yet made.

@@ -83,17 +83,17 @@ lower 38.8 µm, ``VDDARRAY!`` over the upper 73.3 µm, ``VSS!`` over the full
 height). In R0 the pins face south. Mirrored about the x axis (MX) they face
 north.
 
-=====================  ===========  ==================  =====================
-Instance (pattern)     Orientation  Lower-left x, µm    Lower-left y, µm
-=====================  ===========  ==================  =====================
-lane 0 ``cur_bank0``   R0           core west + 40      core north − 118.78
+=====================  ===========  ========================  =====================
+Instance (pattern)     Orientation  Lower-left x, µm          Lower-left y, µm
+=====================  ===========  ========================  =====================
+lane 0 ``cur_bank0``   R0           core west + 40            core north − 118.78
 lane 0 ``cur_bank1``   R0           ``cur_bank0`` + 436.64
 lane 0 ``ref_bank0``   R0           ``ref_bank1`` − 436.64
 lane 0 ``ref_bank1``   R0           core east − 40 − 416.64
-lane 1 banks           MX           as lane 0           core south
-lane 0 seed            MX           as ``ref_bank1``    centre line + 3.78
-lane 1 seed            R0           as ``ref_bank1``    centre line − 122.56
-=====================  ===========  ==================  =====================
+lane 1 banks           MX           as lane 0                 core south
+lane 0 seed            MX           as ``ref_bank1``          centre line + 3.78
+lane 1 seed            R0           as ``ref_bank1``          centre line − 122.56
+=====================  ===========  ========================  =====================
 
 The seed SRAMs face away from each other with 7.56 µm between them. Abutted,
 their Metal2 edge shapes are closer than M2.b allows, and their wells merge

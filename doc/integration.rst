@@ -42,6 +42,13 @@ the cycle in which the beamformer presents RF sample 4m + 3 of the paired line.
 Send as far ahead as refL_ready allows. The ring in the block holds 512
 samples. After rst_dsp_n the frame store must restart at a line start.
 
+refL_ready alone bounds the lead, so you need not limit it yourself, even
+across a long pause of the RF between lines. It keeps the reference at most
+one line ahead of the RF: the reference of the next RF line can be sent before
+that line starts, and the line after it waits until then. Within that, ready
+falls before the ring would overwrite a sample that the block still needs, as
+the specification describes under Memories.
+
 Write-back words and results have no back pressure. Every result leaves
 exactly 640 cycles after the last RF sample of its window.
 

@@ -30,7 +30,7 @@ East   resL_first                 out   1      with the result of window 0 of a 
 East   resL_displacement          out   16     signed, 2^-8 baseband samples
 East   resL_strain                out   16     signed, 2^-14
 East   resL_quality               out   8      squared normalized correlation, 2^-8
-East   resL_spare                 out   1      window realigned on low quality alone (revision B only)
+East   resL_spare                 out   1      window with a quality-only realignment (revision B only)
 South  hsel                       in    1      AHB-Lite slave select
 South  haddr                      in    12     byte address
 South  htrans                     in    2      IDLE, BUSY, NONSEQ, SEQ
@@ -88,9 +88,13 @@ One result per window of every processed line, in order, exactly 640 cycles
 after the window's last RF sample (RF sample 32k + 63 of the line). There is
 no back pressure.
 
-resL_spare is always 0 in revision A. In revision B it is 1 for a window that
-the tracker realigned on low quality alone, as the specification defines under
-Revision B.
+resL_spare is always 0 in revision A. In revision B it is 1 for a window in
+which at least one pass realigned on low quality while not near the alias
+limit, which is a realignment that revision A would not have made. It marks
+the window and does not count such realignments, so a window with two of them
+also shows 1. A realignment near the alias limit leaves it unchanged, whether
+or not the pass was also of low quality. The specification defines the flag
+under Revision B.
 
 Reset timing
 ~~~~~~~~~~~~

@@ -294,24 +294,34 @@ that the same lane's next pass can use the new offset:
 =====================================================================  ======
 Step                                                                   Cycles
 =====================================================================  ======
-offset and window base to the address register at the SRAM pins        1
-SRAM read into a register at the pin edge                              1
-transfer to the tracker and bank select                                1
-operand register                                                       1
-8 issue cycles, 2-stage multipliers, accumulate                        11
-normalize                                                              1
-arctangent, CORDIC with 2 iterations a cycle                           8
-scale by the reciprocal (one 16 x 16 multiply)                         2
-alias and quality decision, whole-sample shift, clamp, new offset      1
-total                                                                  27
+clip the offset, reference start into a register                       1
+address and enables into the registers at the SRAM pins                1
+SRAM read                                                              1
+read data into a register at the pin edge                              1
+bank select into the operand register                                  1
+pre-add, multiply, pair sum, 8 pairs accumulated                       11
+normalize (measure, shift choice, load)                                3
+arctangent, CORDIC with 2 iterations a cycle, i = 0 to 13              7
+last angle sum, which adds alpha(14)                                   1
+scale by the reciprocal (load, two partial products, combine)          3
+rounding, whole-sample shift and alias test                            1
+alias and quality decision, clamp, new offset                          1
+total                                                                  32
 =====================================================================  ======
 
-The table is the budget of the plan. The RTL spends the 5 spare cycles on
-timing. The correlator registers its pre-adds, its pair sums and the sums of
-the two squares in stages of their own. The normalize takes three cycles
-(measure, shift choice and load), and the CORDIC takes seven, because the
-last iteration (alpha(15) = 0) adds nothing. The loop closes in exactly 32
-cycles, which an assertion in the tracker checks in every pass.
+The table lists the stages of the RTL. The plan budgeted 27 cycles, with the
+address register loaded straight from the offset, a normalize of one cycle, a
+scale of two cycles and the rounding inside the decision. The RTL spends the 5
+spare cycles on timing. It registers the clipped offset before the address
+(1 cycle), takes three cycles for the normalize (2), and gives the scale a
+third cycle and the rounding and alias test a cycle of their own (2). The
+correlator keeps the plan's 11 cycles, as pre-add, multiply and pair sum
+stages ahead of the eight accumulations. The arctangent keeps the plan's 8 cycles. The CORDIC
+runs iterations 0 to 13 in seven cycles, and the angle sum, which runs a cycle
+behind it, adds alpha(14) in its last cycle from the sign of y after
+iteration 13. Iteration 15 is left out because alpha(15) is 0. The loop
+closes in exactly 32 cycles, which an assertion in the tracker checks in
+every pass.
 
 The quality comparison runs beside the arctangent and is ready at the
 decision step of every pass.
@@ -341,7 +351,8 @@ offset o computes the following.
    With ``P = (Cre >>> sh)^2 + (Cim >>> sh)^2`` and
    ``Qd = (Ec >> sh) * (Er >> sh)``, the quality is
    ``q = min(255, floor(256 P / Qd))``, or 0 when Qd is 0. The pass is of low
-   quality when Qd is 0 or ``256 P < QT * Qd``, which is the same as q < QT.
+   quality when Qd is 0 or ``256 P < QT * Qd``. Note that a pass with Qd = 0
+   is of low quality even when QT is 0.
 4. Phase. ``p = wrap16(ANGLE(Cre, Cim) - 4 F o)``. The second term removes the
    NCO phase advance over o baseband samples (4o RF samples), which the
    reference carries against the current samples.
@@ -389,7 +400,10 @@ reference port by the cycle of the window's last RF sample plus 32, the window
 underruns. It is not waited for. Its passes leave no mark, its result leaves
 at the usual time with displacement ``256 o``, where o is its seed offset,
 and quality 0, its final offset is the seed offset, and the lane's sticky
-UNDERRUN flag is set. A window of quality 0 is of low quality for the next
+UNDERRUN flag is set. The seed offset is taken as it is, without the clip of
+step 1. For example, window W - 1 with a seed offset of -5 returns
+displacement -1280 and final offset -5, although a pass would have clipped
+the offset to 0. A window of quality 0 is of low quality for the next
 window's seed.
 
 The integration requirement that makes underruns impossible is that the frame
@@ -466,6 +480,21 @@ their way still find room. The same two-word margin applies to the ring
 limit: ready also falls two words before the ring would overwrite a sample
 that a pending window can still reach (its clipped start minus 32). refL_ready
 is low during reset.
+
+The ring limit moves only when the tracker finishes a window. It then stands
+at the clipped start minus 32 of the window after it, which for the last
+window of a line still lies in that line. While the RF pauses between lines,
+the limit therefore stays in the previous line, so the reference of the next
+line fills the ring up to the limit but never overwrites its own first
+samples, however long the pause. When the newest RF line of the lane is not
+processed and no window is pending, the limit moves to the first sample of
+the next line's reference.
+
+refL_ready also keeps the reference at most one line ahead of the RF. The
+reference line of the next RF line can be sent before that line starts, and
+ready falls as soon as the first word of the line after it arrives, until the
+next RF line starts. The integration notes rely on both limits when they ask
+the frame store to send as far ahead as refL_ready allows.
 
 A_DLY is tied to 1, the BIST inputs are tied inactive, and the bit masks are
 tied to write whole words.
@@ -547,7 +576,8 @@ Revision B makes three changes:
 - A pass of low quality can realign a window, as well as a pass near the
   alias limit.
 - The whole-sample offset is clamped to 16 instead of 32.
-- resL_spare flags a window that was realigned on low quality alone.
+- resL_spare flags a window in which a pass realigned on low quality while
+  not near the alias limit.
 
 Decision
 ~~~~~~~~
@@ -564,9 +594,26 @@ The final pass gives the window's displacement and quality as in revision A,
 and its final offset ``clamp(o + n, 16)``.
 
 A realignment on low quality alone needs n other than 0 while ``abs(p)`` is
-below AT, which is possible only when ``min(AT - 1, 32768) R`` is at least
-2^23. At the reset values of NCO_FREQ and ALIAS_THRESHOLD (R about 567) it
-cannot occur.
+below AT. This is possible only when ``min(AT - 1, 32767) R`` is at least
+2^23, which means ``(AT - 1) R >= 2^23`` for AT up to 32768 and R of at least
+257 for a larger AT. R is the window's own reciprocal, computed from its psi,
+so the condition holds or fails window by window. At the reset values of
+NCO_FREQ and ALIAS_THRESHOLD it needs R of at least 1025, which a window
+reaches when its psi is -13196 or less. For example, psi = -16384 gives
+f = 13180 and R = 1272, and a pass with p = 7000 then gives delta = 135 and
+n = 1. To exercise the quality trigger regardless of psi, verification sets a
+low NCO_FREQ or a high ALIAS_THRESHOLD.
+
+A realignment counts even when the clip of step 1 takes the next pass back to
+the same offset. In window 0 with R = 2048 and AT = 0x2000, for example, a
+pass of low quality at offset 0 with p = 6000 (delta = 187, n = 1) realigns
+to offset 1. The next pass clips that to 0, reads the same samples and
+realigns again, and pass 3 is final with the result of pass 1, exactly as
+revision A gives it. This can happen only in the windows where the clip binds
+(see `Clamp`_). Revision A already realigns near the alias limit towards a
+target that the clip takes back, and revision B keeps that rule for both
+triggers, so that one decision serves both. resL_spare reports the decision,
+so such a window has resL_spare 1 although its result equals revision A's.
 
 Note that a pass with Qd = 0 is of low quality, so in revision B it realigns
 whenever n is not 0. When the current or the reference samples of the pass
@@ -575,10 +622,18 @@ are all zero, its phase is only the NCO term ``wrap16(-4 F o)``.
 Clamp
 ~~~~~
 
-The clamp of 16 applies to the target of step 7, to the final offset of a
-window, and to the seed offset, whichever of its three sources it comes from
-(and so to the offset of an underrun window). The clip limits of step 1 near
-a line's start and end follow from the clamp as in revision A.
+The clamp of 16 applies to the target of step 7 and to the final offset of a
+window. The seed offset needs no clamp of 16, because every value that can
+become a seed is 0 or a final offset of revision B, and so already lies within
+-16 to 16. The RTL of revision B therefore keeps revision A's clamp of 32 on
+the seed, which never acts. The offset of an underrun window, being its seed
+offset, also lies within -16 to 16.
+
+Step 1 is the same in both revisions. It limits the offset of window k to the
+range -8 (W - 1 - k) to 8k. With offsets within -32 to 32 it binds only in
+windows 0 to 3 and W - 4 to W - 1 in revision A, and with offsets within -16
+to 16 only in windows 0, 1, W - 2 and W - 1 in revision B. Clipping never
+moves an offset away from 0, so a clipped offset also lies within -16 to 16.
 
 The reference buffer keeps revision A's limits, so that the change stays
 inside the tracker. The reach of `Reference arrival and underrun`_ stays
@@ -587,10 +642,8 @@ start minus 32. Revision B reads no reference sample outside m0 - 16 to
 m0 + 31, so it waits for 16 samples that it does not read, and an underrun
 that only those samples cause is still flagged.
 
-Step 1 is unchanged. Clipping never moves an offset away from 0, so a clipped
-offset also lies within -16 to 16, and a pass reads no reference sample
-outside m0 - 16 to m0 + 31. The frame store's lead of 48 baseband samples is
-kept, and the seed SRAM and the offset registers keep their 7 bits.
+The frame store's lead of 48 baseband samples is kept, and the seed SRAM and
+the offset registers keep their 7 bits.
 
 With the offset held at 16, the phase still measures a shift beyond 16
 samples, up to 16 samples plus half a carrier period (R / 512 samples). A
@@ -607,7 +660,9 @@ slots of its lane's frame.
 
 The pass loop still closes in exactly 32 cycles. The quality comparison runs
 beside the arctangent and is ready at the decision step of every pass, so the
-new trigger only adds one term to the one-cycle decision.
+new trigger only adds one term to the one-cycle decision. Whether that term
+fits in the routed path into the offset register is shown by the slack that
+the ECO run records for that path.
 
 D = 640 and the result rate are unchanged. Every slot runs in both revisions,
 and a window's result is taken at the end of its frame whatever the number of
@@ -635,16 +690,34 @@ realignment the clamp blocks does not set the flag, and it does not clear a
 flag that an earlier pass of the window has set. The flag does not describe
 the final pass, so a window can have resL_spare 1 and a quality of QT or more.
 
+The requirement asks for a quality-triggered realignment to be flagged.
+resL_spare marks a window rather than counting realignments, and it marks
+only the realignments that revision A would not have made, so that you can
+tell revision B's extra realignments apart. A window with two realignments on
+low quality alone therefore shows 1, and a realignment of a pass that is both
+of low quality and near the alias limit leaves the flag unchanged, because
+revision A makes it too.
+
 resL_spare is presented with the rest of the window's result, in the cycle in
 which resL_valid is high, D = 640 cycles after the window's last RF sample. It
 is 0 in every other cycle, and always 0 in revision A.
+
+The flag takes 13 flip-flops in each lane: the sticky bit in the tracker, the
+spare bit of each of the 10 entries of the fitter's history, and the fitter's
+hold and output registers. Revision A ties the bit to 0, so the ECO adds all
+26. They join clock leaves of the tracker and of the fitter history that the
+clock tree left with room, and the history bits must go on leaves of the
+history's own gated clock. The leaf of the output register is checked in the
+ECO run.
 
 Examples
 ~~~~~~~~
 
 The examples are windows with R = 2048 (a carrier period of 8 baseband
-samples, for example F = 0x0800), AT = 0x2000 and QT = 0x80 (128). Each row of
-the first table is one pass of revision B.
+samples, for example F = 0x0800), AT = 0x2000 and QT = 0x80 (128). Every
+example is window k = 8 of a line of W = 64 windows, where the clip of step 1
+leaves every offset from -32 to 32 unchanged, so it acts in neither revision.
+Each row of the first table is one pass of revision B.
 
 =======  ====  ===  ===  ======  =====  ===  ================================================
 Example  Pass  o    q    p       delta  n    Decision
