@@ -28,6 +28,7 @@ CONFIG_CYCLES = 170
 APPLY_CYCLES = 70
 STATUS_CYCLES = 30
 SETTLE = 40
+PHASE_CYCLES = 1499
 LINE_WORDS = 24
 LIMITS = {"lines": 1024, "rf": 131072, "ref": 65536, "wb": 65536, "res": 16384, "events": 1024}
 
@@ -680,8 +681,42 @@ def reference():
             start += period + 200
             last = max(last, line.last_cycle())
     done = case.apply(last + D + 100)
-    case.status(done, STATUS_UNDERRUN | STATUS_REF, STATUS_UNDERRUN)
+    done = case.status(done, STATUS_UNDERRUN | STATUS_REF, STATUS_UNDERRUN)
+    ring(case, done + 200)
     return case
+
+
+def ring(case, time):
+    # Track one line of 256 windows from offset 0 onto offset 32 by a slow ramp, with the reference ring
+    # kept full, so that a second pass reads the lowest reference word that the ring still protects
+    config = standard(256, quality_threshold=0x20)
+    index = case.config(config)
+    begin = 60 + 96 * math.ceil((time - 60) / 96)
+
+    # Keep the frame phase and the even ring address of a line sent right after reset. Every release of
+    # the line then has the parity of its base, and an error in bit 0 of a release moves the protection
+    # forward only from an even address.
+    for lane in (0, 1):
+        words = sum(len(line.reference) for line in case.lanes[lane])
+        if words % 2:
+            raise ValueError(f"reference: lane {lane} starts the ring line at the odd ring address {words}")
+
+    # Draw the echoes from the seed that the windows were checked with
+    case.rng = np.random.default_rng(27)
+    ready = case.setup(begin, index)
+    profile = lambda z: np.minimum(0.025 * z, 32.3)
+    for lane in (0, 1):
+        current, reference = echo(case, config, profile, extra=160)
+        case.line(lane, ready + 120 + 29 * lane, current, reference, [index], ref_param=ready)
+
+    # Some window must realign onto offset 32 while the ring already holds the word 512 above its reach
+    for lane in (0, 1):
+        results = case.simulate(lane)[-1][0].results
+        onto = [r.window for r in results if r.seed < 32 and r.passes >= 2 and r.final_offset == 32
+                and 8 * r.window - 32 + 512 < config.samples]
+        if not onto:
+            raise ValueError(f"reference: lane {lane} has no pass that realigns onto offset 32 in time")
+        print(f"reference: lane {lane} realigns onto offset 32 in windows {onto}", flush=True)
 
 
 def sweep_configs(case, windows):
@@ -733,7 +768,61 @@ def apply_sweep():
             current, reference = signals[(point + lane + 1) % 4]
             case.line(lane, time + 400 + 11 * lane, current, reference, [new], ref_param=time + 300)
         time += 620
+    capture(case, pair, time)
     return case
+
+
+def capture(case, pair, time):
+    # Assert hresetn one cycle too late for its synchronizer to stop the shadow move. The move then takes
+    # the staging copy captured before the reset, so the new shadow is valid for one cycle. The delays
+    # were found on the bench's clock phases for an apply in cycle 912, which repeat every 1499 cycles
+    # (752 hclk cycles). A line that starts one cycle later must be dropped, so the case fails if the
+    # handshake moves by a cycle.
+    old, new = pair
+    config = case.configs[old]
+    period = 3 * config.rf_samples
+    begin = 60 + PHASE_CYCLES * math.ceil((time - 60) / PHASE_CYCLES)
+
+    # Draw the echoes from the seed that the delays were found with
+    case.rng = np.random.default_rng(26)
+    signals = [echo(case, config, lambda z, s=s: s + 0 * z) for s in (0.15, -0.25, 0.35, -0.1)]
+
+    # Run a line on each lane under the old settings
+    ready = case.setup(begin, old)
+    for lane in (0, 1):
+        current, reference = signals[lane]
+        case.line(lane, ready + 120 + 7 * lane, current, reference, [old], ref_param=ready)
+
+    # Apply the new settings and cut the apply with hresetn
+    time = ready + 120 + period + 100
+    case.configure(time, new)
+    apply_cycle = time + 200
+    case.apply(apply_cycle, check=False)
+    case.h_reset_timed(apply_cycle + 10, 8)
+    start = apply_cycle + 11
+    moved = []
+    for lane in (0, 1):
+        current, reference = signals[2 + lane]
+        moved.append(case.line(lane, start + lane, current, reference, [new] if lane == 0 else [None],
+                               count=config.rf_samples, ref_param=start - 150))
+    if (apply_cycle - 912) % PHASE_CYCLES != 0:
+        raise ValueError(f"apply: the cut apply moved to cycle {apply_cycle}, off the phases of cycle 912")
+
+    # Apply again and run a line on each lane
+    ready = case.setup(start + 200, old)
+    for lane in (0, 1):
+        current, reference = signals[lane]
+        case.line(lane, ready + 120 + 7 * lane, current, reference, [old], ref_param=start + 100)
+
+    # Check that the old settings give other results for the line at the move
+    number = case.lanes[0].index(moved[0])
+    outputs = case.simulate(0)
+    moved[0].alternatives = [old]
+    changed = case.simulate(0)
+    moved[0].alternatives = [new]
+    case.simulate(0)
+    if outputs[number][0].writeback == changed[number][0].writeback:
+        raise ValueError("apply: the old and the new settings give the same write-back at the cut apply")
 
 
 def settings():
@@ -1082,78 +1171,6 @@ def disabled():
     return case
 
 
-def capture():
-    case = Case("capture", 26)
-    old = case.config(standard(1))
-    new = case.config(standard(1, freq=carrier_word(CARRIER) + 48, taps=lowpass_taps(0.125, "blackman"),
-                               quality_threshold=0x60, alias_threshold=0x2400))
-    config = case.configs[old]
-    period = 3 * config.rf_samples
-    signals = [echo(case, config, lambda z, s=s: s + 0 * z) for s in (0.15, -0.25, 0.35, -0.1)]
-    ready = case.setup(60, old)
-    for lane in (0, 1):
-        current, reference = signals[lane]
-        case.line(lane, ready + 120 + 7 * lane, current, reference, [old], ref_param=ready)
-
-    # Assert hresetn one cycle too late for its synchronizer to stop the shadow move. The move then takes
-    # the staging copy captured before the reset, so the new shadow is valid for one cycle. The delays
-    # were found on the bench's clock phases for an apply in cycle 912. A line that starts one cycle
-    # later must be dropped, so the case fails if the handshake moves by a cycle.
-    time = ready + 120 + period + 100
-    case.configure(time, new)
-    apply_cycle = time + 200
-    case.apply(apply_cycle, check=False)
-    case.h_reset_timed(apply_cycle + 10, 8)
-    start = apply_cycle + 11
-    for lane in (0, 1):
-        current, reference = signals[2 + lane]
-        case.line(lane, start + lane, current, reference, [new] if lane == 0 else [None], count=config.rf_samples,
-                  ref_param=start - 150)
-    if apply_cycle != 912:
-        raise ValueError(f"capture: the apply moved to cycle {apply_cycle}")
-
-    # Apply again and run a line on each lane
-    ready = case.setup(start + 200, old)
-    for lane in (0, 1):
-        current, reference = signals[lane]
-        case.line(lane, ready + 120 + 7 * lane, current, reference, [old], ref_param=start + 100)
-
-    # Check that the old settings give other results for the line at the move
-    outputs = case.simulate(0)
-    line = case.lanes[0][1]
-    line.alternatives = [old]
-    changed = case.simulate(0)
-    line.alternatives = [new]
-    case.simulate(0)
-    if outputs[1][0].writeback == changed[1][0].writeback:
-        raise ValueError("capture: the old and the new settings give the same write-back")
-    return case
-
-
-def ring():
-    case = Case("ring", 27)
-    config = standard(256, quality_threshold=0x20)
-    index = case.config(config)
-    ready = case.setup(60, index)
-    profile = lambda z: np.minimum(0.025 * z, 32.3)
-    for lane in (0, 1):
-        current, reference = echo(case, config, profile, extra=160)
-        case.line(lane, ready + 120 + 29 * lane, current, reference, [index], ref_param=ready)
-    check_ring(case, config)
-    return case
-
-
-def check_ring(case, config):
-    # Some window must realign onto offset 32 while the ring already holds the word 512 above its reach
-    for lane in (0, 1):
-        results = case.simulate(lane)[0][0].results
-        onto = [r.window for r in results if r.seed < 32 and r.passes >= 2 and r.final_offset == 32
-                and 8 * r.window - 32 + 512 < config.samples]
-        if not onto:
-            raise ValueError(f"ring: lane {lane} has no pass that realigns onto offset 32 in time")
-        print(f"ring: lane {lane} realigns onto offset 32 in windows {onto}", flush=True)
-
-
 BUILDERS = {
     "workload": workload,
     "lines": lines,
@@ -1167,8 +1184,6 @@ BUILDERS = {
     "ahb": ahb,
     "review": review,
     "disabled": disabled,
-    "capture": capture,
-    "ring": ring,
 }
 
 
