@@ -17,3 +17,7 @@ for patch in eco/rtl.patch eco/tb.patch; do
     echo "eco: applying $patch"
     patch -d "$out" -p1 --fuzz=0 --no-backup-if-mismatch --batch < "$patch"
 done
+
+# Generate revision B's cases in the copy
+echo "eco: generating revision B's cases in $out/tests/cases"
+python3 "$out/model/gen_cases.py" --revision B
