@@ -1,0 +1,368 @@
+# Functional ECO on the finished database of revision A
+
+# Reads the patch that eco/netlist_diff.py wrote, adds its gates and
+# registers next to the logic they join, rewires the changed pins, removes
+# the logic that no longer drives anything, and reroutes only the touched
+# nets. Macros, pins, the clock tree and the grid stay as they are, and no
+# cell of revision A moves.
+package require json
+set ::start [clock seconds]
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::start}] s"
+}
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+
+read_db $::env(ECO_START_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set fh [open $::env(ECO_PATCH)]
+set patch [json::json2dict [read $fh]]
+close $fh
+if {[llength [dict get $patch differences]] > 0} {
+  utl::error FLW 960 "The patch does not reproduce the new netlist."
+}
+
+# Note every cell and its place before the change
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+remove_fillers
+
+# Nets of the patch: a database net, a constant or a new net
+set new_nets [dict create]
+proc patch_net {ref} {
+  global block new_nets patch
+  if {[dict exists $ref net]} {
+    set net [$block findNet [dict get $ref net]]
+    if {$net eq "NULL"} {
+      utl::error FLW 961 "No net [dict get $ref net] in the database."
+    }
+    return $net
+  }
+  if {[dict exists $ref const]} {
+    set tie [expr {[dict get $ref const] ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    return [$block findNet [dict get $patch constants $tie]]
+  }
+  set name [dict get $ref new]
+  if {![dict exists $new_nets $name]} {
+    dict set new_nets $name [odb::dbNet_create $block "eco_net_[dict size $new_nets]"]
+  }
+  return [dict get $new_nets $name]
+}
+
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 962 "[$inst getName] has no pin $pin."
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# Add the gates
+set added {}
+set count 0
+foreach gate [dict get $patch gates] {
+  set master [$db findMaster [dict get $gate master]]
+  set inst [odb::dbInst_create $block $master "eco_cell_$count"]
+  incr count
+  foreach {pin ref} [dict get $gate pins] {
+    connect_pin $inst $pin [patch_net $ref]
+  }
+  lappend added $inst
+}
+
+# Add the registers as scan flip-flops. Each joins a clock net of the same
+# clock root as its peer (a register on its clock in the new netlist) that
+# has room under the fanout limit of 8, preferring registers of its own
+# group, and enters the scan chain just before the register it joins.
+proc clock_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+proc register_group {name} {
+  regsub {\$_[A-Z0-9_]+_$} $name "" base
+  regsub {\\\[[0-9]+\\\]$} $base "" group
+  return $group
+}
+set roots [dict create]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+    lappend scan_flops $inst
+  }
+}
+proc root_of {inst} {
+  global roots
+  set net [[$inst findITerm CLK] getNet]
+  set name [$net getName]
+  if {![dict exists $roots $name]} {
+    dict set roots $name [clock_root $net]
+  }
+  return [dict get $roots $name]
+}
+set flops {}
+foreach flop [dict get $patch flops] {
+  set name [dict get $flop name]
+  set peer [$block findInst [dict get $flop clock_peer]]
+  if {$peer eq "NULL"} {
+    utl::error FLW 958 "No clock peer [dict get $flop clock_peer] for $name."
+  }
+  set root [root_of $peer]
+  set prefix [register_group $name]
+  set neighbour ""
+  while {$neighbour eq ""} {
+    set best ""
+    foreach inst $scan_flops {
+      if {$prefix ne "" && [string first $prefix [$inst getName]] != 0} {
+        continue
+      }
+      if {[root_of $inst] ne $root} {
+        continue
+      }
+      set sinks [llength [[[$inst findITerm CLK] getNet] getITerms]]
+      if {$sinks > 8} {
+        continue
+      }
+      if {$best eq "" || $sinks < $best} {
+        set best $sinks
+        set neighbour $inst
+      }
+    }
+    if {$neighbour eq ""} {
+      if {$prefix eq ""} {
+        utl::error FLW 963 "No clock net of root $root has room for $name."
+      }
+      if {![regsub {[.][^.]*$} $prefix "" prefix]} {
+        set prefix ""
+      }
+    }
+  }
+  set master [$db findMaster sg13g2_sdfrbpq_1]
+  set inst [odb::dbInst_create $block $master "eco_reg_[llength $flops]"]
+  foreach {pin ref} [dict get $flop pins] {
+    connect_pin $inst $pin [patch_net $ref]
+  }
+  if {[[$inst findITerm RESET_B] getNet] eq "NULL"} {
+    connect_pin $inst RESET_B [$block findNet [dict get $patch constants sg13g2_tiehi]]
+  }
+  connect_pin $inst CLK [[$neighbour findITerm CLK] getNet]
+  connect_pin $inst SCE [[$neighbour findITerm SCE] getNet]
+  connect_pin $inst SCD [[$neighbour findITerm SCD] getNet]
+  connect_pin $neighbour SCD [[$inst findITerm Q] getNet]
+  utl::info FLW 964 "Register $name joins the clock net [[[$inst findITerm CLK] getNet] getName] (root $root) and the scan chain before [$neighbour getName]."
+  lappend flops $inst
+  lappend added $inst
+}
+
+# Rewire the changed pins and ports
+set rewired 0
+foreach item [dict get $patch reconnect] {
+  set net [patch_net [dict get $item to]]
+  if {[dict exists $item port]} {
+    set bterm [$block findBTerm [dict get $item port]]
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+  } else {
+    set inst [$block findInst [dict get $item inst]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 965 "No cell [dict get $item inst] in the database."
+    }
+    connect_pin $inst [dict get $item pin] $net
+  }
+  incr rewired
+}
+utl::info FLW 966 "Added [llength $added] cells, rewired $rewired pins ([elapsed])."
+
+# Remove the logic that drives nothing any more, and its antenna diodes
+set removed 0
+set touched [dict create]
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    # Leave the clock tree, its dummy loads included
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    if {$on_clock} {
+      continue
+    }
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        set loaded 1
+      }
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          set loaded 1
+        }
+      }
+    }
+    if {$outputs > 0 && !$loaded && ![string match "clkbuf*" [$inst getName]]} {
+      lappend dead $inst
+    }
+  }
+  if {[llength $dead] == 0} {
+    break
+  }
+  foreach inst $dead {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+        foreach load [$net getITerms] {
+          if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp" && $load ne $iterm} {
+            odb::dbInst_destroy [$load getInst]
+            incr removed
+          }
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+utl::info FLW 967 "Removed $removed cells that drove nothing ([elapsed])."
+
+# Place each new cell at the middle of the placed cells it connects to,
+# first those next to revision A's cells, then those behind them
+set placed [dict create]
+set waiting $added
+while {[llength $waiting] > 0} {
+  set next {}
+  foreach inst $waiting {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [string match "*scan*" [$net getName]]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer ne $inst && ([dict exists $before [$peer getName]] || [dict exists $placed [$peer getName]])} {
+          lassign [$peer getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      lappend next $inst
+      continue
+    }
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+  }
+  if {[llength $next] == [llength $waiting]} {
+    utl::error FLW 968 "[llength $next] new cells connect to no placed cell."
+  }
+  set waiting $next
+}
+
+# Legalize only the new cells
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+utl::info FLW 969 "Placed [llength $added] new cells; $moved cells of revision A moved ([elapsed])."
+global_connect
+
+# Stop here for a trial on an unrouted database
+if {[info exists ::env(ECO_PLACE_ONLY)]} {
+  write_db $::env(ECO_OUT_DB)
+  utl::info FLW 959 "Wrote the placed trial database ([elapsed])."
+  exit 0
+}
+
+# Reroute the nets that changed
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach item [dict get $patch reconnect] {
+  if {[dict exists $item inst]} {
+    set net [[[$block findInst [dict get $item inst]] findITerm [dict get $item pin]] getNet]
+    dict set touched [$net getName] 1
+  }
+}
+source $flow_dir/fastroute.tcl
+source $flow_dir/pre_global_route.tcl
+global_route -start_incremental
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$net ne "NULL"} {
+    incr rerouted
+  }
+}
+utl::info FLW 970 "Rerouting $rerouted nets."
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
+}
+check_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(ECO_OUT_DB)
+utl::info FLW 973 "Wrote the database of revision B ([elapsed])."
