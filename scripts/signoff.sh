@@ -38,6 +38,19 @@ step integration_fault make check-integration-fault
 # Write the hand-off views
 step views make views VIEW_OUT=build/views/a
 
+# Revision B: the functional ECO on revision A's database, its sign-off and
+# its own checks
+revb=build/dse/results/ihp-sg13g2/dse/revb
+if [ "${SKIP_REVB:-0}" != 1 ]; then
+    step eco_b make eco-b NUM_CORES=$jobs
+    step signoff_b signoff_step signoff/dse_eco.toml -j $jobs $record --out build/signoff/dse_eco
+    step xcheck_b env BUILD=$out/xcheck_b RTL_DIR=build/revb/src/rtl bash scripts/run_xcheck.sh
+    step scan_shift_b env BUILD=build/scan-b make scan-shift DB=$revb/6_final.odb
+    step clock_report_b make clock-report CLOCK_DB=$revb/6_final.odb
+    step utilization_b make utilization FINAL_DB=$revb/6_final.odb
+    step views_b make views VIEW_RESULTS=$revb VIEW_OUT=build/views/b
+fi
+
 # Keep the own checks that are listed as open apart from new failures
 open=()
 unlisted=()
