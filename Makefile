@@ -79,6 +79,17 @@ VIEW_CONSTRAINTS = constraints/dse_func.sdc constraints/dse_shift.sdc \
 VIEW_RUN = VIEW_RESULTS=$(VIEW_RESULTS) VIEW_OUT=$(VIEW_OUT) VIEW_SDC=$(VIEW_SDC) \
 	$(ORFS) NUM_CORES=$(VIEW_THREADS) LOG_DIR=$(VIEW_OUT)/logs run RUN_SCRIPT=$(CURDIR)/flow/views.tcl
 
+# Reroute the nets under the kit's DRC markers of a sign-off run, then
+# finish again. The database before stays as 5_route_pre_drc_fix.odb.
+DRC_SIGNOFF ?= build/signoff/dse
+.PHONY: drc-fix
+drc-fix:
+	python3 scripts/drc_marker_nets.py $(RESULTS)/6_final.def $(wildcard $(DRC_SIGNOFF)/drc/*.lyrdb) > $(RESULTS)/drc_fix_nets.txt
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_drc_fix.odb
+	DRC_FIX_NETS=$(CURDIR)/$(RESULTS)/drc_fix_nets.txt $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/drc_fix.tcl RUN_LOG_NAME_STEM=5_6_drc_fix
+	grep -q FLW-0988 $(WORK_HOME)/logs/ihp-sg13g2/dse/$(FLOW_VARIANT)/5_6_drc_fix.log
+	$(ORFS) do-finish do-gds
+
 views: $(VIEW_OUT)/dse.gds $(VIEW_OUT)/dse.lef $(VIEW_OUT)/dse.v $(VIEW_OUT)/dse_power.v $(VIEW_SPEFS) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/dse_$(corner).lib) \
 	$(addprefix $(VIEW_OUT)/,$(VIEW_CONSTRAINTS))

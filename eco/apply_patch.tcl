@@ -51,15 +51,19 @@ proc patch_net {ref} {
   return [dict get $new_nets $name]
 }
 
+set touched [dict create]
 proc connect_pin {inst pin net} {
+  global touched
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     utl::error FLW 962 "[$inst getName] has no pin $pin."
   }
   if {[$iterm getNet] ne "NULL"} {
+    dict set touched [[$iterm getNet] getName] 1
     $iterm disconnect
   }
   $iterm connect $net
+  dict set touched [$net getName] 1
 }
 
 # Add the gates
@@ -178,7 +182,7 @@ foreach item [dict get $patch reconnect] {
   set net [patch_net [dict get $item to]]
   if {[dict exists $item port]} {
     set bterm [$block findBTerm [dict get $item port]]
-    set old [$bterm getNet]
+    dict set touched [[$bterm getNet] getName] 1
     $bterm disconnect
     $bterm connect $net
   } else {
@@ -194,7 +198,6 @@ utl::info FLW 966 "Added [llength $added] cells, rewired $rewired pins ([elapsed
 
 # Remove the logic that drives nothing any more, and its antenna diodes
 set removed 0
-set touched [dict create]
 while 1 {
   set dead {}
   foreach inst [$block getInsts] {
@@ -296,6 +299,51 @@ while {[llength $waiting] > 0} {
   set waiting $next
 }
 
+# Tie each constant input of a new cell to the nearest tie cell of its
+# polarity that has room under the fanout limit, not to one net across the
+# block
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+    lappend ties $inst
+  }
+}
+set const_nets [list [$block findNet [dict get $patch constants sg13g2_tiehi]] [$block findNet [dict get $patch constants sg13g2_tielo]]]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [lsearch -exact $const_nets $net] < 0} {
+      continue
+    }
+    set master [expr {$net eq [lindex $const_nets 0] ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach tie $ties {
+      if {[[$tie getMaster] getName] ne $master} {
+        continue
+      }
+      set tie_net "NULL"
+      foreach tie_iterm [$tie getITerms] {
+        if {[$tie_iterm isOutputSignal]} {
+          set tie_net [$tie_iterm getNet]
+        }
+      }
+      if {$tie_net eq "NULL" || [llength [$tie_net getITerms]] > 8} {
+        continue
+      }
+      lassign [$tie getLocation] tx ty
+      set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $tie_net]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 957 "No $master with room for [$inst getName]."
+    }
+    connect_pin $inst [[$iterm getMTerm] getName] [lindex $best 1]
+  }
+}
+
 # Legalize only the new cells
 set locked {}
 foreach inst [$block getInsts] {
@@ -316,7 +364,6 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 969 "Placed [llength $added] new cells; $moved cells of revision A moved ([elapsed])."
-global_connect
 
 # Stop here for a trial on an unrouted database
 if {[info exists ::env(ECO_PLACE_ONLY)]} {
@@ -334,12 +381,6 @@ foreach inst $added {
     }
   }
 }
-foreach item [dict get $patch reconnect] {
-  if {[dict exists $item inst]} {
-    set net [[[$block findInst [dict get $item inst]] findITerm [dict get $item pin]] getNet]
-    dict set touched [$net getName] 1
-  }
-}
 source $flow_dir/fastroute.tcl
 source $flow_dir/pre_global_route.tcl
 global_route -start_incremental
@@ -355,6 +396,11 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 970 "Rerouting $rerouted nets."
 global_route -end_incremental
+if {[info exists ::env(ECO_ROUTE_TRIAL)]} {
+  detailed_route -droute_end_iter 1 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
+  write_db $::env(ECO_OUT_DB)
+  exit 0
+}
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
 if {[check_antennas]} {
   repair_antennas

@@ -20,7 +20,23 @@ record=""
 if [ "${RECORD:-0}" = 1 ]; then
     record=--record
 fi
-step signoff signoff_step signoff/dse.toml -j $jobs $record --out build/signoff/dse
+# Sign off. Where the kit's deck marks a router jog, reroute the nets under
+# the markers and sign off again; the first verdict is kept in its log.
+if signoff_step signoff/dse.toml -j $jobs $record --out build/signoff/dse > $out/signoff_first.log 2>&1; then
+    echo "$step_prefix: signoff passed at the first run"
+    cp $out/signoff_first.log $out/signoff.log
+    passed=$((passed + 1))
+else
+    grep -E "^(FAIL|SIGNOFF)" $out/signoff_first.log
+    if grep -q "^FAIL  drc" $out/signoff_first.log; then
+        step drc_fix make drc-fix NUM_CORES=$jobs
+        step signoff signoff_step signoff/dse.toml -j $jobs $record --out build/signoff/dse
+    else
+        cp $out/signoff_first.log $out/signoff.log
+        failed=$((failed + 1))
+        failures+=(signoff)
+    fi
+fi
 grep -E "^SIGNOFF " $out/signoff.log
 
 # Run the project's own checks, each with its planted fault
