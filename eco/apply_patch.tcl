@@ -101,11 +101,6 @@ proc clock_root {net} {
     set net [[$driver findITerm A] getNet]
   }
 }
-proc register_group {name} {
-  regsub {\$_[A-Z0-9_]+_$} $name "" base
-  regsub {\\\[[0-9]+\\\]$} $base "" group
-  return $group
-}
 set roots [dict create]
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -123,6 +118,7 @@ proc root_of {inst} {
   return [dict get $roots $name]
 }
 set flops {}
+set anchored [dict create]
 foreach flop [dict get $patch flops] {
   set name [dict get $flop name]
   set peer [$block findInst [dict get $flop clock_peer]]
@@ -130,34 +126,50 @@ foreach flop [dict get $patch flops] {
     utl::error FLW 958 "No clock peer [dict get $flop clock_peer] for $name."
   }
   set root [root_of $peer]
-  set prefix [register_group $name]
+
+  # Find where the register's data goes and comes from in revision A
+  set xs {}
+  set ys {}
+  foreach {pin ref} [dict get $flop pins] {
+    if {![dict exists $ref net]} {
+      continue
+    }
+    set net [$block findNet [dict get $ref net]]
+    if {[llength [$net getITerms]] > 20} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      lassign [[$other getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] > 0} {
+    set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  } else {
+    set centre [$peer getLocation]
+  }
+
+  # Take the nearest register of the same clock root whose net has room
   set neighbour ""
-  while {$neighbour eq ""} {
-    set best ""
-    foreach inst $scan_flops {
-      if {$prefix ne "" && [string first $prefix [$inst getName]] != 0} {
-        continue
-      }
-      if {[root_of $inst] ne $root} {
-        continue
-      }
-      set sinks [llength [[[$inst findITerm CLK] getNet] getITerms]]
-      if {$sinks > 8} {
-        continue
-      }
-      if {$best eq "" || $sinks < $best} {
-        set best $sinks
-        set neighbour $inst
-      }
+  set best ""
+  foreach inst $scan_flops {
+    if {[root_of $inst] ne $root} {
+      continue
     }
-    if {$neighbour eq ""} {
-      if {$prefix eq ""} {
-        utl::error FLW 963 "No clock net of root $root has room for $name."
-      }
-      if {![regsub {[.][^.]*$} $prefix "" prefix]} {
-        set prefix ""
-      }
+    set sinks [llength [[[$inst findITerm CLK] getNet] getITerms]]
+    if {$sinks > 8} {
+      continue
     }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set neighbour $inst
+    }
+  }
+  if {$neighbour eq ""} {
+    utl::error FLW 963 "No clock net of root $root has room for $name."
   }
   set master [$db findMaster sg13g2_sdfrbpq_1]
   set inst [odb::dbInst_create $block $master "eco_reg_[llength $flops]"]
@@ -171,6 +183,9 @@ foreach flop [dict get $patch flops] {
   connect_pin $inst SCE [[$neighbour findITerm SCE] getNet]
   connect_pin $inst SCD [[$neighbour findITerm SCD] getNet]
   connect_pin $neighbour SCD [[$inst findITerm Q] getNet]
+  $inst setLocation {*}[$neighbour getLocation]
+  $inst setPlacementStatus PLACED
+  dict set anchored [$inst getName] 1
   utl::info FLW 964 "Register $name joins the clock net [[[$inst findITerm CLK] getNet] getName] (root $root) and the scan chain before [$neighbour getName]."
   lappend flops $inst
   lappend added $inst
@@ -264,8 +279,13 @@ utl::info FLW 967 "Removed $removed cells that drove nothing ([elapsed])."
 
 # Place each new cell at the middle of the placed cells it connects to,
 # first those next to revision A's cells, then those behind them
-set placed [dict create]
-set waiting $added
+set placed $anchored
+set waiting {}
+foreach inst $added {
+  if {![dict exists $anchored [$inst getName]]} {
+    lappend waiting $inst
+  }
+}
 while {[llength $waiting] > 0} {
   set next {}
   foreach inst $waiting {
@@ -273,7 +293,8 @@ while {[llength $waiting] > 0} {
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [string match "*scan*" [$net getName]]} {
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {SCD SCE}
+          || [llength [$net getITerms]] > 20} {
         continue
       }
       foreach other [$net getITerms] {
