@@ -20,48 +20,67 @@ memories), `doc/interface.rst` (ports and registers), `doc/floorplan.rst`
 
 ## Status
 
-Revision A is signed off. Run 10, a `make signoff` on a clean checkout of
-commit 66a69dd, built the block from synthesis to GDS and gave `SIGNOFF PASS
-dse: 29 passed` in both modes (func, shift) at the slow, typical and fast
-corners, and the own checks passed (`runs/10-signoff-66a69dd.rst`). Every
-figure below comes from that run unless it names another. The commits after
-66a69dd change only records and documents, not the RTL, constraints or flow.
+Revision A is signed off again, with margin. Run 12 was `SIGNOFF_JOBS=8
+RECORD=1 make signoff` on a clean checkout of commit eff58db. Its first
+sign-off failed on one Metal2 notch of the kit's deck at a 5 nm router jog;
+`make drc-fix` rerouted the two nets under the marker, and the second
+sign-off on the same build (commit bd54e32, which adds that stage to `make
+signoff`) gave `SIGNOFF PASS dse: 29 passed` in both modes (func, shift) at
+the slow, typical and fast corners (`runs/12-signoff-eff58db.rst`). Every
+figure below comes from run 12 unless it names another.
 
-The RTL is frozen at commit a93e9fb. Any later change to `rtl/` must name the
-report, review finding or failing test that calls for it.
+The RTL of revision A was frozen at commit a93e9fb and changed once since, in
+commit 6909be6: run 10's sign-off report showed its worst path on the lane
+select of all 128 correlator operands, so the correlator now decodes its
+selects a cycle early into registered copies. Any later change to `rtl/` must
+name the report, review finding or failing test that calls for it.
+
+Revision B, the functional ECO, is specified and reviewed, its RTL and bench
+changes are patches in `eco/`, and its bench passes under `signoff run
+signoff/dse_eco.toml --only lock,design,bench`. Its ECO stage (`make eco-b`)
+was tried on run 11's database, which is the same layout as run 12 before
+`drc-fix`: it adds 112 gates and 26 registers, moves no cell of revision A,
+rewires 50 pins, removes 30 cells that no longer drive anything and routes
+with 0 router violations. Revision B is not signed off: its sign-off, own
+checks and views have not run to the end, and release 1.0 is not marked.
 
 | Target | Measured | Source |
 |---|---|---|
-| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.009 ns (functional), +0.946 ns (shift), extracted at max RC | run 10 sign-off |
-| hclk 14.99 ns, 0.45 ns uncertainty | setup +1.891 ns at the slow corner | run 10 sign-off |
-| Hold with 50 ps uncertainty, slow and fast | +0.113 ns (slow), +0.035 ns (fast) | run 10 sign-off |
-| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.059 ns (clk_dsp) and 0.143 ns (hclk) at slow | run 10 sign-off (constrained, sdc, clocks) |
-| One result per lane every 96 cycles | 96 cycles (`FIGURE cycles_per_result`) | run 10 bench, `test=workload` |
-| Result latency fixed, at most 1,000 cycles | 640 cycles in every run, spread 0 | run 10 bench, all 12 runs |
-| About 31,000 placed cells | 88,074 standard cells at the floorplan and 100,889 at the end (without fill), 182,730 after synthesis with ABC's buffers; within the size check's ceiling, about 3.3 times the plan | run 10 `make utilization` and sign-off |
-| 2:1 outline from 52% utilization | 2,689.44 x 1,344.72 um, 52.45% at the floorplan, 58.1% at the end | run 10 `make utilization` |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, supplies up to TopMetal1 | run 10 sign-off (routing) |
-| Static IR drop within 3% per rail | 0.128% (VDD), 0.113% (VSS), fed at the chip's TopMetal2 crossings | run 10 sign-off |
-| DRC and LVS clean | 0 markers of the kit's main rules; LVS 0 opens, shorts and port faults | run 10 sign-off |
-| Coverage 90% of lines and branches | 100% of lines, 99.4% of branches | run 10 sign-off |
-| Mutants 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | run 10 sign-off |
-| Power (no target) | 140.2 mW at the typical corner on the workload run | run 10 sign-off |
+| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.170 ns (functional), +1.463 ns (shift), extracted at max RC | run 12 sign-off |
+| hclk 14.99 ns, 0.45 ns uncertainty | setup +2.408 ns at the slow corner | run 12 sign-off |
+| Hold with 50 ps uncertainty, slow and fast | +0.154 ns (slow), +0.052 ns (fast) | run 12 sign-off |
+| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.134 ns (clk_dsp) and 0.136 ns (hclk) at slow | run 12 sign-off (constrained, sdc, clocks) |
+| One result per lane every 96 cycles | 96 cycles (`FIGURE cycles_per_result`) | run 12 bench, `test=workload` |
+| Result latency fixed, at most 1,000 cycles | 640 cycles in every run, spread 0 | run 12 bench, all 12 runs |
+| Size | 86,099 logic cells after synthesis, 101,466 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | run 12 sign-off |
+| 2:1 outline from 52% utilization, die at most 3,650,000 µm² | 2,689.44 x 1,344.72 µm (3,616,544 µm²), 59.0% at the end | run 12 sign-off |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, supplies up to TopMetal1 | run 12 sign-off (routing) |
+| Static IR drop within 3% per rail | 0.141% (VDD), 0.111% (VSS), fed at the chip's TopMetal2 crossings | run 12 sign-off |
+| DRC and LVS clean | 0 markers of the kit's main rules after `drc-fix` (1 before); LVS 0 faults | run 12 sign-off |
+| Slew, load and fanout | worst SRAM input slew 0.524 of 0.595 ns, worst load 50.4 of 64 fF, worst fanout 6 of 8 | run 12 sign-off (electrical) |
+| Coverage 90% of lines and branches | 100% of lines, 99.5% of branches | run 12 sign-off |
+| Mutants 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | run 12 sign-off |
+| Power (no target) | 141.0 mW at the typical corner on the workload run | run 12 sign-off |
 
-The cell count is about 3.3 times the plan's estimate. The plan counted about
-700 cells for a 16x16 multiplier, while one takes about 1,300 cells in this
-library, and the design has about 20 of them (six split products and four
-squares in the correlator, the decimators, mixers and estimators). The
-decimator runs at the smallest accepted length, 16 taps, for that reason.
+The size by unit, with the multipliers counted, is in the specification
+(Size), generated by `scripts/unit_size.sh` from the RTL at freeze. In short,
+the design holds the equivalent of 19.6 signed 16x16 multipliers, and one
+takes 1,937 cells in this library, so the multipliers alone exceed the plan's
+31,000 cells at the shortest accepted filter of 16 taps.
 
 ## Open items and known weaknesses
 
-- The setup slack of +0.009 ns is thin. The ECO stage split a fanout with
-  a `sg13g2_buf_1` and did not see the new net's load until after the
-  reroute, which cost the worst path about 0.58 ns (run 10 record). A
-  trial second round of the stage on run 10's layout signed off at
-  +0.168 ns; the flow does not run it yet.
+- Revision B is not signed off, its own checks and views have not run, and
+  `make signoff` has not yet run its ECO from a clean checkout. Release 1.0
+  is not marked.
 - The kit's extra DRC rules and its density rules are not run, and the
   block has no metal fill (`doc/integration.rst`, Fill and density).
+- The router can leave a 5 nm jog that the kit's deck reads as a Metal2
+  notch. `make signoff` then reroutes the nets under the marker (`make
+  drc-fix`) and signs off again; the first verdict stays in its log.
+- The flow's global-route estimate at max RC reads about 0.9 ns worse than
+  the extracted layout (run 11), and its repair spends 11 minutes on paths
+  that the extraction then meets.
 - Equivalence and the rtl check compare the functional mode only, and four
   of the rtl check's compare points rest on random simulation.
 - The scan checks cover shifting only. No capture patterns or fault
@@ -72,15 +91,22 @@ decimator runs at the smallest accepted length, 16 taps, for that reason.
 - The clock report holds the port registers to the same skew limit as all
   registers, of which they are a subset, so its port check can hardly fail
   on its own. The sign-off run's port skew check is the one that binds.
+- Four mutants survive, none of which changes a port in any cycle:
+  - the request synchronizer's second stage without reset: the synchronized
+    reset stays low for at least two clk_dsp edges, and the stage takes the
+    first stage's 0 at the first while the handshake is held in reset;
+  - the buffer's caught-up flag stuck at 1: the flag is read only after a
+    window's 33-cycle reference check, by which time its last current sample
+    is always written (at most 21 cycles after the window closed in every
+    bench run);
+  - the head-ready seed-busy term stuck at 1: a seed read takes at most 4
+    cycles from the head's request, and a head is taken at least 57 cycles
+    after it;
+  - the seed store's read-request condition inverted for its held epoch:
+    the head window cannot change between its request and its pop, the only
+    cycle that uses the seed's validity.
 - Yosys maps some adders as ripple chains, so the tracker's arithmetic is
   written with explicit carry-save rows and prefix carries.
-- Six mutants survive: the staging clock gate's enable, the request
-  synchroniser's second stage reset, a lane's report release bit, the
-  buffer's caught-up flag, the head-ready seed-busy term and the seed
-  store's read-request condition.
-- The flow's own timing uses the kit's nominal extraction, while sign-off
-  times max and min RC. Only the ECO stage sees the corners' RC.
-- The cell count is about 3.3 times the plan's estimate (see below).
 
 ## Tools
 
@@ -100,12 +126,17 @@ with a line of passed and failed steps.
 
 `make signoff` rebuilds the block from synthesis to GDS (`make synth
 floorplan place-detail cts route final eco`), runs `signoff run
-signoff/dse.toml` on it, and then the own checks, each with its planted
-fault: `make xcheck`, `make scan-shift`, `make clock-report` and `make
-utilization`. A failure that `signoff/pending` lists counts as open. It takes
-about three hours at 8 threads.
+signoff/dse.toml` on it (with `make drc-fix` and a second run where only
+the deck's markers fail), and then the own checks, each with its planted
+fault: `make xcheck`, `make scan-shift`, `make clock-report`, `make
+utilization` and `make check-integration`, and writes the views (`make
+views`). It then applies revision B's ECO (`make eco-b`), signs it off with
+`signoff/dse_eco.toml` and runs the same checks and views on it. A failure
+that `signoff/pending` lists counts as open. Revision A alone takes about
+three hours at 8 threads.
 
 Other targets: `make bench` (all bench runs), `make model-test`, `make views`
-(the hand-off views), `make picture`, and the flow stages `make synth`,
-`make floorplan`, `make place`, `make cts`, `make route`, `make final` and
-`make eco`.
+(the hand-off views), `make revb-sources` (revision B's patched sources and
+vectors), `make picture`, and the flow stages `make synth`, `make
+floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco`,
+`make drc-fix` and `make eco-b`.
