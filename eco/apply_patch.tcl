@@ -29,6 +29,12 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# Start the incremental global route before any edit, so that the router
+# tracks every new net as well as the changed ones
+source $flow_dir/fastroute.tcl
+source $flow_dir/pre_global_route.tcl
+global_route -start_incremental
+
 # Nets of the patch: a database net, a constant or a new net
 set new_nets [dict create]
 proc patch_net {ref} {
@@ -52,8 +58,9 @@ proc patch_net {ref} {
 }
 
 set touched [dict create]
+set added_loads [dict create]
 proc connect_pin {inst pin net} {
-  global touched
+  global touched added_loads
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     utl::error FLW 962 "[$inst getName] has no pin $pin."
@@ -64,6 +71,9 @@ proc connect_pin {inst pin net} {
   }
   $iterm connect $net
   dict set touched [$net getName] 1
+  if {![string match "eco_net_*" [$net getName]] && ![$iterm isOutputSignal]} {
+    dict lappend added_loads [$net getName] $iterm
+  }
 }
 
 # Add the gates
@@ -210,6 +220,45 @@ foreach item [dict get $patch reconnect] {
   incr rewired
 }
 utl::info FLW 966 "Added [llength $added] cells, rewired $rewired pins ([elapsed])."
+
+# Keep every net within the fanout limit of 8: where the patch's new loads
+# take a net of revision A over it, a buffer drives those loads
+set fanout_buffers 0
+dict for {name iterms} $added_loads {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr sinks
+    }
+  }
+  if {$sinks <= 8} {
+    continue
+  }
+  set moved_loads {}
+  foreach iterm $iterms {
+    if {[$iterm getNet] eq $net} {
+      lappend moved_loads $iterm
+    }
+  }
+  if {[llength $moved_loads] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_fanout_$fanout_buffers"]
+  set out [odb::dbNet_create $block "eco_fanout_net_$fanout_buffers"]
+  connect_pin $buffer A $net
+  connect_pin $buffer X $out
+  foreach iterm $moved_loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  lappend added $buffer
+  incr fanout_buffers
+}
+utl::info FLW 956 "Added $fanout_buffers buffers for the fanout limit."
 
 # Remove the logic that drives nothing any more, and its antenna diodes
 set removed 0
@@ -402,9 +451,6 @@ foreach inst $added {
     }
   }
 }
-source $flow_dir/fastroute.tcl
-source $flow_dir/pre_global_route.tcl
-global_route -start_incremental
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]

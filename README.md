@@ -26,7 +26,9 @@ sign-off failed on one Metal2 notch of the kit's deck at a 5 nm router jog;
 `make drc-fix` rerouted the two nets under the marker, and the second
 sign-off on the same build (commit bd54e32, which adds that stage to `make
 signoff`) gave `SIGNOFF PASS dse: 29 passed` in both modes (func, shift) at
-the slow, typical and fast corners (`runs/12-signoff-eff58db.rst`). Every
+the slow, typical and fast corners (`runs/12-signoff-eff58db.rst`), and all
+own checks passed with their planted faults (12 passed, 0 failed: xcheck,
+scan shift, clock report, utilization, integration tables, views). Every
 figure below comes from run 12 unless it names another.
 
 The RTL of revision A was frozen at commit a93e9fb and changed once since, in
@@ -39,10 +41,11 @@ Revision B, the functional ECO, is specified and reviewed, its RTL and bench
 changes are patches in `eco/`, and its bench passes under `signoff run
 signoff/dse_eco.toml --only lock,design,bench`. Its ECO stage (`make eco-b`)
 was tried on run 11's database, which is the same layout as run 12 before
-`drc-fix`: it adds 112 gates and 26 registers, moves no cell of revision A,
-rewires 50 pins, removes 30 cells that no longer drive anything and routes
-with 0 router violations. Revision B is not signed off: its sign-off, own
-checks and views have not run to the end, and release 1.0 is not marked.
+`drc-fix` (`runs/13-eco-b-trial.rst`): it adds 112 gates and 26 registers,
+moves no cell of revision A and passes the frozen check and the 150-cell
+goal, but its sign-off fails: the new nets were left unrouted, two registers
+of lane 0 differ from the resynthesized netlist, and nine pins exceed the
+fanout limit. Revision B is not signed off, and release 1.0 is not marked.
 
 | Target | Measured | Source |
 |---|---|---|
