@@ -131,15 +131,20 @@ SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
 DUMP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEF)
 ECO_LOG := $(WORK_HOME)/logs/ihp-sg13g2/dse/revb
 
-.PHONY: eco-b
+.PHONY: eco-b eco-b-apply
 eco-b: revb-sources
 	$(ORFS) FLOW_VARIANT=revb VERILOG_FILES="$$(ls $(CURDIR)/$(REVB_SRC)/rtl/*.sv | tr '\n' ' ')" synth
+	$(MAKE) --no-print-directory eco-b-apply
+
+# The ECO from revision B's synthesized netlist on: difference, patch, finish
+eco-b-apply:
 	mkdir -p $(REVB_WORK) $(REVB_RESULTS)
 	DUMP_DB=$(RESULTS)/6_final.odb DUMP_FILE=$(REVB_WORK)/revision_a.tsv $(OPENROAD) -exit -no_splash eco/dump_netlist.tcl
 	DUMP_LEFS="$(DUMP_LEFS)" DUMP_VERILOG=$(REVB_RESULTS)/1_2_yosys.v DUMP_TOP=dse DUMP_FILE=$(REVB_WORK)/revision_b.tsv \
 		$(OPENROAD) -exit -no_splash eco/dump_netlist.tcl
 	python3 eco/netlist_diff.py $(REVB_WORK)/revision_a.tsv $(REVB_WORK)/revision_b.tsv $(SLOW_LIBERTY) $(REVB_WORK)/patch.json \
-		| tee $(REVB_WORK)/netlist_diff.log
+		> $(REVB_WORK)/netlist_diff.log 2>&1 || { cat $(REVB_WORK)/netlist_diff.log; exit 1; }
+	cat $(REVB_WORK)/netlist_diff.log
 	cp $(RESULTS)/5_route.sdc $(REVB_RESULTS)/5_route.sdc
 	ECO_START_DB=$(CURDIR)/$(RESULTS)/6_final.odb ECO_PATCH=$(CURDIR)/$(REVB_WORK)/patch.json ECO_OUT_DB=$(CURDIR)/$(REVB_RESULTS)/5_route.odb \
 		$(ORFS) FLOW_VARIANT=revb run RUN_SCRIPT=$(CURDIR)/eco/apply_patch.tcl RUN_LOG_NAME_STEM=5_5_eco_b

@@ -23,6 +23,8 @@ import numpy as np
 WORDS = int(os.environ.get("ECO_WORDS", "256"))
 SUBSTITUTION_DEPTH = int(os.environ.get("ECO_DEPTH", "6"))
 CLOCK_PINS = {"CLK", "GATE", "GATE_N"}
+# The library's fanout limit (max_fanout of the standard cells)
+FANOUT_LIMIT = 8
 # Scan ports are added by the flow and are not compared
 SKIPPED_PORTS = re.compile(r"scan_(in|out)\[\d+\]$")
 
@@ -94,9 +96,31 @@ def read_dump(path):
     return ports, cells
 
 
+# Share of the patterns in each kind: uniform, then sparse and dense ones
+# (each bit one with probability 1/4, 1/16, 1/256, 3/4, 15/16, 255/256), so
+# that a condition such as "all bits of a count are zero" or "two buses are
+# equal" occurs often enough to tell nets apart. Uniform patterns alone
+# matched a comparison against zero to a net that differs only there.
+PATTERN_KINDS = ((8, "uniform", 1), (2, "and", 2), (2, "and", 4), (1, "and", 8),
+                 (1, "or", 2), (1, "or", 4), (1, "or", 8))
+
+
 def random_words(key):
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
-    return np.random.default_rng(seed).integers(0, 2**64, size=WORDS, dtype=np.uint64)
+    rng = np.random.default_rng(seed)
+    total = sum(share for share, _, _ in PATTERN_KINDS)
+    parts = []
+    for number, (share, kind, count) in enumerate(PATTERN_KINDS):
+        size = WORDS * share // total if number < len(PATTERN_KINDS) - 1 else WORDS - sum(len(p) for p in parts)
+        words = rng.integers(0, 2**64, size=(count, size), dtype=np.uint64)
+        if kind == "and":
+            part = np.bitwise_and.reduce(words, axis=0)
+        elif kind == "or":
+            part = np.bitwise_or.reduce(words, axis=0)
+        else:
+            part = words[0]
+        parts.append(part)
+    return np.concatenate(parts)
 
 
 class Netlist:
@@ -221,6 +245,111 @@ def popcount(words):
 
 def signature(words):
     return words.tobytes()
+
+
+OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "L_HI", "L_LO")
+# Cells the patch may use after optimization: combinational cells of the
+# library less the flow's don't-use list and cells that are no logic
+EXCLUDED_CELLS = re.compile(r"sg13g2_(buf_1|tiehi|tielo|antennanp|sighold|lgcp.*|slgcp.*|dly.*|.*lpflow.*)$")
+
+
+def optimize_gates(gates, used_outside, liberty, functions, work):
+    """Map the patch's new gates again with ABC, as one small netlist whose
+    inputs are the database nets and new registers it reads and whose outputs
+    are the nets that pins outside it use. The copied cones of the new netlist
+    carry logic that their cut points (substituted nets, constants) make
+    redundant; ABC removes it. Returns the new gates and, for each output
+    that became a plain net or constant, its reference."""
+    outputs = {}
+    for gate in gates:
+        for pin, ref in gate["pins"].items():
+            if "new" in ref and pin in OUTPUT_PINS:
+                outputs[ref["new"]] = (gate, pin)
+    inputs = {}
+    def wire(ref):
+        if "const" in ref:
+            return "1'b1" if ref["const"] else "1'b0"
+        key = json.dumps(ref, sort_keys=True)
+        if "new" in ref and ref["new"] in outputs:
+            return f"w{list(outputs).index(ref['new'])}"
+        if key not in inputs:
+            inputs[key] = (f"i{len(inputs)}", ref)
+        return inputs[key][0]
+    lines = []
+    for gate in gates:
+        function = functions[gate["master"]]
+        for pin, ref in gate["pins"].items():
+            if pin not in OUTPUT_PINS:
+                continue
+            expression = function[pin].replace("!", "~").replace("*", "&").replace("+", "|")
+            pins = {p: wire(r) for p, r in gate["pins"].items() if p not in OUTPUT_PINS}
+            expression = re.sub(r"\b([A-Z]\w*)\b", lambda m: pins[m.group(1)], expression)
+            lines.append(f"  assign {wire(ref)} = {expression};")
+    kept = [net for net in outputs if net in used_outside]
+    ports = [name for name, _ in inputs.values()] + [f"o{k}" for k in range(len(kept))]
+    text = [f"module eco_patch({', '.join(ports)});"]
+    text += [f"  input {name};" for name, _ in inputs.values()]
+    text += [f"  output o{k};" for k in range(len(kept))]
+    text += [f"  wire w{k};" for k in range(len(outputs))]
+    text += lines
+    text += [f"  assign o{k} = w{list(outputs).index(net)};" for k, net in enumerate(kept)]
+    text.append("endmodule")
+    os.makedirs(work, exist_ok=True)
+    with open(os.path.join(work, "eco_patch.v"), "w") as fh:
+        fh.write("\n".join(text) + "\n")
+    dont_use = " ".join(f"-dont_use {c}" for c in functions if EXCLUDED_CELLS.match(c))
+    # Yosys's own ABC script: on revision B's first trials it took the copied
+    # cones from 133 gates to 114 (area scripts with choices gave 113 to 126)
+    script = (f"read_verilog {work}/eco_patch.v; synth -top eco_patch -flatten; "
+              f"abc -liberty {liberty} {dont_use}; "
+              f"opt_clean -purge; read_liberty -lib {liberty}; "
+              f"write_json {work}/eco_patch_mapped.json; stat")
+    import subprocess
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"netlist_diff: yosys failed on the patch: {result.stderr[-2000:]}")
+    mapped = json.load(open(os.path.join(work, "eco_patch_mapped.json")))["modules"]["eco_patch"]
+    bit_ref = {}
+    for name, port in mapped["ports"].items():
+        if port["direction"] == "input":
+            ref = next(r for n, r in inputs.values() if n == name)
+            bit_ref[port["bits"][0]] = ref
+    new_gates = []
+    cell_outputs = {}
+    for number, (name, cell) in enumerate(sorted(mapped["cells"].items())):
+        for pin, direction in cell["port_directions"].items():
+            if direction == "output":
+                cell_outputs[cell["connections"][pin][0]] = f"eco_opt_{number}_{pin}"
+    output_bits = []
+    for name, port in mapped["ports"].items():
+        if port["direction"] == "output":
+            output_bits.append((port["bits"][0], kept[int(name[1:])]))
+    # An output bit that a cell drives keeps its old net's name
+    named = set()
+    for bit, net in output_bits:
+        if bit in cell_outputs and bit not in named:
+            cell_outputs[bit] = net
+            named.add(bit)
+
+    def ref_of(bit):
+        if bit in ("0", "1"):
+            return {"const": int(bit)}
+        if bit in bit_ref:
+            return bit_ref[bit]
+        if bit in cell_outputs:
+            return {"new": cell_outputs[bit]}
+        sys.exit(f"netlist_diff: bit {bit} of the optimized patch has no driver")
+    for number, (name, cell) in enumerate(sorted(mapped["cells"].items())):
+        if not cell["type"].startswith("sg13g2_"):
+            sys.exit(f"netlist_diff: the optimized patch has an unmapped cell {cell['type']}")
+        new_gates.append({"name": f"eco_opt_{number}", "master": cell["type"],
+                          "pins": {pin: ref_of(bits[0]) for pin, bits in cell["connections"].items()}})
+    # Outputs that are no cell's: a plain input, constant or another output
+    aliases = {}
+    for bit, net in output_bits:
+        if bit not in cell_outputs or cell_outputs[bit] != net:
+            aliases[net] = ref_of(bit)
+    return new_gates, aliases
 
 
 def main():
@@ -819,6 +948,125 @@ def main():
                 forced.add(len(changed) - 1)
         if len(forced) == before:
             break
+    # Map the new gates again as one netlist, and keep the result where the
+    # simulation still reproduces the new netlist
+    if not failures and gates:
+        used_outside = set()
+        for item in reconnect:
+            if "new" in item["to"]:
+                used_outside.add(item["to"]["new"])
+        for flop in flops:
+            for pin, ref in flop["pins"].items():
+                if "new" in ref and pin not in OUTPUT_PINS:
+                    used_outside.add(ref["new"])
+        old_gates = dict(gates)
+        old_refs = [(item, "to", item["to"]) for item in reconnect] + [
+            (flop["pins"], pin, ref) for flop in flops for pin, ref in flop["pins"].items()]
+        new_gates, aliases = optimize_gates(list(gates.values()), used_outside, args.liberty,
+                                            functions, os.path.dirname(os.path.abspath(args.patch)))
+        gates.clear()
+        gates.update({gate["name"]: gate for gate in new_gates})
+        for holder, key, ref in old_refs:
+            if "new" in ref and ref["new"] in aliases:
+                holder[key] = aliases[ref["new"]]
+        failures = verify(reconnect, flops)
+        print(f"netlist_diff: mapped again, {len(old_gates)} new gates became {len(gates)}; "
+              f"{len(failures)} register pins differ")
+        if failures:
+            gates.clear()
+            gates.update(old_gates)
+            for holder, key, ref in old_refs:
+                holder[key] = ref
+            failures = verify(reconnect, flops)
+            print("netlist_diff: kept the gates as copied")
+
+    # Keep nets of the database within the fanout limit: a new load on a net
+    # that would go over it moves to another net of the same buffer tree (the
+    # same value by construction) that has room. What stays over is buffered
+    # by the ECO script.
+    def balance():
+        loads = {net: len(items) for net, items in a_loads.items()}
+        for net in a.ports.values():
+            if net[0] == "OUTPUT" and net[1] is not None:
+                loads[net[1]] = loads.get(net[1], 0) + 1
+        holders = defaultdict(list)
+        for item in reconnect:
+            if "inst" in item:
+                old_net = a.pin_net(item["inst"], item["pin"])
+                if old_net is not None:
+                    loads[old_net] = loads.get(old_net, 0) - 1
+            else:
+                old_net = a.ports[item["port"]][1]
+                if old_net is not None:
+                    loads[old_net] = loads.get(old_net, 0) - 1
+            if "net" in item["to"]:
+                holders[item["to"]["net"]].append((item, "to"))
+        for gate in list(gates.values()) + flops:
+            for pin, ref in gate["pins"].items():
+                if "net" in ref:
+                    holders[ref["net"]].append((gate["pins"], pin))
+        for net, items in holders.items():
+            loads[net] = loads.get(net, 0) + len(items)
+        moved = 0
+        over = []
+        for net, items in holders.items():
+            if loads[net] <= FANOUT_LIMIT:
+                continue
+            found = real_driver(net)
+            root = found[2] if found is not None else net
+            siblings = sorted((n for n in chain_nets(root) if n != net
+                               and signature(a.values.get(n, zero)) == signature(a.values[net])),
+                              key=lambda n: loads.get(n, 0))
+            for sibling in siblings:
+                while loads[net] > FANOUT_LIMIT and items and loads.get(sibling, 0) < FANOUT_LIMIT:
+                    holder, key = items.pop()
+                    holder[key] = {"net": sibling}
+                    loads[net] -= 1
+                    loads[sibling] = loads.get(sibling, 0) + 1
+                    moved += 1
+            if loads[net] > FANOUT_LIMIT:
+                over.append(f"{net} {loads[net]}")
+        print(f"netlist_diff: {moved} new loads moved within their buffer trees for the fanout limit; "
+              f"{len(over)} nets stay over it{': ' + ', '.join(over) if over else ''}")
+
+    def clone_overloaded():
+        # A new gate whose output would drive more loads than the limit gets
+        # a copy, which takes the loads over it
+        holders = defaultdict(list)
+        for gate in list(gates.values()) + flops:
+            for pin, ref in gate["pins"].items():
+                if "new" in ref and pin not in OUTPUT_PINS:
+                    holders[ref["new"]].append((gate["pins"], pin))
+        for item in reconnect:
+            if "new" in item["to"]:
+                holders[item["to"]["new"]].append((item, "to"))
+        drivers = {}
+        for gate in gates.values():
+            for pin, ref in gate["pins"].items():
+                if "new" in ref and pin in OUTPUT_PINS:
+                    drivers[ref["new"]] = (gate, pin)
+        clones = 0
+        for net, items in holders.items():
+            if net not in drivers:
+                continue
+            while len(items) > FANOUT_LIMIT:
+                gate, out_pin = drivers[net]
+                name = f"{gate['name']}_copy{clones}"
+                copy_net = f"{net}_copy{clones}"
+                gates[name] = {"name": name, "master": gate["master"],
+                               "pins": {p: (dict(r) if p not in OUTPUT_PINS else {"new": copy_net})
+                                        for p, r in gate["pins"].items()}}
+                for holder, key in items[FANOUT_LIMIT:FANOUT_LIMIT * 2]:
+                    holder[key] = {"new": copy_net}
+                del items[FANOUT_LIMIT:FANOUT_LIMIT * 2]
+                clones += 1
+        print(f"netlist_diff: {clones} new gates copied for the fanout limit")
+
+    if not failures:
+        clone_overloaded()
+        balance()
+        failures = verify(reconnect, flops)
+        print(f"netlist_diff: after fanout balance {len(failures)} register pins differ")
     verify_failures = [f"{c}/{p}" for c, p, n in failures]
     for item in verify_failures[:20]:
         print(f"  differs: {item}")
