@@ -113,6 +113,12 @@ $(VIEW_SPEFS) &: $(VIEW_DB) flow/views.tcl
 $(VIEW_OUT)/dse_%.lib: $(VIEW_OUT)/dse_%.spef $(VIEW_DB) $(VIEW_SDC) flow/views.tcl
 	VIEW_STEP=timing VIEW_CORNER=$* $(VIEW_RUN) RUN_LOG_NAME_STEM=timing_$*
 
+# Clock insertion and clock-to-output of the timing models, as tabled in the
+# integration notes
+.PHONY: view-figures
+view-figures:
+	python3 scripts/view_figures.py $(VIEW_OUT)
+
 $(addprefix $(VIEW_OUT)/,$(VIEW_CONSTRAINTS)): $(VIEW_OUT)/%: %
 	mkdir -p $(dir $@)
 	cp $< $@

@@ -6,6 +6,33 @@ store to the east, with its AHB-Lite configuration port, clocks, resets and
 scan on the south edge. This page lists what you must provide around the block
 for it to work, and how the block is placed on the chip.
 
+Revisions
+---------
+
+The block comes in two revisions with the same ports, outline, pin
+positions, SRAM placement, power grid and clock tree. Revision B is
+revision A's routed layout changed by a functional ECO (specification,
+Revision B). Everything on this page holds for both revisions unless it
+names one. For the chip they differ in these respects:
+
+=========================  ==========================================  ==========================================
+Item                       Revision A                                  Revision B
+=========================  ==========================================  ==========================================
+Tracker decision           realigns near the alias limit only, whole-  realigns near the alias limit or on low
+                           sample offset clamped to 32                 quality, offset clamped to 16
+res0_spare, res1_spare     always 0                                    1 for a window with a realignment on low
+                                                                       quality alone; registered like the other
+                                                                       result bits, valid with resL_valid
+Timing models              no arc on resL_spare                        a clock-to-output arc on resL_spare
+Views folder               ``build/views/a``                           ``build/views/b``
+=========================  ==========================================  ==========================================
+
+Use one revision's views throughout: its GDS, LEF, netlist, SPEF and
+timing models belong together. The LEF abstracts of the two revisions
+have the same outline, pins and blockages. ``make signoff`` runs ``make
+check-integration`` on the final database of each revision, so the pin
+and SRAM tables below are checked against both.
+
 Clocks and resets
 -----------------
 
@@ -257,7 +284,8 @@ the layout itself:
   budgets and its output loads are not in the models.
 * scan_en and test_mode have no arcs, because the functional mode holds them
   at 0. Time the shift mode on the netlist and SPEF with the shift SDC. The
-  constant outputs (hrdata[31:16], res0_spare and res1_spare) and the unread
+  constant outputs (hrdata[31:16], and res0_spare and res1_spare in
+  revision A) and the unread
   inputs (hwdata[31:16] and htrans[0]) have no arcs either.
 * The netlists leave out the filler cells. They keep the 61 antenna diodes,
   because the SPEF names their pins.

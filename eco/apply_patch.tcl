@@ -72,7 +72,7 @@ proc connect_pin {inst pin net} {
   $iterm connect $net
   dict set touched [$net getName] 1
   if {![string match "eco_net_*" [$net getName]] && ![$iterm isOutputSignal]} {
-    dict lappend added_loads [$net getName] $iterm
+    dict lappend added_loads [$net getName] [list [$inst getName] $pin]
   }
 }
 
@@ -127,6 +127,77 @@ proc root_of {inst} {
   }
   return [dict get $roots $name]
 }
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+# Scan-enable nets: every net on a scan flip-flop's SCE pin, which are one
+# signal through the buffers of its tree
+set enable_nets [dict create]
+foreach inst $scan_flops {
+  set net [[$inst findITerm SCE] getNet]
+  if {$net ne "NULL"} {
+    dict lappend enable_nets [$net getName] $inst
+  }
+}
+# The net of the nearest instance, of a list of instance and net pairs,
+# whose net has room under the fanout limit
+proc nearest_with_room {pairs location what} {
+  lassign $location x y
+  set best ""
+  foreach {inst net} $pairs {
+    if {$net eq "NULL" || [load_count $net] >= 8} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 955 "No $what has room."
+  }
+  return [lindex $best 1]
+}
+proc enable_with_room {location} {
+  global enable_nets block
+  set pairs {}
+  dict for {name insts} $enable_nets {
+    set net [$block findNet $name]
+    foreach inst $insts {
+      lappend pairs $inst $net
+    }
+  }
+  return [nearest_with_room $pairs $location "scan-enable net"]
+}
+# Database nets that a set of pins reads, through the new gates that drive
+# them up to a depth
+set new_drivers [dict create]
+foreach gate [dict get $patch gates] {
+  foreach {pin ref} [dict get $gate pins] {
+    if {[dict exists $ref new] && $pin in {X Y Q Q_N}} {
+      dict set new_drivers [dict get $ref new] $gate
+    }
+  }
+}
+proc data_nets {pins depth} {
+  global new_drivers
+  set nets {}
+  foreach {pin ref} $pins {
+    if {[dict exists $ref net]} {
+      lappend nets [dict get $ref net]
+    } elseif {$depth > 0 && [dict exists $ref new] && $pin ni {X Y Q Q_N} && [dict exists $new_drivers [dict get $ref new]]} {
+      lappend nets {*}[data_nets [dict get [dict get $new_drivers [dict get $ref new]] pins] [expr {$depth - 1}]]
+    }
+  }
+  return $nets
+}
 set flops {}
 set anchored [dict create]
 foreach flop [dict get $patch flops] {
@@ -137,14 +208,13 @@ foreach flop [dict get $patch flops] {
   }
   set root [root_of $peer]
 
-  # Find where the register's data goes and comes from in revision A
+  # Find where the register's data comes from in revision A, through the
+  # new gates that drive it (two levels), so that a register whose input a
+  # new gate drives sits near that gate's inputs and not at a far peer
   set xs {}
   set ys {}
-  foreach {pin ref} [dict get $flop pins] {
-    if {![dict exists $ref net]} {
-      continue
-    }
-    set net [$block findNet [dict get $ref net]]
+  foreach name [data_nets [dict get $flop pins] 2] {
+    set net [$block findNet $name]
     if {[llength [$net getITerms]] > 20} {
       continue
     }
@@ -190,7 +260,12 @@ foreach flop [dict get $patch flops] {
     connect_pin $inst RESET_B [$block findNet [dict get $patch constants sg13g2_tiehi]]
   }
   connect_pin $inst CLK [[$neighbour findITerm CLK] getNet]
-  connect_pin $inst SCE [[$neighbour findITerm SCE] getNet]
+  # Scan enable from the nearest net of its tree that has room
+  set enable [[$neighbour findITerm SCE] getNet]
+  if {[load_count $enable] >= 8} {
+    set enable [enable_with_room [$neighbour getLocation]]
+  }
+  connect_pin $inst SCE $enable
   connect_pin $inst SCD [[$neighbour findITerm SCD] getNet]
   connect_pin $neighbour SCD [[$inst findITerm Q] getNet]
   $inst setLocation {*}[$neighbour getLocation]
@@ -221,47 +296,82 @@ foreach item [dict get $patch reconnect] {
 }
 utl::info FLW 966 "Added [llength $added] cells, rewired $rewired pins ([elapsed])."
 
-# Keep every net within the fanout limit of 8: where the patch's new loads
-# take a net of revision A over it, a buffer drives those loads
-set fanout_buffers 0
-dict for {name iterms} $added_loads {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr sinks
-    }
-  }
-  if {$sinks <= 8} {
-    continue
-  }
-  set moved_loads {}
-  foreach iterm $iterms {
-    if {[$iterm getNet] eq $net} {
-      lappend moved_loads $iterm
-    }
-  }
-  if {[llength $moved_loads] == 0} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_fanout_$fanout_buffers"]
-  set out [odb::dbNet_create $block "eco_fanout_net_$fanout_buffers"]
-  connect_pin $buffer A $net
-  connect_pin $buffer X $out
-  foreach iterm $moved_loads {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  lappend added $buffer
-  incr fanout_buffers
-}
-utl::info FLW 956 "Added $fanout_buffers buffers for the fanout limit."
 
-# Remove the logic that drives nothing any more, and its antenna diodes
+# Remove the logic that drives nothing any more, and its antenna diodes.
+# A cell that the change frees takes the place of a new gate of its own
+# kind whose connections lie within 60 um, where it stands: the ECO then
+# adds no cell for that gate, and the freed cell does not move.
 set removed 0
+set reused {}
+set reuse_reach [expr {60 * [$block getDefUnits]}]
+proc data_centre {inst} {
+  global added
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 20} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set owner [$other getInst]
+      if {$owner eq $inst || [lsearch -exact $added $owner] >= 0 || [$owner getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      lassign [$owner getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return ""
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+proc reuse_for {dead} {
+  global added reused reuse_reach touched
+  set master [[$dead getMaster] getName]
+  lassign [$dead getLocation] dx dy
+  set best ""
+  foreach inst $added {
+    if {[[$inst getMaster] getName] ne $master || ![string match "eco_cell_*" [$inst getName]]} {
+      continue
+    }
+    set centre [data_centre $inst]
+    if {$centre eq ""} {
+      continue
+    }
+    set distance [expr {abs([lindex $centre 0] - $dx) + abs([lindex $centre 1] - $dy)}]
+    if {$distance <= $reuse_reach && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $inst]
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  set new [lindex $best 1]
+  foreach iterm [$dead getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+      $iterm disconnect
+    }
+  }
+  foreach iterm [$new getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      connect_pin $dead $pin $net
+    }
+  }
+  set index [lsearch -exact $added $new]
+  set added [lreplace $added $index $index]
+  utl::info FLW 953 "[$dead getName], freed by the change, takes the place of [$new getName] ($master)."
+  odb::dbInst_destroy $new
+  lappend reused $dead
+  return 1
+}
 while 1 {
   set dead {}
   foreach inst [$block getInsts] {
@@ -320,11 +430,63 @@ while 1 {
         }
       }
     }
+    if {[reuse_for $inst]} {
+      continue
+    }
     odb::dbInst_destroy $inst
     incr removed
   }
 }
-utl::info FLW 967 "Removed $removed cells that drove nothing ([elapsed])."
+utl::info FLW 967 "Removed $removed cells that drove nothing and reused [llength $reused] ([elapsed])."
+
+# Keep every net within the fanout limit of 8, counted once the logic that
+# drives nothing is gone: where the patch's new loads
+# take a net of revision A over it, a buffer drives those loads
+# Constant inputs are tied to tie cells with room further on, so their
+# nets are left out here
+set fanout_buffers 0
+set constant_names [list [dict get $patch constants sg13g2_tiehi] [dict get $patch constants sg13g2_tielo]]
+dict for {name iterms} $added_loads {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $name in $constant_names} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr sinks
+    }
+  }
+  if {$sinks <= 8} {
+    continue
+  }
+  set moved_loads {}
+  foreach load $iterms {
+    set inst [$block findInst [lindex $load 0]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [lindex $load 1]]
+    if {[$iterm getNet] eq $net} {
+      lappend moved_loads $iterm
+    }
+  }
+  if {[llength $moved_loads] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_fanout_$fanout_buffers"]
+  set out [odb::dbNet_create $block "eco_fanout_net_$fanout_buffers"]
+  connect_pin $buffer A $net
+  connect_pin $buffer X $out
+  foreach iterm $moved_loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  lappend added $buffer
+  incr fanout_buffers
+  utl::info FLW 954 "Net $name had $sinks loads: a buffer drives its [llength $moved_loads] new ones."
+}
+utl::info FLW 956 "Added $fanout_buffers buffers for the fanout limit."
 
 # Place each new cell at the middle of the placed cells it connects to,
 # first those next to revision A's cells, then those behind them
@@ -379,37 +541,25 @@ foreach inst [$block getInsts] {
   }
 }
 set const_nets [list [$block findNet [dict get $patch constants sg13g2_tiehi]] [$block findNet [dict get $patch constants sg13g2_tielo]]]
-foreach inst $added {
+foreach inst [concat $added $reused] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [lsearch -exact $const_nets $net] < 0} {
       continue
     }
     set master [expr {$net eq [lindex $const_nets 0] ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-    lassign [$inst getLocation] x y
-    set best ""
+    set pairs {}
     foreach tie $ties {
       if {[[$tie getMaster] getName] ne $master} {
         continue
       }
-      set tie_net "NULL"
       foreach tie_iterm [$tie getITerms] {
         if {[$tie_iterm isOutputSignal]} {
-          set tie_net [$tie_iterm getNet]
+          lappend pairs $tie [$tie_iterm getNet]
         }
       }
-      if {$tie_net eq "NULL" || [llength [$tie_net getITerms]] > 8} {
-        continue
-      }
-      lassign [$tie getLocation] tx ty
-      set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $tie_net]
-      }
     }
-    if {$best eq ""} {
-      utl::error FLW 957 "No $master with room for [$inst getName]."
-    }
+    set best [list 0 [nearest_with_room $pairs [$inst getLocation] "$master for [$inst getName]"]]
     connect_pin $inst [[$iterm getMTerm] getName] [lindex $best 1]
   }
 }
@@ -443,7 +593,7 @@ if {[info exists ::env(ECO_PLACE_ONLY)]} {
 }
 
 # Reroute the nets that changed
-foreach inst $added {
+foreach inst [concat $added $reused] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -469,9 +619,15 @@ if {[info exists ::env(ECO_ROUTE_TRIAL)]} {
   exit 0
 }
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
-if {[check_antennas]} {
-  repair_antennas
+# Mend antenna violations on the rerouted nets by layer jumpers first, which
+# add no cell, and by diodes only where jumpers leave one
+if {[check_antennas -report_violating_nets]} {
+  repair_antennas -jumper_only
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
+  if {[check_antennas -report_violating_nets]} {
+    repair_antennas
+    detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
+  }
 }
 check_antennas
 filler_placement $::env(FILL_CELLS)

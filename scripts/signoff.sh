@@ -64,6 +64,7 @@ if [ "${SKIP_REVB:-0}" != 1 ]; then
     step scan_shift_b env BUILD=build/scan-b make scan-shift DB=$revb/6_final.odb
     step clock_report_b make clock-report CLOCK_DB=$revb/6_final.odb
     step utilization_b make utilization FINAL_DB=$revb/6_final.odb
+    step integration_b make check-integration INTEGRATION_DB=$revb/6_final.odb
     step views_b make views VIEW_RESULTS=$revb VIEW_OUT=build/views/b
 fi
 
