@@ -619,15 +619,12 @@ if {[info exists ::env(ECO_ROUTE_TRIAL)]} {
   exit 0
 }
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
-# Mend antenna violations on the rerouted nets by layer jumpers first, which
-# add no cell, and by diodes only where jumpers leave one
-if {[check_antennas -report_violating_nets]} {
-  repair_antennas -jumper_only
+# Mend antenna violations on the rerouted nets with diodes. Layer jumpers
+# (repair_antennas -jumper_only) inserted none on the routed database in
+# runs 15 and 18 and cost a routing pass, so they are not tried.
+if {[check_antennas -verbose]} {
+  repair_antennas
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
-  if {[check_antennas -report_violating_nets]} {
-    repair_antennas
-    detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
-  }
 }
 check_antennas
 filler_placement $::env(FILL_CELLS)

@@ -15,29 +15,40 @@ if [ "${SKIP_BUILD:-0}" != 1 ]; then
     step build make synth floorplan place-detail cts route final eco NUM_CORES=$jobs
 fi
 
-# Run the sign-off command on the whole design
+# Run the sign-off command on the whole design, as a release when asked
 record=""
 if [ "${RECORD:-0}" = 1 ]; then
     record=--record
 fi
-# Sign off. Where the kit's deck marks a router jog, reroute the nets under
-# the markers and sign off again; the first verdict is kept in its log.
-if signoff_step signoff/dse.toml -j $jobs $record --out build/signoff/dse > $out/signoff_first.log 2>&1; then
-    echo "$step_prefix: signoff passed at the first run"
-    cp $out/signoff_first.log $out/signoff.log
-    passed=$((passed + 1))
-else
-    grep -E "^(FAIL|SIGNOFF)" $out/signoff_first.log
-    if grep -q "^FAIL  drc" $out/signoff_first.log; then
-        step drc_fix make drc-fix NUM_CORES=$jobs
-        step signoff signoff_step signoff/dse.toml -j $jobs $record --out build/signoff/dse
-    else
-        cp $out/signoff_first.log $out/signoff.log
-        failed=$((failed + 1))
-        failures+=(signoff)
-    fi
+release=""
+if [ "${RELEASE:-0}" = 1 ]; then
+    release=--release
 fi
-grep -E "^SIGNOFF " $out/signoff.log
+
+# Sign off one revision. Where the kit's deck marks a router jog, reroute
+# the nets under the markers and sign off again; the first verdict is kept
+# in its log.
+sign_off() {
+    local name=$1 config=$2 variant=$3
+    local target=build/signoff/$(basename $config .toml)
+    if signoff_step $config -j $jobs $record $release --out $target > $out/${name}_first.log 2>&1; then
+        echo "$step_prefix: $name passed at the first run"
+        cp $out/${name}_first.log $out/$name.log
+        passed=$((passed + 1))
+    else
+        grep -E "^(FAIL|SIGNOFF)" $out/${name}_first.log
+        if grep -q "^FAIL  drc" $out/${name}_first.log; then
+            step ${name}_drc_fix make drc-fix FLOW_VARIANT=$variant DRC_SIGNOFF=$target NUM_CORES=$jobs
+            step $name signoff_step $config -j $jobs $record $release --out $target
+        else
+            cp $out/${name}_first.log $out/$name.log
+            failed=$((failed + 1))
+            failures+=("$name")
+        fi
+    fi
+    grep -E "^SIGNOFF " $out/$name.log
+}
+sign_off signoff signoff/dse.toml base
 
 # Run the project's own checks, each with its planted fault
 step xcheck env BUILD=$out/xcheck bash scripts/run_xcheck.sh
@@ -59,7 +70,7 @@ step views make views VIEW_OUT=build/views/a
 revb=build/dse/results/ihp-sg13g2/dse/revb
 if [ "${SKIP_REVB:-0}" != 1 ]; then
     step eco_b make eco-b NUM_CORES=$jobs
-    step signoff_b signoff_step signoff/dse_eco.toml -j $jobs $record --out build/signoff/dse_eco
+    sign_off signoff_b signoff/dse_eco.toml revb
     step xcheck_b env BUILD=$out/xcheck_b RTL_DIR=build/revb/src/rtl bash scripts/run_xcheck.sh
     step scan_shift_b env BUILD=build/scan-b make scan-shift DB=$revb/6_final.odb
     step clock_report_b make clock-report CLOCK_DB=$revb/6_final.odb
