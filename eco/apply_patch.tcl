@@ -460,6 +460,8 @@ dict for {name iterms} $added_loads {
   if {$sinks <= 8} {
     continue
   }
+  # The buffer is a load itself, so it takes the new loads and, where
+  # those are too few, the nearest loads of revision A as well
   set moved_loads {}
   foreach load $iterms {
     set inst [$block findInst [lindex $load 0]]
@@ -473,6 +475,25 @@ dict for {name iterms} $added_loads {
   }
   if {[llength $moved_loads] == 0} {
     continue
+  }
+  set needed [expr {$sinks - 8 + 1}]
+  if {[llength $moved_loads] < $needed} {
+    lassign [[[lindex $moved_loads 0] getInst] getLocation] lx ly
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [lsearch -exact $moved_loads $iterm] >= 0} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] ox oy
+      lappend others [list [expr {abs($ox - $lx) + abs($oy - $ly)}] $iterm]
+    }
+    foreach pair [lsort -integer -index 0 $others] {
+      if {[llength $moved_loads] >= $needed} {
+        break
+      }
+      lappend moved_loads [lindex $pair 1]
+      dict set touched $name 1
+    }
   }
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_fanout_$fanout_buffers"]
   set out [odb::dbNet_create $block "eco_fanout_net_$fanout_buffers"]
@@ -529,6 +550,47 @@ while {[llength $waiting] > 0} {
     utl::error FLW 968 "[llength $next] new cells connect to no placed cell."
   }
   set waiting $next
+}
+
+# A new register sits on a clock leaf with room, which can lie far from
+# the gate that drives its data (run 18: 760 um, 139 fF on a sg13g2_a22oi_1,
+# setup -0.42 ns). Where the driver is over 150 um away, a strong buffer
+# next to the driver takes the long wire.
+set data_buffers 0
+set reach [expr {150 * [$block getDefUnits]}]
+foreach inst $added {
+  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    continue
+  }
+  set d [$inst findITerm D]
+  set net [$d getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [$driver getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  lassign [$inst getLocation] fx fy
+  if {abs($dx - $fx) + abs($dy - $fy) <= $reach} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "eco_data_buffer_$data_buffers"]
+  set out [odb::dbNet_create $block "eco_data_net_$data_buffers"]
+  connect_pin $buffer A $net
+  connect_pin $inst D $out
+  connect_pin $buffer X $out
+  $buffer setLocation $dx $dy
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  incr data_buffers
+  utl::info FLW 952 "[$inst getName] is [expr {(abs($dx - $fx) + abs($dy - $fy)) / [$block getDefUnits]}] um from [$driver getName]: a buffer drives its data."
 }
 
 # Tie each constant input of a new cell to the nearest tie cell of its

@@ -20,8 +20,14 @@ record=""
 if [ "${RECORD:-0}" = 1 ]; then
     record=--record
 fi
+# A release compares its figures with the committed record, so it cannot
+# write the record itself: record first, commit runs/signoff.csv, then release
 release=""
 if [ "${RELEASE:-0}" = 1 ]; then
+    if [ -n "$record" ]; then
+        echo "signoff: RELEASE=1 and RECORD=1 exclude each other" >&2
+        exit 2
+    fi
     release=--release
 fi
 
