@@ -115,8 +115,8 @@ Review of revision B
 
 The Revision B section of the specification was reviewed twice,
 independently, against the requirements and the documents alone. A finding
-that both reviews made is listed once. Two items stay open until the ECO run
-is made.
+that both reviews made is listed once. Two items, B5 and B10, were closed by
+the ECO runs.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +150,8 @@ is made.
    * - B5
      - medium
      - No clock leaf is reserved for the flag's flip-flops. Revision A ties resL_spare to 0, so none of them exists in its database, and the flag also passes the fitter's history and hold registers.
-     - Open. The flag takes 13 flip-flops per lane: the tracker's sticky bit, 10 history bits, and the hold and output registers. They go on tracker and fitter history leaves with room, the history bits on the history's gated clock. The ECO run checks the output register's leaf and the cell count against the limit of 150.
-     - Open: ECO run not yet made.
+     - The flag takes 13 flip-flops per lane: the tracker's sticky bit, 10 history bits, and the hold and output registers. The ECO puts each on the nearest clock leaf of its own clock root that has room, the history bits on the history's gated clock, and into the scan chain there. Leaves with room lay 221 to 1,050 µm from the logic of 8 of them, so a sg13g2_buf_8 next to the driver takes each such data wire.
+     - ECO runs 19 and 20: frozen passes with the 26 registers as the only added clock sinks, the scan shift passes through every chain with them, 124 cells added and none moved (limit 150), setup +0.082 ns into the worst of these registers.
    * - B6
      - medium
      - The clamp of 16 on the seed can never act, because every value that can become a seed already lies within -16 to 16, so it cannot be verified and costs ECO cells.
@@ -176,4 +176,4 @@ is made.
      - medium
      - The schedule table summed to 27 and the changes in its paragraph to 31, not 32. A seven-cycle CORDIC seemed to leave out alpha(14) = 1. The one-term decision of revision B rested on a routed slack that was not stated.
      - The table lists the RTL's stages, which sum to 32. The CORDIC runs iterations 0 to 13 in seven cycles, and the angle sum adds alpha(14) a cycle later from the sign of y. The slack of the path into the offset register is recorded in the ECO run.
-     - Schedule read from the RTL, with the tracker's pass-loop assertion in every bench run. Slack: open, ECO run not yet made.
+     - Schedule read from the RTL, with the tracker's pass-loop assertion in every bench run. Slack: revision B's worst setup slack over every endpoint is +0.082 ns at the slow corner (ECO runs 19 and 20), so the paths into the offset registers have at least that; revision A's is +0.170 ns.

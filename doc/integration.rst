@@ -287,24 +287,43 @@ the layout itself:
   constant outputs (hrdata[31:16], and res0_spare and res1_spare in
   revision A) and the unread
   inputs (hwdata[31:16] and htrans[0]) have no arcs either.
-* The netlists leave out the filler cells. They keep the 61 antenna diodes,
-  because the SPEF names their pins.
+* The netlists leave out the filler cells. They keep the antenna diodes (76
+  in revision A, 88 in revision B), because the SPEF names their pins.
 
 The mode SDCs source the files in ``constraints/`` by relative path, so read
 them from the output folder. They also source the sign-off tool's SDC
 procedures, which take each port budget from the layout's mean clock
 arrival, so the layout and its SPEF must be loaded before them.
 
-Run 10's models give these clock insertion delays (rising edge, shortest and
-longest) and clock-to-output delays at the smallest load (1 fF):
+The chip's clock tree must allow for the insertion delays below. They are
+the output of ``make view-figures`` (``scripts/view_figures.py``) on the
+views that run 20's ``make signoff`` wrote: for each corner, the rising-edge
+delay from each clock port to the registers, shortest and longest (the
+models' ``min_clock_tree_path`` and ``max_clock_tree_path``), and the range
+of clock-to-output delays at the smallest load (1 fF). The two revisions
+differ by at most 3 ps, since the ECO left the clock tree as it was and put
+its 26 registers on leaves that had room.
+
+Revision A (``build/views/a``):
 
 ======  ==============  ==============  ===============
 Corner  clk_dsp (ns)    hclk (ns)       Clock to output
                                         (ns)
 ======  ==============  ==============  ===============
-slow    1.655 to 2.324  0.523 to 0.702  1.200 to 3.830
-typ     1.085 to 1.515  0.349 to 0.475  0.775 to 2.395
-fast    0.764 to 1.061  0.247 to 0.339  0.531 to 1.553
+slow    1.686 to 2.396  0.535 to 0.725  1.413 to 3.692
+typ     1.110 to 1.577  0.363 to 0.493  0.900 to 2.340
+fast    0.781 to 1.112  0.262 to 0.353  0.603 to 1.553
+======  ==============  ==============  ===============
+
+Revision B (``build/views/b``):
+
+======  ==============  ==============  ===============
+Corner  clk_dsp (ns)    hclk (ns)       Clock to output
+                                        (ns)
+======  ==============  ==============  ===============
+slow    1.686 to 2.399  0.535 to 0.725  1.413 to 3.693
+typ     1.110 to 1.579  0.363 to 0.493  0.900 to 2.340
+fast    0.781 to 1.112  0.262 to 0.353  0.603 to 1.552
 ======  ==============  ==============  ===============
 
 Fill and density
