@@ -293,3 +293,26 @@ check-integration-fault:
 	@if grep "^  FAIL" $(INTEGRATION_DIR)/fault.log | grep -v "ref0_"; then \
 		echo "check-integration-fault: the check failed on more than the swapped pins"; exit 1; fi
 	@echo "check-integration-fault: the check failed on the swapped pins, as it must"
+
+# Power grid of revision B against revision A
+GRID_DB_A ?= $(RESULTS)/6_final.odb
+GRID_DB_B ?= $(REVB_RESULTS)/6_final.odb
+GRID_DIR ?= build/grid-frozen
+CHECK_GRID_FROZEN = $(OPENROAD) -exit -no_splash scripts/check_grid_frozen.tcl
+
+.PHONY: grid-frozen grid-frozen-fault
+grid-frozen:
+	GRID_DB_A=$(GRID_DB_A) GRID_DB_B=$(GRID_DB_B) $(CHECK_GRID_FROZEN)
+
+# Show that the check fails on a copy of revision A with one Metal5 strap moved
+grid-frozen-fault:
+	mkdir -p $(GRID_DIR)
+	GRID_DB=$(GRID_DB_A) FAULT_DB=$(GRID_DIR)/moved_strap.odb $(OPENROAD) -exit -no_splash tests/grid/strap_fault.tcl
+	@if GRID_DB_A=$(GRID_DB_A) GRID_DB_B=$(GRID_DIR)/moved_strap.odb $(CHECK_GRID_FROZEN) > $(GRID_DIR)/fault.log 2>&1; then \
+		echo "grid-frozen-fault: the check passed a moved strap"; exit 1; fi
+	@grep -E "^  differs \(only in A\): VDD Metal5 wire, .*STRIPE$$" $(GRID_DIR)/fault.log
+	@grep -E "^  differs \(only in B\): VDD Metal5 wire, .*STRIPE$$" $(GRID_DIR)/fault.log
+	@grep -F "FAIL  supply wires and vias on Metal1 to Metal5 are identical in both revisions (2 differences over" $(GRID_DIR)/fault.log
+	@if grep "^FAIL" $(GRID_DIR)/fault.log | grep -v "(2 differences over"; then \
+		echo "grid-frozen-fault: the check failed on more than the moved strap"; exit 1; fi
+	@echo "grid-frozen-fault: the check failed on the moved strap, as it must"

@@ -316,6 +316,12 @@ Check                    What it judges
                          floorplan, and the final utilization
 =======================  ==================================================
 
+For revision B, ``make grid-frozen`` compares every special wire and via of
+VDD and VSS on Metal1 to Metal5 with revision A's final database by layer,
+box, via name and position, and fails on any difference. TopMetal1, which
+only the grid uses, is compared in full by the frozen check of
+``signoff/dse_eco.toml``.
+
 The clock report holds the tree to these limits, midway between the early
 and late arrivals:
 

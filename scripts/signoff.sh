@@ -82,6 +82,8 @@ if [ "${SKIP_REVB:-0}" != 1 ]; then
     step clock_report_b make clock-report CLOCK_DB=$revb/6_final.odb
     step utilization_b make utilization FINAL_DB=$revb/6_final.odb
     step integration_b make check-integration INTEGRATION_DB=$revb/6_final.odb
+    step grid_frozen_b make grid-frozen GRID_DB_B=$revb/6_final.odb
+    step grid_frozen_fault make grid-frozen-fault
     step views_b make views VIEW_RESULTS=$revb VIEW_OUT=build/views/b
 fi
 

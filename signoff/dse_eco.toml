@@ -17,6 +17,8 @@ gds = "build/$work/results/ihp-sg13g2/dse/revb/6_final.gds"
 [frozen]
 start = "build/$work/results/ihp-sg13g2/dse/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+# Only the power grid uses TopMetal1
+layers = ["TopMetal1"]
 except = ["eco_reg_*"]
 reason = "the ECO's new registers are added sinks on existing clock leaves that kept room for them (tracker lanes, strain fitter history and output registers); no clock buffer, gate or wire is added or moved"
 
