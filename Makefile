@@ -293,3 +293,30 @@ check-integration-fault:
 	@if grep "^  FAIL" $(INTEGRATION_DIR)/fault.log | grep -v "ref0_"; then \
 		echo "check-integration-fault: the check failed on more than the swapped pins"; exit 1; fi
 	@echo "check-integration-fault: the check failed on the swapped pins, as it must"
+
+# Power of a sign-off run by class and unit, with the clock tree levels
+# taken from its database
+POWER_SIGNOFF ?= build/signoff/dse
+POWER_DB ?= $(RESULTS)/6_final.odb
+POWER_DIR ?= build/power/$(notdir $(POWER_SIGNOFF))
+POWER_LABEL ?= $(notdir $(POWER_SIGNOFF))
+POWER_DUMP = $(POWER_DIR)/clock_tree.tsv $(POWER_DIR)/loads.tsv
+
+.PHONY: power-table power-table-fault
+power-table:
+	mkdir -p $(POWER_DIR)
+	DUMP_DB=$(POWER_DB) DUMP_CLOCKS=$(POWER_DIR)/clock_tree.tsv DUMP_LOADS=$(POWER_DIR)/loads.tsv \
+		$(OPENROAD) -exit -no_splash scripts/clock_tree_dump.tcl
+	python3 scripts/power_table.py --revision "$(POWER_LABEL)" $(POWER_SIGNOFF) $(POWER_DUMP) --out $(POWER_DIR)/power.rst
+	@cat $(POWER_DIR)/power.rst
+
+# Show that the table fails on a copy of the power table with one row cut
+# short, using the dump that power-table wrote
+power-table-fault:
+	mkdir -p $(POWER_DIR)/fault/power
+	cp $(POWER_SIGNOFF)/report.json $(POWER_DIR)/fault/report.json
+	awk -F'\t' -v OFS='\t' 'NR == 1000 { NF = 5 } { print }' $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_DIR)/fault/power/instances.tsv
+	@if python3 scripts/power_table.py --revision fault $(POWER_DIR)/fault $(POWER_DUMP) > $(POWER_DIR)/fault.log 2>&1; then \
+		echo "power-table-fault: the table passed a cut row"; exit 1; fi
+	@grep -F "instances.tsv:1000: 5 fields, expected 6" $(POWER_DIR)/fault.log
+	@echo "power-table-fault: the table failed on the cut row, as it must"

@@ -56,6 +56,10 @@ sign_off() {
 }
 sign_off signoff signoff/dse.toml base
 
+# Table the power by class and unit, with its planted fault
+step power_table make power-table
+step power_table_fault make power-table-fault
+
 # Run the project's own checks, each with its planted fault
 step xcheck env BUILD=$out/xcheck bash scripts/run_xcheck.sh
 step xcheck_fault env BUILD=$out/xcheck bash tests/xcheck/fault.sh
@@ -77,6 +81,7 @@ revb=build/dse/results/ihp-sg13g2/dse/revb
 if [ "${SKIP_REVB:-0}" != 1 ]; then
     step eco_b make eco-b NUM_CORES=$jobs
     sign_off signoff_b signoff/dse_eco.toml revb
+    step power_table_b make power-table POWER_SIGNOFF=build/signoff/dse_eco POWER_DB=$revb/6_final.odb
     step xcheck_b env BUILD=$out/xcheck_b RTL_DIR=build/revb/src/rtl bash scripts/run_xcheck.sh
     step scan_shift_b env BUILD=build/scan-b make scan-shift DB=$revb/6_final.odb
     step clock_report_b make clock-report CLOCK_DB=$revb/6_final.odb
