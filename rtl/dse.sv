@@ -593,6 +593,7 @@ module dse #(
     tracker u_tracker (
         .clk                     (clk_dsp),
         .rst_n                   (dsp_rst_n),
+        .test_mode               (test_mode),
         .line_start_0            (line_start_0),
         .window_close_0          (window_close_0),
         .line_windows_m1_0       (line_windows_m1_0),

@@ -40,12 +40,17 @@ module strain_fitter (
 
     logic [9:0]              cycle_count;
 
+    // Each word is written from its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     logic [9:0]              release_time [RELEASE_DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
     logic [2:0]              release_write;
     logic [2:0]              release_read;
     logic [3:0]              release_count;
 
+    /* verilator lint_off MULTIDRIVEN */
     logic [8:0]              line_count [LINE_DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
     logic [1:0]              line_write;
     logic [1:0]              line_read;
     logic [2:0]              line_fill;
@@ -79,6 +84,11 @@ module strain_fitter (
     logic [2:0]              triangle_back;
     logic signed [3:0]       fit_sum_u;
     logic [7:0]              fit_den;
+    logic                    target_clk;
+    logic                    range_clk;
+    logic                    numerator_clk;
+    logic                    magnitude_clk;
+    logic                    divide_clk;
 
     logic                    hold_first;
     logic [15:0]             hold_displacement;
@@ -132,9 +142,20 @@ module strain_fitter (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (window_close) begin
-            release_time[release_write] <= cycle_count + START_OFFSET;
+    // Gate each word by its write. The concatenation keeps synthesis from
+    // inferring a memory, which cannot take a clock for each word.
+    for (genvar w = 0; w < RELEASE_DEPTH; w++) begin : g_release
+        logic release_clk;
+
+        clock_gate u_release_gate (
+            .clk      (clk),
+            .enable   (window_close && release_write == 3'(w)),
+            .test_mode(test_mode),
+            .gated_clk(release_clk)
+        );
+
+        always_ff @(posedge release_clk) begin
+            {release_time[w]} <= cycle_count + START_OFFSET;
         end
     end
 
@@ -159,9 +180,19 @@ module strain_fitter (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (line_push) begin
-            line_count[line_write] <= line_window_count;
+    // Gate each word by its write, as for the release times
+    for (genvar w = 0; w < LINE_DEPTH; w++) begin : g_line
+        logic line_clk;
+
+        clock_gate u_line_gate (
+            .clk      (clk),
+            .enable   (line_push && line_write == 2'(w)),
+            .test_mode(test_mode),
+            .gated_clk(line_clk)
+        );
+
+        always_ff @(posedge line_clk) begin
+            {line_count[w]} <= line_window_count;
         end
     end
 
@@ -221,13 +252,11 @@ module strain_fitter (
             fit_start <= 1'b0;
             fit_busy <= 1'b0;
             fit_step <= '0;
-            fit_window <= '0;
         end else begin
             fit_start <= release_due;
             if (fit_start) begin
                 fit_busy <= 1'b1;
                 fit_step <= 5'd1;
-                fit_window <= window_next;
             end else if (fit_step == STEP_LAST) begin
                 fit_busy <= 1'b0;
                 fit_step <= '0;
@@ -237,24 +266,42 @@ module strain_fitter (
         end
     end
 
-    // Hold the target record
-    always_ff @(posedge clk) begin
-        if (fit_start) begin
-            hold_first <= read_record[0];
-            hold_displacement <= read_record[16:1];
-            hold_quality <= read_record[24:17];
-            hold_spare <= read_record[25];
+    // Hold the target record and its window
+    clock_gate u_target_gate (
+        .clk      (clk),
+        .enable   (fit_start),
+        .test_mode(test_mode),
+        .gated_clk(target_clk)
+    );
+
+    always_ff @(posedge target_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fit_window <= '0;
+        end else begin
+            fit_window <= window_next;
         end
     end
 
+    always_ff @(posedge target_clk) begin
+        hold_first <= read_record[0];
+        hold_displacement <= read_record[16:1];
+        hold_quality <= read_record[24:17];
+        hold_spare <= read_record[25];
+    end
+
     // Set up the range, size and denominator of the fit
-    always_ff @(posedge clk) begin
-        if (range_step) begin
-            fit_back <= back_next;
-            fit_forward <= forward_next;
-            fit_size <= 3'(back_next) + 3'(forward_next) + 3'd1;
-            fit_sum_u <= $signed({1'b0, triangle_forward}) - $signed({1'b0, triangle_back});
-        end
+    clock_gate u_range_gate (
+        .clk      (clk),
+        .enable   (range_step),
+        .test_mode(test_mode),
+        .gated_clk(range_clk)
+    );
+
+    always_ff @(posedge range_clk) begin
+        fit_back <= back_next;
+        fit_forward <= forward_next;
+        fit_size <= 3'(back_next) + 3'(forward_next) + 3'd1;
+        fit_sum_u <= $signed({1'b0, triangle_forward}) - $signed({1'b0, triangle_back});
     end
 
     always_ff @(posedge clk) begin
@@ -266,18 +313,16 @@ module strain_fitter (
     end
 
     // Divide by 1 for a single window, whose numerator is always 0
-    always_ff @(posedge clk) begin
-        if (range_step) begin
-            case (3'(back_next) + 3'(forward_next))
-                3'd1: fit_den <= 8'd1;
-                3'd2: fit_den <= 8'd6;
-                3'd3: fit_den <= 8'd20;
-                3'd4: fit_den <= 8'd50;
-                3'd5: fit_den <= 8'd105;
-                3'd6: fit_den <= 8'd196;
-                default: fit_den <= 8'd1;
-            endcase
-        end
+    always_ff @(posedge range_clk) begin
+        case (3'(back_next) + 3'(forward_next))
+            3'd1: fit_den <= 8'd1;
+            3'd2: fit_den <= 8'd6;
+            3'd3: fit_den <= 8'd20;
+            3'd4: fit_den <= 8'd50;
+            3'd5: fit_den <= 8'd105;
+            3'd6: fit_den <= 8'd196;
+            default: fit_den <= 8'd1;
+        endcase
     end
 
     // Load the weight n*u - Sx and the displacement of each window
@@ -306,7 +351,14 @@ module strain_fitter (
         product <= coefficient * operand;
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_numerator_gate (
+        .clk      (clk),
+        .enable   (fit_start || (fit_step >= 5'd4 && fit_step <= 5'd10)),
+        .test_mode(test_mode),
+        .gated_clk(numerator_clk)
+    );
+
+    always_ff @(posedge numerator_clk) begin
         if (fit_start) begin
             numerator <= '0;
         end else if (fit_step >= 5'd4 && fit_step <= 5'd10) begin
@@ -315,17 +367,29 @@ module strain_fitter (
     end
 
     // Take the magnitude and check for saturation
-    always_ff @(posedge clk) begin
-        if (fit_step == STEP_ABS) begin
-            negative <= numerator[23];
-            magnitude <= numerator[23] ? -numerator : numerator;
-        end
+    clock_gate u_magnitude_gate (
+        .clk      (clk),
+        .enable   (fit_step == STEP_ABS),
+        .test_mode(test_mode),
+        .gated_clk(magnitude_clk)
+    );
+
+    always_ff @(posedge magnitude_clk) begin
+        negative <= numerator[23];
+        magnitude <= numerator[23] ? -numerator : numerator;
     end
 
     // Divide 8 |num| by den, one quotient bit per cycle
     assign trial = {remainder, dividend[14]};
 
-    always_ff @(posedge clk) begin
+    clock_gate u_divide_gate (
+        .clk      (clk),
+        .enable   (fit_step >= STEP_DIVIDE && fit_step < STEP_LAST),
+        .test_mode(test_mode),
+        .gated_clk(divide_clk)
+    );
+
+    always_ff @(posedge divide_clk) begin
         if (fit_step == STEP_DIVIDE) begin
             overflow <= magnitude[23:12] >= {4'd0, fit_den};
             remainder <= magnitude[19:12];

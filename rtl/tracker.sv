@@ -5,6 +5,7 @@ module tracker #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // Lane 0 front end
     input  logic        line_start_0,
@@ -140,6 +141,11 @@ module tracker #(
     logic signed [16:0] next_factor_a;
     logic signed [16:0] next_factor_b;
     logic               load_factors;
+    logic               factor_clk;
+    logic               partial_clk;
+    logic               product_clk;
+    logic               nco_term_clk;
+    logic               outcome_clk;
     logic signed [16:0] factor_a;
     logic signed [16:0] factor_b;
     logic               multiply;
@@ -177,6 +183,7 @@ module tracker #(
     ) u_lane0 (
         .clk                   (clk),
         .rst_n                 (rst_n),
+        .test_mode             (test_mode),
         .frame_cycle           (frame_cycle),
         .line_start            (line_start_0),
         .window_close          (window_close_0),
@@ -236,6 +243,7 @@ module tracker #(
     ) u_lane1 (
         .clk                   (clk),
         .rst_n                 (rst_n),
+        .test_mode             (test_mode),
         .frame_cycle           (frame_cycle),
         .line_start            (line_start_1),
         .window_close          (window_close_1),
@@ -315,12 +323,13 @@ module tracker #(
     );
 
     tracker_angle u_angle (
-        .clk     (clk),
-        .phase   (phase),
-        .corr_re (corr_re),
-        .corr_im (corr_im),
-        .nco_term(nco_term),
-        .angle   (angle)
+        .clk      (clk),
+        .test_mode(test_mode),
+        .phase    (phase),
+        .corr_re  (corr_re),
+        .corr_im  (corr_im),
+        .nco_term (nco_term),
+        .angle    (angle)
     );
 
     // Take the current energy from the window record of the pass's lane. The
@@ -337,6 +346,7 @@ module tracker #(
 
     tracker_quality u_quality (
         .clk              (clk),
+        .test_mode        (test_mode),
         .phase            (phase),
         .corr_re          (corr_re),
         .corr_im          (corr_im),
@@ -389,28 +399,58 @@ module tracker #(
         endcase
     end
 
+    // Gate each multiplier stage on its load, five cycles of every 16
+    clock_gate u_factor_gate (
+        .clk      (clk),
+        .enable   (load_factors),
+        .test_mode(test_mode),
+        .gated_clk(factor_clk)
+    );
+
+    clock_gate u_partial_gate (
+        .clk      (clk),
+        .enable   (multiply),
+        .test_mode(test_mode),
+        .gated_clk(partial_clk)
+    );
+
+    clock_gate u_product_gate (
+        .clk      (clk),
+        .enable   (combine),
+        .test_mode(test_mode),
+        .gated_clk(product_clk)
+    );
+
     // Multiply in two stages by the halves of factor b
+    always_ff @(posedge factor_clk) begin
+        factor_a <= next_factor_a;
+        factor_b <= next_factor_b;
+    end
+
     always_ff @(posedge clk) begin
-        if (load_factors) begin
-            factor_a <= next_factor_a;
-            factor_b <= next_factor_b;
-        end
         multiply <= load_factors;
-        if (multiply) begin
-            partial_low <= factor_a * $signed({1'b0, factor_b[8:0]});
-            partial_high <= factor_a * $signed(factor_b[16:9]);
-        end
         combine <= multiply;
-        if (combine) begin
-            product <= 34'(partial_low) + {partial_high, 9'd0};
-        end
+    end
+
+    always_ff @(posedge partial_clk) begin
+        partial_low <= factor_a * $signed({1'b0, factor_b[8:0]});
+        partial_high <= factor_a * $signed(factor_b[16:9]);
+    end
+
+    always_ff @(posedge product_clk) begin
+        product <= 34'(partial_low) + {partial_high, 9'd0};
     end
 
     // Keep 4 F o modulo 2^16 for the angle start
-    always_ff @(posedge clk) begin
-        if (phase == 4'd11) begin
-            nco_term <= {product[13:0], 2'd0};
-        end
+    clock_gate u_nco_term_gate (
+        .clk      (clk),
+        .enable   (phase == 4'd11),
+        .test_mode(test_mode),
+        .gated_clk(nco_term_clk)
+    );
+
+    always_ff @(posedge nco_term_clk) begin
+        nco_term <= {product[13:0], 2'd0};
     end
 
     // Round the scaled phase to whole samples and test the alias limit
@@ -419,12 +459,17 @@ module tracker #(
     assign alias_low = 18'(signed'(angle)) + $signed({2'd0, alias_threshold});
     assign near_limit = alias_high >= 18'sd0 || alias_low <= 18'sd0;
 
-    always_ff @(posedge clk) begin
-        if (phase == 4'd14) begin
-            delta <= product[31:16];
-            whole_shift <= 7'(product[31:24] + {7'd0, product[23]});
-            near_alias <= near_limit;
-        end
+    clock_gate u_outcome_gate (
+        .clk      (clk),
+        .enable   (phase == 4'd14),
+        .test_mode(test_mode),
+        .gated_clk(outcome_clk)
+    );
+
+    always_ff @(posedge outcome_clk) begin
+        delta <= product[31:16];
+        whole_shift <= 7'(product[31:24] + {7'd0, product[23]});
+        near_alias <= near_limit;
     end
 
 endmodule

@@ -2,6 +2,7 @@
 
 module tracker_angle (
     input  logic               clk,
+    input  logic               test_mode,
     input  logic [3:0]         phase,
     input  logic signed [36:0] corr_re,
     input  logic signed [36:0] corr_im,
@@ -13,6 +14,7 @@ module tracker_angle (
     logic               choose_shift;
     logic               normalize;
     logic               iterate;
+    logic               measure_clk;
 
     // Normalization
     logic [36:0]        folded_re;
@@ -216,14 +218,19 @@ module tracker_angle (
     );
 
     // Measure both bit lengths, then pick the larger one a cycle later
-    always_ff @(posedge clk) begin
-        if (measure) begin
-            measured_re <= folded_length_re;
-            measured_im <= folded_length_im;
-            carry_re <= corr_re[36] && ((folded_re >> 1) & ~folded_re) == 37'd0;
-            carry_im <= corr_im[36] && ((folded_im >> 1) & ~folded_im) == 37'd0;
-            zero <= corr_re == 37'sd0 && corr_im == 37'sd0;
-        end
+    clock_gate u_measure_gate (
+        .clk      (clk),
+        .enable   (measure),
+        .test_mode(test_mode),
+        .gated_clk(measure_clk)
+    );
+
+    always_ff @(posedge measure_clk) begin
+        measured_re <= folded_length_re;
+        measured_im <= folded_length_im;
+        carry_re <= corr_re[36] && ((folded_re >> 1) & ~folded_re) == 37'd0;
+        carry_im <= corr_im[36] && ((folded_im >> 1) & ~folded_im) == 37'd0;
+        zero <= corr_re == 37'sd0 && corr_im == 37'sd0;
     end
 
     assign length_re = measured_re + {5'd0, carry_re};

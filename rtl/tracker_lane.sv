@@ -6,6 +6,7 @@ module tracker_lane #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic [6:0]  frame_cycle,
 
     // Line settings and window events (front end)
@@ -82,6 +83,9 @@ module tracker_lane #(
     logic       activate_step;
     logic       underrun_step;
     logic       decide;
+    logic       window_clk;
+    logic       pass_start_clk;
+    logic       report_clk;
 
     // Oldest pending window
     logic        head_valid;
@@ -176,6 +180,7 @@ module tracker_lane #(
     tracker_window_queue u_queue (
         .clk                   (clk),
         .rst_n                 (rst_n),
+        .test_mode             (test_mode),
         .line_start            (line_start),
         .window_close          (window_close),
         .line_windows_m1       (line_windows_m1),
@@ -245,31 +250,43 @@ module tracker_lane #(
     assign head_clip_low = span_after >= 8'(LIMIT_WINDOWS) ? -LIMIT : -{1'b0, span_after[2:0], 3'd0};
 
     // Take the head window at the frame start
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_report_gate (
+        .clk      (clk),
+        .enable   (activate_step),
+        .test_mode(test_mode),
+        .gated_clk(report_clk)
+    );
+
+    clock_gate u_window_gate (
+        .clk      (clk),
+        .enable   (pop),
+        .test_mode(test_mode),
+        .gated_clk(window_clk)
+    );
+
+    always_ff @(posedge report_clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
-        end else if (activate_step) begin
+        end else begin
             active <= head_ready;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pop) begin
-            window_index <= head_index;
-            window_epoch <= head_epoch;
-            window_last <= head_index == head_windows_m1;
-            quality_threshold <= head_quality_threshold;
-            alias_threshold <= head_alias_threshold;
-            nco_freq <= head_nco_freq;
-            window_recip <= head_recip;
-            window_recip_tag <= head_recip_window;
-            window_energy <= head_energy;
-            cur_start <= head_cur_start;
-            ref_start <= head_ref_start;
-            release_address <= head_release;
-            clip_low <= head_clip_low;
-            clip_high <= head_clip_high;
-        end
+    always_ff @(posedge window_clk) begin
+        window_index <= head_index;
+        window_epoch <= head_epoch;
+        window_last <= head_index == head_windows_m1;
+        quality_threshold <= head_quality_threshold;
+        alias_threshold <= head_alias_threshold;
+        nco_freq <= head_nco_freq;
+        window_recip <= head_recip;
+        window_recip_tag <= head_recip_window;
+        window_energy <= head_energy;
+        cur_start <= head_cur_start;
+        ref_start <= head_ref_start;
+        release_address <= head_release;
+        clip_low <= head_clip_low;
+        clip_high <= head_clip_high;
     end
 
     assign live = active && !finished;
@@ -286,11 +303,16 @@ module tracker_lane #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pass_step == 5'd0) begin
-            offset_effective <= offset_clipped;
-            read_ref_start <= ref_start - {{2{offset_clipped[6]}}, offset_clipped};
-        end
+    clock_gate u_pass_start_gate (
+        .clk      (clk),
+        .enable   (pass_step == 5'd0),
+        .test_mode(test_mode),
+        .gated_clk(pass_start_clk)
+    );
+
+    always_ff @(posedge pass_start_clk) begin
+        offset_effective <= offset_clipped;
+        read_ref_start <= ref_start - {{2{offset_clipped[6]}}, offset_clipped};
     end
 
     assign read_cur_start = cur_start;
@@ -354,13 +376,11 @@ module tracker_lane #(
     // Report the window in the first cycle of the next frame. The last pass
     // decides in the cycle of the pop, so the window's tags are kept apart
     // from those of the window that the pop takes.
-    always_ff @(posedge clk) begin
-        if (activate_step) begin
-            report_index <= window_index;
-            report_epoch <= window_epoch;
-            report_last <= window_last;
-            report_release <= release_address;
-        end
+    always_ff @(posedge report_clk) begin
+        report_index <= window_index;
+        report_epoch <= window_epoch;
+        report_last <= window_last;
+        report_release <= release_address;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

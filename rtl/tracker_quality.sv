@@ -2,6 +2,7 @@
 
 module tracker_quality (
     input  logic               clk,
+    input  logic               test_mode,
     input  logic [3:0]         phase,
     input  logic signed [36:0] corr_re,
     input  logic signed [36:0] corr_im,
@@ -33,6 +34,9 @@ module tracker_quality (
     logic [31:0] divisor;
     logic [32:0] doubled;
     logic        fits;
+    logic        normalize_clk;
+    logic        power_clk;
+    logic        divisor_clk;
 
     // Measure the larger energy, whose bit length is that of the OR
     tracker_bit_length #(
@@ -49,32 +53,47 @@ module tracker_quality (
     end
 
     // Normalize to 16 bits a cycle later
-    always_ff @(posedge clk) begin
-        if (phase == 4'd1) begin
-            norm_re <= 17'(corr_re >>> shift);
-            norm_im <= 17'(corr_im >>> shift);
-            norm_cur <= 16'(energy_cur >> shift);
-            norm_ref <= 16'(energy_ref >> shift);
-        end
+    clock_gate u_normalize_gate (
+        .clk      (clk),
+        .enable   (phase == 4'd1),
+        .test_mode(test_mode),
+        .gated_clk(normalize_clk)
+    );
+
+    always_ff @(posedge normalize_clk) begin
+        norm_re <= 17'(corr_re >>> shift);
+        norm_im <= 17'(corr_im >>> shift);
+        norm_cur <= 16'(energy_cur >> shift);
+        norm_ref <= 16'(energy_ref >> shift);
     end
 
     // Collect P and Qd from the shared multiplier
-    always_ff @(posedge clk) begin
-        case (phase)
-            4'd5: begin
-                power <= 34'(product);
-            end
-            4'd6: begin
-                power <= power + 34'(product);
-            end
-            4'd7: begin
-                norm_product <= product[31:0];
-                saturated <= power >= 34'(product[31:0]);
-                empty <= product[31:0] == 32'd0;
-            end
-            default: begin
-            end
-        endcase
+    clock_gate u_power_gate (
+        .clk      (clk),
+        .enable   (phase == 4'd5 || phase == 4'd6),
+        .test_mode(test_mode),
+        .gated_clk(power_clk)
+    );
+
+    clock_gate u_divisor_gate (
+        .clk      (clk),
+        .enable   (phase == 4'd7),
+        .test_mode(test_mode),
+        .gated_clk(divisor_clk)
+    );
+
+    always_ff @(posedge power_clk) begin
+        if (phase == 4'd5) begin
+            power <= 34'(product);
+        end else if (phase == 4'd6) begin
+            power <= power + 34'(product);
+        end
+    end
+
+    always_ff @(posedge divisor_clk) begin
+        norm_product <= product[31:0];
+        saturated <= power >= 34'(product[31:0]);
+        empty <= product[31:0] == 32'd0;
     end
 
     // Divide 256 P by Qd one bit a cycle, while P < Qd. The first step takes

@@ -3,6 +3,7 @@
 module tracker_window_queue (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // Line settings and window events (front end)
     input  logic        line_start,
@@ -51,6 +52,8 @@ module tracker_window_queue (
     logic [1:0] ready_pointer;
     logic [1:0] head_pointer;
 
+    // Each word is written from its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     logic [7:0]  entry_index [2];
     logic [3:0]  entry_epoch [2];
     logic [7:0]  entry_windows_m1 [2];
@@ -64,11 +67,20 @@ module tracker_window_queue (
     logic [8:0]  entry_cur_start [2];
     logic [8:0]  entry_ref_start [2];
     logic [11:0] entry_release [2];
+    /* verilator lint_on MULTIDRIVEN */
 
     logic full;
+    logic count_clk;
 
     // Number the windows of a line and start a new seed epoch on a change of W
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_count_gate (
+        .clk      (clk),
+        .enable   (line_start || window_close),
+        .test_mode(test_mode),
+        .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             window_count <= 8'd0;
             previous_windows_m1 <= 8'd0;
@@ -109,25 +121,55 @@ module tracker_window_queue (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (window_close) begin
-            entry_index[close_pointer[0]] <= window_count;
-            entry_epoch[close_pointer[0]] <= epoch;
-            entry_windows_m1[close_pointer[0]] <= line_windows_m1;
-            entry_quality_threshold[close_pointer[0]] <= line_quality_threshold;
-            entry_alias_threshold[close_pointer[0]] <= line_alias_threshold;
-            entry_nco_freq[close_pointer[0]] <= line_nco_freq;
+    // Gate each entry's fields by the stream that writes them. The words are
+    // written through a concatenation to keep synthesis from inferring a
+    // memory, which cannot take a clock for each word.
+    for (genvar w = 0; w < 2; w++) begin : g_entry
+        logic close_clk;
+        logic recip_clk;
+        logic ready_clk;
+
+        clock_gate u_close_gate (
+            .clk      (clk),
+            .enable   (window_close && close_pointer[0] == 1'(w)),
+            .test_mode(test_mode),
+            .gated_clk(close_clk)
+        );
+
+        clock_gate u_recip_gate (
+            .clk      (clk),
+            .enable   (recip_valid && recip_pointer[0] == 1'(w)),
+            .test_mode(test_mode),
+            .gated_clk(recip_clk)
+        );
+
+        clock_gate u_ready_gate (
+            .clk      (clk),
+            .enable   (window_ready && ready_pointer[0] == 1'(w)),
+            .test_mode(test_mode),
+            .gated_clk(ready_clk)
+        );
+
+        always_ff @(posedge close_clk) begin
+            {entry_index[w]} <= window_count;
+            {entry_epoch[w]} <= epoch;
+            {entry_windows_m1[w]} <= line_windows_m1;
+            {entry_quality_threshold[w]} <= line_quality_threshold;
+            {entry_alias_threshold[w]} <= line_alias_threshold;
+            {entry_nco_freq[w]} <= line_nco_freq;
         end
-        if (recip_valid) begin
-            entry_recip[recip_pointer[0]] <= recip;
-            entry_recip_window[recip_pointer[0]] <= recip_window;
-            entry_energy[recip_pointer[0]] <= energy;
+
+        always_ff @(posedge recip_clk) begin
+            {entry_recip[w]} <= recip;
+            {entry_recip_window[w]} <= recip_window;
+            {entry_energy[w]} <= energy;
         end
-        if (window_ready) begin
-            entry_underrun[ready_pointer[0]] <= window_underrun;
-            entry_cur_start[ready_pointer[0]] <= window_cur_start;
-            entry_ref_start[ready_pointer[0]] <= window_ref_start;
-            entry_release[ready_pointer[0]] <= window_release;
+
+        always_ff @(posedge ready_clk) begin
+            {entry_underrun[w]} <= window_underrun;
+            {entry_cur_start[w]} <= window_cur_start;
+            {entry_ref_start[w]} <= window_ref_start;
+            {entry_release[w]} <= window_release;
         end
     end
 
