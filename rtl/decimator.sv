@@ -5,6 +5,7 @@ module decimator #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   test_mode,
     input  logic                   fe_load,
     input  logic [FIR_TAPS*16-1:0] cfg_coef,
     input  logic                   mix_valid,
@@ -72,6 +73,11 @@ module decimator #(
     logic [SUM_WIDTH-1:0] completed_q;
     logic [15:0]          result_i;
     logic [15:0]          result_q;
+
+    logic                 coef_clk;
+    logic                 near_coef_clk;
+    logic                 hold_clk;
+    logic                 output_clk;
 
     // Map product u of an input of phase r to its tap, or -1 beyond the filter
     function automatic int tap_of(int u, int r);
@@ -186,25 +192,43 @@ module decimator #(
     // first sample arrives. The previous line's last samples are then still
     // in the mixer. Only their products of group 0 can reach an output that
     // completes, and those use no other tap.
-    always_ff @(posedge clk) begin
-        if (fe_load) begin
-            for (int t = 0; t < FIR_TAPS; t++) begin
-                coef[t] <= cfg_coef[16*t +: 16];
-            end
+    clock_gate u_coef_gate (
+        .clk      (clk),
+        .enable   (fe_load),
+        .test_mode(test_mode),
+        .gated_clk(coef_clk)
+    );
+
+    always_ff @(posedge coef_clk) begin
+        for (int t = 0; t < FIR_TAPS; t++) begin
+            coef[t] <= cfg_coef[16*t +: 16];
         end
-        if (mix_valid && mix_first) begin
-            for (int t = 0; t < 4; t++) begin
-                near_coef[t] <= coef[t];
-            end
+    end
+
+    clock_gate u_near_coef_gate (
+        .clk      (clk),
+        .enable   (mix_valid && mix_first),
+        .test_mode(test_mode),
+        .gated_clk(near_coef_clk)
+    );
+
+    always_ff @(posedge near_coef_clk) begin
+        for (int t = 0; t < 4; t++) begin
+            near_coef[t] <= coef[t];
         end
     end
 
     // Hold the input sample
-    always_ff @(posedge clk) begin
-        if (mix_valid) begin
-            hold_i <= mix_i;
-            hold_q <= mix_q;
-        end
+    clock_gate u_hold_gate (
+        .clk      (clk),
+        .enable   (mix_valid),
+        .test_mode(test_mode),
+        .gated_clk(hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        hold_i <= mix_i;
+        hold_q <= mix_q;
     end
 
     // Count the phase and issue three slots per sample. A new sample
@@ -422,10 +446,15 @@ module decimator #(
     end
 
     // Register the output word
-    always_ff @(posedge clk) begin
-        if (finished) begin
-            bb_data <= {result_i, result_q};
-        end
+    clock_gate u_output_gate (
+        .clk      (clk),
+        .enable   (finished),
+        .test_mode(test_mode),
+        .gated_clk(output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        bb_data <= {result_i, result_q};
     end
 
     // Check that only a line's first sample arrives before all three slots

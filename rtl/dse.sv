@@ -191,6 +191,7 @@ module dse #(
     rf_front u_rf_front0 (
         .clk                   (clk_dsp),
         .rst_n                 (dsp_rst_n),
+        .test_mode             (test_mode),
         .rf_valid              (rf0_valid),
         .rf_data               (rf0_data),
         .rf_first              (rf0_first),
@@ -221,6 +222,7 @@ module dse #(
     nco_mixer u_nco_mixer0 (
         .clk         (clk_dsp),
         .rst_n       (dsp_rst_n),
+        .test_mode   (test_mode),
         .fe_load     (fe_load_0),
         .cfg_nco_freq(cfg_nco_freq),
         .smp_valid   (smp_valid_0),
@@ -237,6 +239,7 @@ module dse #(
     ) u_decimator0 (
         .clk      (clk_dsp),
         .rst_n    (dsp_rst_n),
+        .test_mode(test_mode),
         .fe_load  (fe_load_0),
         .cfg_coef (cfg_coef),
         .mix_valid(mix_valid_0),
@@ -405,6 +408,7 @@ module dse #(
     rf_front u_rf_front1 (
         .clk                   (clk_dsp),
         .rst_n                 (dsp_rst_n),
+        .test_mode             (test_mode),
         .rf_valid              (rf1_valid),
         .rf_data               (rf1_data),
         .rf_first              (rf1_first),
@@ -435,6 +439,7 @@ module dse #(
     nco_mixer u_nco_mixer1 (
         .clk         (clk_dsp),
         .rst_n       (dsp_rst_n),
+        .test_mode   (test_mode),
         .fe_load     (fe_load_1),
         .cfg_nco_freq(cfg_nco_freq),
         .smp_valid   (smp_valid_1),
@@ -451,6 +456,7 @@ module dse #(
     ) u_decimator1 (
         .clk      (clk_dsp),
         .rst_n    (dsp_rst_n),
+        .test_mode(test_mode),
         .fe_load  (fe_load_1),
         .cfg_coef (cfg_coef),
         .mix_valid(mix_valid_1),

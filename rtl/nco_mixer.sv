@@ -3,6 +3,7 @@
 module nco_mixer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        fe_load,
     input  logic [15:0] cfg_nco_freq,
     input  logic        smp_valid,
@@ -48,6 +49,13 @@ module nco_mixer (
     logic               lower_carry;
     logic [15:0]        product;
     logic signed [15:0] in_phase;
+
+    logic               frequency_clk;
+    logic               phase_clk;
+    logic               sample_clk;
+    logic               first_clk;
+    logic               in_phase_clk;
+    logic               output_clk;
 
     // Add three rows into two
     function automatic logic [61:0] compress(logic [30:0] a, logic [30:0] b, logic [30:0] c);
@@ -118,10 +126,17 @@ module nco_mixer (
     endfunction
 
     // Load the frequency word
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_frequency_gate (
+        .clk      (clk),
+        .enable   (fe_load),
+        .test_mode(test_mode),
+        .gated_clk(frequency_clk)
+    );
+
+    always_ff @(posedge frequency_clk or negedge rst_n) begin
         if (!rst_n) begin
             frequency <= '0;
-        end else if (fe_load) begin
+        end else begin
             frequency <= cfg_nco_freq;
         end
     end
@@ -129,18 +144,28 @@ module nco_mixer (
     // Advance the phase, restarting at every line
     assign next_phase = phase + frequency;
 
-    always_ff @(posedge clk) begin
-        if (smp_valid) begin
-            phase <= smp_first ? 16'd0 : next_phase;
-        end
+    clock_gate u_phase_gate (
+        .clk      (clk),
+        .enable   (smp_valid),
+        .test_mode(test_mode),
+        .gated_clk(phase_clk)
+    );
+
+    always_ff @(posedge phase_clk) begin
+        phase <= smp_first ? 16'd0 : next_phase;
     end
 
     // Capture the sample and its table index
-    always_ff @(posedge clk) begin
-        if (smp_valid && !smp_first) begin
-            sample <= smp_data;
-            table_index <= next_phase[15:6];
-        end
+    clock_gate u_sample_gate (
+        .clk      (clk),
+        .enable   (smp_valid && !smp_first),
+        .test_mode(test_mode),
+        .gated_clk(sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+        sample <= smp_data;
+        table_index <= next_phase[15:6];
     end
 
     // Hold a line's first sample apart from the multiplier path. At phase 0
@@ -148,10 +173,15 @@ module nco_mixer (
     // multiplier, and it may follow the previous line's last sample after
     // only one or two cycles. A second first within four cycles overwrites
     // it, which only happens to a line too short to give any output.
-    always_ff @(posedge clk) begin
-        if (smp_valid && smp_first) begin
-            first_sample <= smp_data;
-        end
+    clock_gate u_first_gate (
+        .clk      (clk),
+        .enable   (smp_valid && smp_first),
+        .test_mode(test_mode),
+        .gated_clk(first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+        first_sample <= smp_data;
     end
 
     // Step the two paths
@@ -202,10 +232,15 @@ module nco_mixer (
     // Add the upper halves and keep the cosine product
     assign product = upper_sum + upper_carry + 16'(lower_carry);
 
-    always_ff @(posedge clk) begin
-        if (multiply_sine) begin
-            in_phase <= product;
-        end
+    clock_gate u_in_phase_gate (
+        .clk      (clk),
+        .enable   (multiply_sine),
+        .test_mode(test_mode),
+        .gated_clk(in_phase_clk)
+    );
+
+    always_ff @(posedge in_phase_clk) begin
+        in_phase <= product;
     end
 
     // Scale the first sample by 32767 / 32768
@@ -230,11 +265,19 @@ module nco_mixer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Load the output word from either path
+    clock_gate u_output_gate (
+        .clk      (clk),
+        .enable   (first_delay[3] || output_sample),
+        .test_mode(test_mode),
+        .gated_clk(output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
         if (first_delay[3]) begin
             mix_i <= first_in_phase;
             mix_q <= '0;
-        end else if (output_sample) begin
+        end else begin
             mix_i <= in_phase;
             mix_q <= product;
         end

@@ -3,6 +3,7 @@
 module rf_front (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        rf_valid,
     input  logic [15:0] rf_data,
     input  logic        rf_first,
@@ -49,6 +50,9 @@ module rf_front (
     logic [8:0]  windows;
     logic [8:0]  broken_count;
 
+    logic        count_clk;
+    logic        settings_clk;
+
     // Register the port inputs
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -90,21 +94,38 @@ module rf_front (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
-            sample_count <= '0;
             elapsed <= '0;
         end else begin
             if (processed) begin
                 active <= 1'b1;
-                sample_count <= 14'd1;
                 elapsed <= 2'd1;
             end else if (line_break || last_sample) begin
                 active <= 1'b0;
             end else if (accept) begin
-                sample_count <= sample_count + 14'd1;
                 elapsed <= 2'd1;
             end else if (!on_time) begin
                 elapsed <= elapsed + 2'd1;
             end
+        end
+    end
+
+    // Count the samples of a line. The gate also opens on the last sample,
+    // which must leave the count unchanged, because line_window_count is
+    // loaded from it in every cycle.
+    clock_gate u_count_gate (
+        .clk      (clk),
+        .enable   (processed || accept),
+        .test_mode(test_mode),
+        .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_count <= '0;
+        end else if (processed) begin
+            sample_count <= 14'd1;
+        end else if (!line_break && !last_sample) begin
+            sample_count <= sample_count + 14'd1;
         end
     end
 
@@ -133,15 +154,22 @@ module rf_front (
         smp_data <= input_data;
     end
 
-    // Capture the line settings
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Capture the line settings at each processed start
+    clock_gate u_settings_gate (
+        .clk      (clk),
+        .enable   (processed),
+        .test_mode(test_mode),
+        .gated_clk(settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             line_windows_m1 <= '0;
             windows <= 9'd1;
             line_quality_threshold <= '0;
             line_alias_threshold <= '0;
             line_nco_freq <= '0;
-        end else if (processed) begin
+        end else begin
             line_windows_m1 <= cfg_line_windows_m1;
             windows <= {1'b0, cfg_line_windows_m1} + 9'd1;
             line_quality_threshold <= cfg_quality_threshold;
