@@ -94,7 +94,19 @@ export POST_GLOBAL_PLACE_TCL = $(DSE_ROOT)/flow/post_place.tcl
 #-----------------------------------------------------------------------------
 # Liberty's fanout limit of 8 binds the clock tree as well.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+
+# Size the tree's buffers for their loads. Left to itself the tree builder put
+# an sg13g2_buf_16 at every level, and the clk_dsp tree drew 64.7 mW of the
+# release's 141.0 mW. A leaf of 8 flip-flops takes an sg13g2_buf_2 (110 ps of
+# clock-pin slew at the typical corner after the tree), the trunk
+# sg13g2_buf_8 every 200 um. Balancing loads are left out: on the release's
+# placement the tree without them gave the same setup and hold after repair.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-buf_list "$(CTS_BUF_LIST)" -root_buf sg13g2_buf_8 \
+	-sink_buffer_max_cap_derate 1.0 -dont_use_dummy_load
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export DSE_FLOW_SDC = $(SDC_FILE)
