@@ -5,6 +5,7 @@ module ahb_regs #(
 ) (
     input  logic                    hclk,
     input  logic                    hrst_n,
+    input  logic                    test_mode,
     input  logic                    hsel,
     input  logic [11:0]             haddr,
     input  logic [1:0]              htrans,
@@ -69,6 +70,11 @@ module ahb_regs #(
     logic [15:0] alias_threshold_next;
     logic [15:0] coef_next [FIR_TAPS];
     logic [31:0] read_word;
+
+    logic        nco_freq_clk;
+    logic        line_windows_clk;
+    logic        quality_threshold_clk;
+    logic        alias_threshold_clk;
 
     // Decode the data-phase write
     assign write_ctrl = data_phase_write && data_phase_index == INDEX_CTRL;
@@ -176,31 +182,100 @@ module ahb_regs #(
         end
     end
 
-    // Update the registers
+    // Update the control and status registers
     always_ff @(posedge hclk or negedge hrst_n) begin
         if (!hrst_n) begin
             ctrl_enable <= 1'b0;
             apply_pending <= 1'b0;
             status_shadow <= 1'b0;
             status_sticky <= '0;
-            nco_freq <= 16'h1CDF;
-            line_windows_m1 <= 8'hFF;
-            quality_threshold <= 8'h80;
-            alias_threshold <= 16'h2000;
-            for (int t = 0; t < FIR_TAPS; t++) begin
-                coef[t] <= '0;
-            end
         end else begin
             ctrl_enable <= ctrl_enable_next;
             apply_pending <= pending_next;
             status_shadow <= status_shadow_next;
             status_sticky <= status_sticky_next;
-            nco_freq <= nco_freq_next;
-            line_windows_m1 <= line_windows_m1_next;
-            quality_threshold <= quality_threshold_next;
-            alias_threshold <= alias_threshold_next;
-            for (int t = 0; t < FIR_TAPS; t++) begin
-                coef[t] <= coef_next[t];
+        end
+    end
+
+    // Clock each configuration register only on its own write. Every gate
+    // also opens while hrst_n is low, because a simulator that starts with
+    // the reset already low sees no falling edge, and only a clock edge then
+    // loads the reset value.
+    clock_gate u_nco_freq_gate (
+        .clk      (hclk),
+        .enable   (write_nco_freq || !hrst_n),
+        .test_mode(test_mode),
+        .gated_clk(nco_freq_clk)
+    );
+
+    clock_gate u_line_windows_gate (
+        .clk      (hclk),
+        .enable   (write_line_windows || !hrst_n),
+        .test_mode(test_mode),
+        .gated_clk(line_windows_clk)
+    );
+
+    clock_gate u_quality_threshold_gate (
+        .clk      (hclk),
+        .enable   (write_quality_threshold || !hrst_n),
+        .test_mode(test_mode),
+        .gated_clk(quality_threshold_clk)
+    );
+
+    clock_gate u_alias_threshold_gate (
+        .clk      (hclk),
+        .enable   (write_alias_threshold || !hrst_n),
+        .test_mode(test_mode),
+        .gated_clk(alias_threshold_clk)
+    );
+
+    always_ff @(posedge nco_freq_clk or negedge hrst_n) begin
+        if (!hrst_n) begin
+            nco_freq <= 16'h1CDF;
+        end else begin
+            nco_freq <= hwdata[15:0];
+        end
+    end
+
+    always_ff @(posedge line_windows_clk or negedge hrst_n) begin
+        if (!hrst_n) begin
+            line_windows_m1 <= 8'hFF;
+        end else begin
+            line_windows_m1 <= hwdata[7:0];
+        end
+    end
+
+    always_ff @(posedge quality_threshold_clk or negedge hrst_n) begin
+        if (!hrst_n) begin
+            quality_threshold <= 8'h80;
+        end else begin
+            quality_threshold <= hwdata[7:0];
+        end
+    end
+
+    always_ff @(posedge alias_threshold_clk or negedge hrst_n) begin
+        if (!hrst_n) begin
+            alias_threshold <= 16'h2000;
+        end else begin
+            alias_threshold <= hwdata[15:0];
+        end
+    end
+
+    for (genvar t = 0; t < FIR_TAPS; t++) begin : g_coef
+        logic coef_clk;
+
+        clock_gate u_coef_gate (
+            .clk      (hclk),
+            .enable   ((data_phase_write && data_phase_index == 7'(64 + t)) || !hrst_n),
+            .test_mode(test_mode),
+            .gated_clk(coef_clk)
+        );
+
+        always_ff @(posedge coef_clk or negedge hrst_n) begin
+            if (!hrst_n) begin
+                coef[t] <= '0;
+            end else begin
+                coef[t] <= hwdata[15:0];
             end
         end
     end

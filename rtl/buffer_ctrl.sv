@@ -5,6 +5,7 @@ module buffer_ctrl #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // Baseband samples and line events (front end)
     input  logic        bb_valid,
@@ -82,9 +83,11 @@ module buffer_ctrl #(
     logic [31:0] ref_read0;
     logic [31:0] ref_read1;
 
-    // Current ring
-    logic [8:0]  cur_queue_address [2];
-    logic [31:0] cur_queue_data [2];
+    // Current ring. The queue and line arrays below are packed, because each
+    // word runs on its own gated clock and synthesis cannot map an inferred
+    // memory whose write ports have different clocks.
+    logic [1:0][8:0]  cur_queue_address;
+    logic [1:0][31:0] cur_queue_data;
     logic [1:0]  cur_queue_head;
     logic [1:0]  cur_queue_tail;
     logic        cur_queue_empty;
@@ -100,8 +103,8 @@ module buffer_ctrl #(
     logic        ref_in_valid;
     logic [31:0] ref_in_data;
     logic        ref_in_first;
-    logic [8:0]  ref_queue_address [4];
-    logic [31:0] ref_queue_data [4];
+    logic [3:0][8:0]  ref_queue_address;
+    logic [3:0][31:0] ref_queue_data;
     logic [2:0]  ref_queue_head;
     logic [2:0]  ref_queue_tail;
     logic [2:0]  ref_queue_count;
@@ -124,10 +127,10 @@ module buffer_ctrl #(
     logic [2:0]  rf_sequence;
     logic [2:0]  ref_sequence;
     logic [2:0]  check_sequence;
-    logic        rf_processed [4];
-    logic [7:0]  rf_windows_m1 [4];
-    logic [11:0] ref_base [4];
-    logic [11:0] ref_count [4];
+    logic [3:0]       rf_processed;
+    logic [3:0][7:0]  rf_windows_m1;
+    logic [3:0][11:0] ref_base;
+    logic [3:0][11:0] ref_count;
     logic        ref_closed [4];
     logic        ref_line_open;
     logic [11:0] ref_open_count;
@@ -177,6 +180,25 @@ module buffer_ctrl #(
     logic [11:0] reach_floor;
     logic [11:0] window_far;
     logic [11:0] window_last;
+
+    // Gated clocks
+    logic        cur_address_clk;
+    logic        ref_address_clk;
+    logic        cur_write_data_clk;
+    logic        ref_write_data_clk;
+    logic        bank_data_clk;
+    logic        cur_push_clk;
+    logic        cur_line_base_clk;
+    logic        cur_pop_clk;
+    logic        ref_line_clk;
+    logic        ref_push_clk;
+    logic        ref_pop_clk;
+    logic        ring_protect_clk;
+    logic        window_index_clk;
+    logic        hold_state_clk;
+    logic        hold_window_clk;
+    logic        hold_check_clk;
+    logic        window_output_clk;
 
     // Banks
     sram_256x32 u_cur_bank0 (
@@ -266,47 +288,84 @@ module buffer_ctrl #(
         end
     end
 
+    // Gate the addresses while neither a pass nor a queued word needs them
+    clock_gate u_cur_address_gate (
+        .clk      (clk),
+        .enable   (reading || !cur_queue_empty),
+        .test_mode(test_mode),
+        .gated_clk(cur_address_clk)
+    );
+
+    clock_gate u_ref_address_gate (
+        .clk      (clk),
+        .enable   (reading || ref_queue_count != 3'd0),
+        .test_mode(test_mode),
+        .gated_clk(ref_address_clk)
+    );
+
     // Start bank 0 one word later when the first sample of an odd start is in bank 1
-    always_ff @(posedge clk) begin
+    always_ff @(posedge cur_address_clk) begin
         if (read_start) begin
             cur_address0 <= read_cur_start[8:1] + {7'd0, read_cur_start[0]};
             cur_address1 <= read_cur_start[8:1];
-            ref_address0 <= read_ref_start[8:1] + {7'd0, read_ref_start[0]};
-            ref_address1 <= read_ref_start[8:1];
         end else if (read_busy) begin
             cur_address0 <= cur_address0 + 8'd1;
             cur_address1 <= cur_address1 + 8'd1;
-            ref_address0 <= ref_address0 + 8'd1;
-            ref_address1 <= ref_address1 + 8'd1;
-        end else begin
-            if (cur_pop) begin
-                cur_address0 <= cur_head_address[8:1];
-                cur_address1 <= cur_head_address[8:1];
-            end
-            if (ref_pop) begin
-                ref_address0 <= ref_head_address[8:1];
-                ref_address1 <= ref_head_address[8:1];
-            end
+        end else if (cur_pop) begin
+            cur_address0 <= cur_head_address[8:1];
+            cur_address1 <= cur_head_address[8:1];
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (cur_pop) begin
-            cur_write_data <= cur_queue_data[cur_queue_head[0]];
+    always_ff @(posedge ref_address_clk) begin
+        if (read_start) begin
+            ref_address0 <= read_ref_start[8:1] + {7'd0, read_ref_start[0]};
+            ref_address1 <= read_ref_start[8:1];
+        end else if (read_busy) begin
+            ref_address0 <= ref_address0 + 8'd1;
+            ref_address1 <= ref_address1 + 8'd1;
+        end else if (ref_pop) begin
+            ref_address0 <= ref_head_address[8:1];
+            ref_address1 <= ref_head_address[8:1];
         end
-        if (ref_pop) begin
-            ref_write_data <= ref_queue_data[ref_queue_head[1:0]];
-        end
+    end
+
+    // Load the write data on each pop
+    clock_gate u_cur_write_data_gate (
+        .clk      (clk),
+        .enable   (cur_pop),
+        .test_mode(test_mode),
+        .gated_clk(cur_write_data_clk)
+    );
+
+    clock_gate u_ref_write_data_gate (
+        .clk      (clk),
+        .enable   (ref_pop),
+        .test_mode(test_mode),
+        .gated_clk(ref_write_data_clk)
+    );
+
+    always_ff @(posedge cur_write_data_clk) begin
+        cur_write_data <= cur_queue_data[cur_queue_head[0]];
+    end
+
+    always_ff @(posedge ref_write_data_clk) begin
+        ref_write_data <= ref_queue_data[ref_queue_head[1:0]];
     end
 
     // Register the read data at the pins
-    always_ff @(posedge clk) begin
-        if (capture) begin
-            cur_bank0_data <= cur_read0;
-            cur_bank1_data <= cur_read1;
-            ref_bank0_data <= ref_read0;
-            ref_bank1_data <= ref_read1;
-        end
+    clock_gate u_bank_data_gate (
+        .clk      (clk),
+        .enable   (capture),
+        .test_mode(test_mode),
+        .gated_clk(bank_data_clk)
+    );
+
+    always_ff @(posedge bank_data_clk) begin
+        cur_bank0_data <= cur_read0;
+        cur_bank1_data <= cur_read1;
+        ref_bank0_data <= ref_read0;
+        ref_bank1_data <= ref_read1;
     end
 
     // Register the write-back port
@@ -327,32 +386,72 @@ module buffer_ctrl #(
     assign cur_queue_empty = cur_queue_head == cur_queue_tail;
     assign cur_queue_full = cur_queue_head == {~cur_queue_tail[1], cur_queue_tail[0]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Open every gate of registers with an asynchronous reset while rst_n is
+    // low too. A simulation that starts with the reset already low sees no
+    // falling edge, and only a clock edge then loads the reset values.
+    clock_gate u_cur_push_gate (
+        .clk      (clk),
+        .enable   (cur_push || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(cur_push_clk)
+    );
+
+    clock_gate u_cur_line_base_gate (
+        .clk      (clk),
+        .enable   ((cur_push && bb_first) || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(cur_line_base_clk)
+    );
+
+    clock_gate u_cur_pop_gate (
+        .clk      (clk),
+        .enable   (cur_pop || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(cur_pop_clk)
+    );
+
+    always_ff @(posedge cur_push_clk or negedge rst_n) begin
         if (!rst_n) begin
-            cur_queue_head <= 2'd0;
             cur_queue_tail <= 2'd0;
             cur_next <= 12'd0;
-            cur_written <= 12'd0;
-            cur_line_base <= 12'd0;
         end else begin
-            if (cur_push) begin
-                cur_queue_tail <= cur_queue_tail + 2'd1;
-                cur_next <= cur_next + 12'd1;
-            end
-            if (cur_push && bb_first) begin
-                cur_line_base <= cur_next;
-            end
-            if (cur_pop) begin
-                cur_queue_head <= cur_queue_head + 2'd1;
-                cur_written <= cur_written + 12'd1;
-            end
+            cur_queue_tail <= cur_queue_tail + 2'd1;
+            cur_next <= cur_next + 12'd1;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (cur_push) begin
-            cur_queue_address[cur_queue_tail[0]] <= cur_next[8:0];
-            cur_queue_data[cur_queue_tail[0]] <= bb_data;
+    always_ff @(posedge cur_line_base_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cur_line_base <= 12'd0;
+        end else begin
+            cur_line_base <= cur_next;
+        end
+    end
+
+    always_ff @(posedge cur_pop_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cur_queue_head <= 2'd0;
+            cur_written <= 12'd0;
+        end else begin
+            cur_queue_head <= cur_queue_head + 2'd1;
+            cur_written <= cur_written + 12'd1;
+        end
+    end
+
+    // Gate each queue entry by its own write
+    for (genvar w = 0; w < 2; w++) begin : g_cur_entry
+        logic cur_entry_clk;
+
+        clock_gate u_cur_entry_gate (
+            .clk      (clk),
+            .enable   (cur_push && cur_queue_tail[0] == 1'(w)),
+            .test_mode(test_mode),
+            .gated_clk(cur_entry_clk)
+        );
+
+        always_ff @(posedge cur_entry_clk) begin
+            cur_queue_address[w] <= cur_next[8:0];
+            cur_queue_data[w] <= bb_data;
         end
     end
 
@@ -392,12 +491,19 @@ module buffer_ctrl #(
     assign ref_push = ref_in_valid && word_write;
 
     // Keep the words of a line ahead of its RF line until the pairing decides
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_ref_line_gate (
+        .clk      (clk),
+        .enable   (ref_in_valid || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(ref_line_clk)
+    );
+
+    always_ff @(posedge ref_line_clk or negedge rst_n) begin
         if (!rst_n) begin
             ref_sequence <= 3'd0;
             ref_line_open <= 1'b0;
             ref_open_count <= 12'd0;
-        end else if (ref_in_valid) begin
+        end else begin
             if (ref_in_first) begin
                 ref_sequence <= ref_sequence + 3'd1;
                 ref_line_open <= 1'b1;
@@ -421,10 +527,31 @@ module buffer_ctrl #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (ref_in_valid && ref_in_first) begin
-            ref_base[ref_sequence[1:0]] <= ref_next;
-            ref_count[closing_sequence] <= ref_open_count;
+    // Gate each line entry by its own write
+    for (genvar w = 0; w < 4; w++) begin : g_ref_line_entry
+        logic ref_base_clk;
+        logic ref_count_clk;
+
+        clock_gate u_ref_base_gate (
+            .clk      (clk),
+            .enable   (ref_in_valid && ref_in_first && ref_sequence[1:0] == 2'(w)),
+            .test_mode(test_mode),
+            .gated_clk(ref_base_clk)
+        );
+
+        clock_gate u_ref_count_gate (
+            .clk      (clk),
+            .enable   (ref_in_valid && ref_in_first && closing_sequence == 2'(w)),
+            .test_mode(test_mode),
+            .gated_clk(ref_count_clk)
+        );
+
+        always_ff @(posedge ref_base_clk) begin
+            ref_base[w] <= ref_next;
+        end
+
+        always_ff @(posedge ref_count_clk) begin
+            ref_count[w] <= ref_open_count;
         end
     end
 
@@ -437,10 +564,19 @@ module buffer_ctrl #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (line_start || line_skip) begin
-            rf_processed[rf_sequence[1:0]] <= line_start;
-            rf_windows_m1[rf_sequence[1:0]] <= line_windows_m1;
+    for (genvar w = 0; w < 4; w++) begin : g_rf_line_entry
+        logic rf_line_clk;
+
+        clock_gate u_rf_line_gate (
+            .clk      (clk),
+            .enable   ((line_start || line_skip) && rf_sequence[1:0] == 2'(w)),
+            .test_mode(test_mode),
+            .gated_clk(rf_line_clk)
+        );
+
+        always_ff @(posedge rf_line_clk) begin
+            rf_processed[w] <= line_start;
+            rf_windows_m1[w] <= line_windows_m1;
         end
     end
 
@@ -463,22 +599,40 @@ module buffer_ctrl #(
         end
     end
 
-    // Queue the reference words
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Queue the reference words. The push side is gated by the port's valid
+    // flop rather than by ref_push, which comes out of the pairing compares
+    // and would be late for the gate's latch.
+    clock_gate u_ref_push_gate (
+        .clk      (clk),
+        .enable   (ref_in_valid || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(ref_push_clk)
+    );
+
+    clock_gate u_ref_pop_gate (
+        .clk      (clk),
+        .enable   (ref_pop || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(ref_pop_clk)
+    );
+
+    always_ff @(posedge ref_push_clk or negedge rst_n) begin
         if (!rst_n) begin
-            ref_queue_head <= 3'd0;
             ref_queue_tail <= 3'd0;
             ref_next <= 12'd0;
+        end else if (ref_push) begin
+            ref_queue_tail <= ref_queue_tail + 3'd1;
+            ref_next <= ref_next + 12'd1;
+        end
+    end
+
+    always_ff @(posedge ref_pop_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ref_queue_head <= 3'd0;
             ref_written <= 12'd0;
         end else begin
-            if (ref_push) begin
-                ref_queue_tail <= ref_queue_tail + 3'd1;
-                ref_next <= ref_next + 12'd1;
-            end
-            if (ref_pop) begin
-                ref_queue_head <= ref_queue_head + 3'd1;
-                ref_written <= ref_written + 12'd1;
-            end
+            ref_queue_head <= ref_queue_head + 3'd1;
+            ref_written <= ref_written + 12'd1;
         end
     end
 
@@ -497,10 +651,21 @@ module buffer_ctrl #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (ref_push) begin
-            ref_queue_address[ref_queue_tail[1:0]] <= ref_next[8:0];
-            ref_queue_data[ref_queue_tail[1:0]] <= ref_in_data;
+    for (genvar w = 0; w < 4; w++) begin : g_ref_entry
+        logic ref_entry_clk;
+
+        clock_gate u_ref_entry_gate (
+            .clk      (clk),
+            .enable   (ref_in_valid && ref_queue_tail[1:0] == 2'(w)),
+            .test_mode(test_mode),
+            .gated_clk(ref_entry_clk)
+        );
+
+        always_ff @(posedge ref_entry_clk) begin
+            if (ref_push) begin
+                ref_queue_address[w] <= ref_next[8:0];
+                ref_queue_data[w] <= ref_in_data;
+            end
         end
     end
 
@@ -552,7 +717,14 @@ module buffer_ctrl #(
     assign ring_idle = last_line_skipped && pending_windows == 2'd0;
 
     // Move the protection with each release, or to the next base when idle
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_ring_protect_gate (
+        .clk      (clk),
+        .enable   (release_valid || ring_idle || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(ring_protect_clk)
+    );
+
+    always_ff @(posedge ring_protect_clk or negedge rst_n) begin
         if (!rst_n) begin
             ring_protect <= 12'd0;
         end else if (release_valid) begin
@@ -563,12 +735,19 @@ module buffer_ctrl #(
     end
 
     // Count the windows of the current line
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_window_index_gate (
+        .clk      (clk),
+        .enable   (line_start || window_close || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(window_index_clk)
+    );
+
+    always_ff @(posedge window_index_clk or negedge rst_n) begin
         if (!rst_n) begin
             window_index <= 8'd0;
         end else if (line_start) begin
             window_index <= 8'd0;
-        end else if (window_close) begin
+        end else begin
             window_index <= window_index + 8'd1;
         end
     end
@@ -591,7 +770,17 @@ module buffer_ctrl #(
     assign reach_start = {2'b0, hold_index, 3'd0} - 13'(OFFSET_LIMIT);
     assign reach_floor = reach_start[12] ? hold_base : hold_base + reach_start[11:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Run the hold state from a close until the window is handed over. The
+    // enable also covers the cycle after a set underrun or window_ready
+    // pulse, so that both pulses still fall after one cycle.
+    clock_gate u_hold_state_gate (
+        .clk      (clk),
+        .enable   (window_close || hold_busy || underrun || window_ready || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(hold_state_clk)
+    );
+
+    always_ff @(posedge hold_state_clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_busy <= 1'b0;
             hold_timer <= 6'd0;
@@ -619,22 +808,44 @@ module buffer_ctrl #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (window_close) begin
-            hold_sequence <= rf_sequence - 3'd1;
-            hold_index <= window_index;
-            hold_reach <= window_reach;
-            hold_cur_target <= cur_line_base + {1'b0, window_start} + 12'd16;
-            hold_cur_start <= cur_line_base[8:0] + window_start[8:0];
-        end
-        if (hold_busy && hold_timer == 6'(CHECK_DELAY)) begin
-            hold_base <= hold_line_base;
-            hold_reach_address <= reach_address;
-        end
+    clock_gate u_hold_window_gate (
+        .clk      (clk),
+        .enable   (window_close),
+        .test_mode(test_mode),
+        .gated_clk(hold_window_clk)
+    );
+
+    clock_gate u_hold_check_gate (
+        .clk      (clk),
+        .enable   (hold_busy && hold_timer == 6'(CHECK_DELAY)),
+        .test_mode(test_mode),
+        .gated_clk(hold_check_clk)
+    );
+
+    always_ff @(posedge hold_window_clk) begin
+        hold_sequence <= rf_sequence - 3'd1;
+        hold_index <= window_index;
+        hold_reach <= window_reach;
+        hold_cur_target <= cur_line_base + {1'b0, window_start} + 12'd16;
+        hold_cur_start <= cur_line_base[8:0] + window_start[8:0];
     end
 
-    // Hand the window to the tracker
-    always_ff @(posedge clk) begin
+    always_ff @(posedge hold_check_clk) begin
+        hold_base <= hold_line_base;
+        hold_reach_address <= reach_address;
+    end
+
+    // Hand the window to the tracker. The gate opens for the whole checked
+    // part of the hold, because hold_done itself comes out of two 12-bit
+    // compares and would be late for the gate's latch.
+    clock_gate u_window_output_gate (
+        .clk      (clk),
+        .enable   (hold_busy && hold_checked),
+        .test_mode(test_mode),
+        .gated_clk(window_output_clk)
+    );
+
+    always_ff @(posedge window_output_clk) begin
         if (hold_done) begin
             window_underrun <= hold_underrun;
             window_cur_start <= hold_cur_start;

@@ -3,6 +3,7 @@
 module cf_estimator (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        line_start,
     input  logic [15:0] line_nco_freq,
     input  logic        bb_valid,
@@ -87,31 +88,66 @@ module cf_estimator (
     logic signed [19:0]          frequency;
     logic [18:0]                 divisor;
 
+    logic                        staged_frequency_clk;
+    logic                        line_frequency_clk;
+    logic                        sample_clk;
+    logic                        pair_clk;
+    logic                        window_frequency_clk;
+    logic                        partial_energy_clk;
+    logic                        partial_re_clk;
+    logic                        partial_im_clk;
+    logic                        block_clk;
+    logic                        block_energy_clk;
+    logic                        energy_clk;
+
     // Switch the frequency word at the line's first baseband sample, because
     // the previous line's last windows are still being estimated when
-    // line_start arrives
-    always_ff @(posedge clk or negedge rst_n) begin
+    // line_start arrives. The gates of these reset registers also open while
+    // rst_n is low, so that a simulation that starts inside the reset still
+    // loads the reset values on a clock edge.
+    clock_gate u_staged_frequency_gate (
+        .clk      (clk),
+        .enable   (line_start || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(staged_frequency_clk)
+    );
+
+    clock_gate u_line_frequency_gate (
+        .clk      (clk),
+        .enable   ((bb_valid && bb_first) || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(line_frequency_clk)
+    );
+
+    always_ff @(posedge staged_frequency_clk or negedge rst_n) begin
         if (!rst_n) begin
             staged_frequency <= '0;
+        end else begin
+            staged_frequency <= line_nco_freq;
+        end
+    end
+
+    always_ff @(posedge line_frequency_clk or negedge rst_n) begin
+        if (!rst_n) begin
             line_frequency <= '0;
         end else begin
-            if (line_start) begin
-                staged_frequency <= line_nco_freq;
-            end
-            if (bb_valid && bb_first) begin
-                line_frequency <= staged_frequency;
-            end
+            line_frequency <= staged_frequency;
         end
     end
 
     // Keep the last two samples
-    always_ff @(posedge clk) begin
-        if (bb_valid) begin
-            current_i <= bb_data[31:16];
-            current_q <= bb_data[15:0];
-            previous_i <= current_i;
-            previous_q <= current_q;
-        end
+    clock_gate u_sample_gate (
+        .clk      (clk),
+        .enable   (bb_valid),
+        .test_mode(test_mode),
+        .gated_clk(sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+        current_i <= bb_data[31:16];
+        current_q <= bb_data[15:0];
+        previous_i <= current_i;
+        previous_q <= current_q;
     end
 
     // Step through three products of each pair and the two squares of the
@@ -201,25 +237,37 @@ module cf_estimator (
     // takes its position, and a closing window its frequency word, at once.
     assign closing = pair_count[2:0] == 3'd6 && pair_count[11:3] != 9'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_pair_gate (
+        .clk      (clk),
+        .enable   (bb_valid || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(pair_clk)
+    );
+
+    always_ff @(posedge pair_clk or negedge rst_n) begin
         if (!rst_n) begin
             pair_count <= '0;
             pair_phase <= '0;
             pair_closes <= 1'b0;
         end else if (first_start) begin
             pair_count <= '0;
-        end else if (pair_start) begin
+        end else begin
             pair_count <= pair_count + 12'd1;
             pair_phase <= pair_count[2:0];
             pair_closes <= closing;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pair_start && closing) begin
-            window_frequency <= line_frequency;
-            recip_window <= 8'(pair_count[11:3] - 9'd1);
-        end
+    clock_gate u_window_frequency_gate (
+        .clk      (clk),
+        .enable   (pair_start && closing),
+        .test_mode(test_mode),
+        .gated_clk(window_frequency_clk)
+    );
+
+    always_ff @(posedge window_frequency_clk) begin
+        window_frequency <= line_frequency;
+        recip_window <= 8'(pair_count[11:3] - 9'd1);
     end
 
     // Accumulate into the running half-window sums. Adder a takes k1 and k3
@@ -261,18 +309,37 @@ module cf_estimator (
         accumulated_b = base_b + addend_term_b + SUM_WIDTH'(subtract_b);
     end
 
-    always_ff @(posedge clk) begin
-        if (accumulate_active) begin
-            if (to_energy) begin
-                partial_energy <= accumulated_a;
-            end
-            if (to_re) begin
-                partial_re <= accumulated_a;
-            end
-            if (to_im) begin
-                partial_im <= accumulated_b;
-            end
-        end
+    clock_gate u_partial_energy_gate (
+        .clk      (clk),
+        .enable   (accumulate_active && to_energy),
+        .test_mode(test_mode),
+        .gated_clk(partial_energy_clk)
+    );
+
+    clock_gate u_partial_re_gate (
+        .clk      (clk),
+        .enable   (accumulate_active && to_re),
+        .test_mode(test_mode),
+        .gated_clk(partial_re_clk)
+    );
+
+    clock_gate u_partial_im_gate (
+        .clk      (clk),
+        .enable   (accumulate_active && to_im),
+        .test_mode(test_mode),
+        .gated_clk(partial_im_clk)
+    );
+
+    always_ff @(posedge partial_energy_clk) begin
+        partial_energy <= accumulated_a;
+    end
+
+    always_ff @(posedge partial_re_clk) begin
+        partial_re <= accumulated_a;
+    end
+
+    always_ff @(posedge partial_im_clk) begin
+        partial_im <= accumulated_b;
     end
 
     assign pair_last_step = accumulate_active && accumulate_step == 4'd9 && !accumulate_first;
@@ -292,17 +359,38 @@ module cf_estimator (
     // Close a window after its 15th pair. Pairs 8k to 8k + 7 are kept as the
     // previous block, and pairs 8k + 8 to 8k + 14 are the running sums. The
     // energy blocks hold samples 8k to 8k + 7 and 8k + 8 to 8k + 15.
-    always_ff @(posedge clk) begin
-        if (block_ready) begin
-            block_re <= partial_re;
-            block_im <= partial_im;
-        end
-        if (energy_block_ready) begin
-            block_energy <= partial_energy[34:0];
-        end
-        if (window_ready) begin
-            energy <= 36'(block_energy) + 36'(partial_energy[34:0]);
-        end
+    clock_gate u_block_gate (
+        .clk      (clk),
+        .enable   (block_ready),
+        .test_mode(test_mode),
+        .gated_clk(block_clk)
+    );
+
+    clock_gate u_block_energy_gate (
+        .clk      (clk),
+        .enable   (energy_block_ready),
+        .test_mode(test_mode),
+        .gated_clk(block_energy_clk)
+    );
+
+    clock_gate u_energy_gate (
+        .clk      (clk),
+        .enable   (window_ready),
+        .test_mode(test_mode),
+        .gated_clk(energy_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
+        block_re <= partial_re;
+        block_im <= partial_im;
+    end
+
+    always_ff @(posedge block_energy_clk) begin
+        block_energy <= partial_energy[34:0];
+    end
+
+    always_ff @(posedge energy_clk) begin
+        energy <= 36'(block_energy) + 36'(partial_energy[34:0]);
     end
 
     // Add the two halves of the window a cycle ahead of the angle unit. At
@@ -317,13 +405,14 @@ module cf_estimator (
     cf_estimator_angle #(
         .WIDTH(SUM_WIDTH)
     ) u_angle (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .start (window_ready),
-        .x_in  (window_re),
-        .y_in  (window_im),
-        .done  (angle_done),
-        .angle (angle)
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .test_mode(test_mode),
+        .start    (window_ready),
+        .x_in     (window_re),
+        .y_in     (window_im),
+        .done     (angle_done),
+        .angle    (angle)
     );
 
     // Limit the center frequency below and divide
@@ -333,6 +422,7 @@ module cf_estimator (
     cf_estimator_divider u_divider (
         .clk      (clk),
         .rst_n    (rst_n),
+        .test_mode(test_mode),
         .start    (angle_done),
         .divisor  (divisor),
         .done     (recip_valid),

@@ -5,6 +5,7 @@ module cf_estimator_angle #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
     input  logic             start,
     input  logic [WIDTH-1:0] x_in,
     input  logic [WIDTH-1:0] y_in,
@@ -50,6 +51,9 @@ module cf_estimator_angle #(
     logic signed [19:0]      x_step;
     logic signed [19:0]      y_step;
 
+    logic                    vector_clk;
+    logic                    angle_clk;
+
     // Sequence the steps
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -73,11 +77,16 @@ module cf_estimator_angle #(
     end
 
     // Take the vector
-    always_ff @(posedge clk) begin
-        if (start) begin
-            x_value <= x_in;
-            y_value <= y_in;
-        end
+    clock_gate u_vector_gate (
+        .clk      (clk),
+        .enable   (start),
+        .test_mode(test_mode),
+        .gated_clk(vector_clk)
+    );
+
+    always_ff @(posedge vector_clk) begin
+        x_value <= x_in;
+        y_value <= y_in;
     end
 
     // Find the bit length b of max(|X|, |Y|). Bit i of the edges is set
@@ -169,10 +178,17 @@ module cf_estimator_angle #(
     end
 
     // Add up the step angles. A zero vector starts from z = 0 and keeps it.
-    always_ff @(posedge clk) begin
+    clock_gate u_angle_gate (
+        .clk      (clk),
+        .enable   (normalize_step || (rotate_step && !zero)),
+        .test_mode(test_mode),
+        .gated_clk(angle_clk)
+    );
+
+    always_ff @(posedge angle_clk) begin
         if (normalize_step) begin
             z <= {x_negative, 15'd0};
-        end else if (rotate_step && !zero) begin
+        end else begin
             z <= y >= 0 ? z + ALPHA[16 * remaining +: 16] : z - ALPHA[16 * remaining +: 16];
         end
     end

@@ -3,6 +3,7 @@
 module cf_estimator_divider (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        start,
     input  logic [18:0] divisor,
     output logic        done,
@@ -14,6 +15,8 @@ module cf_estimator_divider (
     logic [18:0] divisor_value;
     logic [19:0] remainder;
     logic [20:0] trial;
+    logic        divisor_clk;
+    logic        division_clk;
 
     // Sequence one quotient bit per cycle
     always_ff @(posedge clk or negedge rst_n) begin
@@ -38,11 +41,28 @@ module cf_estimator_divider (
     // at 2^24 >> 15.
     assign trial = {remainder, 1'b0} - {2'b00, divisor_value};
 
-    always_ff @(posedge clk) begin
+    clock_gate u_divisor_gate (
+        .clk      (clk),
+        .enable   (start),
+        .test_mode(test_mode),
+        .gated_clk(divisor_clk)
+    );
+
+    clock_gate u_division_gate (
+        .clk      (clk),
+        .enable   (start || busy),
+        .test_mode(test_mode),
+        .gated_clk(division_clk)
+    );
+
+    always_ff @(posedge divisor_clk) begin
+        divisor_value <= divisor;
+    end
+
+    always_ff @(posedge division_clk) begin
         if (start) begin
-            divisor_value <= divisor;
             remainder <= 20'd512;
-        end else if (busy) begin
+        end else begin
             if (!trial[20]) begin
                 remainder <= trial[19:0];
             end else begin

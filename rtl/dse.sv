@@ -107,6 +107,7 @@ module dse #(
     ) u_ahb_regs (
         .hclk                 (hclk),
         .hrst_n               (ahb_rst_n),
+        .test_mode            (test_mode),
         .hsel                 (hsel),
         .haddr                (haddr),
         .htrans               (htrans),
@@ -251,6 +252,7 @@ module dse #(
     cf_estimator u_cf_estimator0 (
         .clk          (clk_dsp),
         .rst_n        (dsp_rst_n),
+        .test_mode    (test_mode),
         .line_start   (line_start_0),
         .line_nco_freq(line_nco_freq_0),
         .bb_valid     (bb_valid_0),
@@ -281,6 +283,7 @@ module dse #(
     buffer_ctrl u_buffer_ctrl0 (
         .clk             (clk_dsp),
         .rst_n           (dsp_rst_n),
+        .test_mode       (test_mode),
         .bb_valid        (bb_valid_0),
         .bb_data         (bb_data_0),
         .bb_first        (bb_first_0),
@@ -331,6 +334,7 @@ module dse #(
     seed_store u_seed_store0 (
         .clk            (clk_dsp),
         .rst_n          (dsp_rst_n),
+        .test_mode      (test_mode),
         .read_request   (seed_read_0),
         .read_index     (seed_read_index_0),
         .read_epoch     (seed_read_epoch_0),
@@ -465,6 +469,7 @@ module dse #(
     cf_estimator u_cf_estimator1 (
         .clk          (clk_dsp),
         .rst_n        (dsp_rst_n),
+        .test_mode    (test_mode),
         .line_start   (line_start_1),
         .line_nco_freq(line_nco_freq_1),
         .bb_valid     (bb_valid_1),
@@ -495,6 +500,7 @@ module dse #(
     buffer_ctrl u_buffer_ctrl1 (
         .clk             (clk_dsp),
         .rst_n           (dsp_rst_n),
+        .test_mode       (test_mode),
         .bb_valid        (bb_valid_1),
         .bb_data         (bb_data_1),
         .bb_first        (bb_first_1),
@@ -545,6 +551,7 @@ module dse #(
     seed_store u_seed_store1 (
         .clk            (clk_dsp),
         .rst_n          (dsp_rst_n),
+        .test_mode      (test_mode),
         .read_request   (seed_read_1),
         .read_index     (seed_read_index_1),
         .read_epoch     (seed_read_epoch_1),

@@ -3,6 +3,7 @@
 module seed_store (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       test_mode,
 
     // Read-ahead of the next window's entry (tracker)
     input  logic       read_request,
@@ -47,6 +48,11 @@ module seed_store (
     logic issue_read;
     logic forward_write;
 
+    logic pin_address_clk;
+    logic pin_write_data_clk;
+    logic held_request_clk;
+    logic held_seed_clk;
+
     sram_256x32 u_seed (
         .clk       (clk),
         .enable    (pin_enable),
@@ -71,13 +77,30 @@ module seed_store (
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_pin_address_gate (
+        .clk      (clk),
+        .enable   (write_request || read_waiting),
+        .test_mode(test_mode),
+        .gated_clk(pin_address_clk)
+    );
+
+    clock_gate u_pin_write_data_gate (
+        .clk      (clk),
+        .enable   (write_request),
+        .test_mode(test_mode),
+        .gated_clk(pin_write_data_clk)
+    );
+
+    always_ff @(posedge pin_address_clk) begin
         if (write_request) begin
             pin_address <= write_index;
-            pin_write_data <= {17'd0, write_quality, write_offset};
         end else if (issue_read) begin
             pin_address <= held_index;
         end
+    end
+
+    always_ff @(posedge pin_write_data_clk) begin
+        pin_write_data <= {17'd0, write_quality, write_offset};
     end
 
     // Follow the read through the macro
@@ -95,11 +118,16 @@ module seed_store (
 
     assign seed_busy = read_waiting || read_issued || read_returning;
 
-    always_ff @(posedge clk) begin
-        if (read_request) begin
-            held_index <= read_index;
-            held_epoch <= read_epoch;
-        end
+    clock_gate u_held_request_gate (
+        .clk      (clk),
+        .enable   (read_request),
+        .test_mode(test_mode),
+        .gated_clk(held_request_clk)
+    );
+
+    always_ff @(posedge held_request_clk) begin
+        held_index <= read_index;
+        held_epoch <= read_epoch;
     end
 
     // Let a write to the held entry replace the stale macro data
@@ -113,7 +141,14 @@ module seed_store (
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_held_seed_gate (
+        .clk      (clk),
+        .enable   (forward_write || (read_returning && !held_forwarded)),
+        .test_mode(test_mode),
+        .gated_clk(held_seed_clk)
+    );
+
+    always_ff @(posedge held_seed_clk) begin
         if (forward_write) begin
             held_offset <= write_offset;
             held_quality <= write_quality;
