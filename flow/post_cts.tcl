@@ -275,10 +275,11 @@ proc split_clock_net {block net} {
 }
 
 # Leave room on the leaves of the registers that a revision may extend
-# A leaf that clocks a tracker lane's registers or a strain fitter's history
-# and has more than 6 sinks is split in two by location. New flip-flops can
-# then join such a leaf within the fanout limit of 8.
-set patterns {*u_tracker.u_lane* *u_strain_fitter*history*}
+# A leaf that clocks a tracker lane's registers, or a strain fitter's
+# history, held target or result registers, and has more than 6 sinks is
+# split in two by location. New flip-flops can then join a leaf next to
+# their logic within the fanout limit of 8.
+set patterns {*u_tracker.u_lane* *u_strain_fitter*history* *u_strain_fitter*hold_* *u_strain_fitter*res_*}
 set leaves {}
 foreach net [$block getNets] {
   set driver [driver_of $net]
