@@ -334,7 +334,8 @@ power-table:
 	@cat $(POWER_DIR)/power.rst
 
 # Show that the table fails on a copy of the power table with one row cut
-# short, using the dump that power-table wrote
+# short, and on a copy of the clock tree dump with its first clock gate taken
+# out, using the dump that power-table wrote
 power-table-fault:
 	mkdir -p $(POWER_DIR)/fault/power
 	cp $(POWER_SIGNOFF)/report.json $(POWER_DIR)/fault/report.json
@@ -343,3 +344,10 @@ power-table-fault:
 		echo "power-table-fault: the table passed a cut row"; exit 1; fi
 	@grep -F "instances.tsv:1000: 5 fields, expected 6" $(POWER_DIR)/fault.log
 	@echo "power-table-fault: the table failed on the cut row, as it must"
+	awk -F'\t' '$$4 == "gate" && !cut { cut = $$1; next } { print } END { exit !cut }' \
+		$(POWER_DIR)/clock_tree.tsv > $(POWER_DIR)/fault/clock_tree.tsv
+	@if python3 scripts/power_table.py --revision fault $(POWER_SIGNOFF) $(POWER_DIR)/fault/clock_tree.tsv $(POWER_DIR)/loads.tsv \
+		> $(POWER_DIR)/fault-gate.log 2>&1; then \
+		echo "power-table-fault: the table passed a clock tree without one of its gates"; exit 1; fi
+	@grep -F "is not on the clock tree" $(POWER_DIR)/fault-gate.log
+	@echo "power-table-fault: the table failed on the missing gate, as it must"

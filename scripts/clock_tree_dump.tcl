@@ -41,9 +41,9 @@ foreach library [[ord::get_db] getLibs] {
 # Walk each clock from its port through buffers and gates to the clock pins
 # A cell reached on a pin other than a clock pin is followed only when it has
 # no clock pin itself, so that a clock used as data does not run on through a
-# register.
+# register. Each row names the tree cell or port that drives it.
 set out [open $::env(DUMP_CLOCKS) w]
-puts $out "instance\tcell\tclock\tkind\tlevel\tsinks"
+puts $out "instance\tcell\tclock\tkind\tlevel\tsinks\tdriver"
 set reached [dict create]
 set driven [dict create]
 set pending {}
@@ -92,8 +92,9 @@ foreach clock {clk_dsp hclk} {
         continue
       }
       dict set reached $name 1
+      set source [expr {$driver eq "" ? "port:$clock" : $driver}]
       if {$kind in {flop sram}} {
-        puts $out "$name\t$cell\t$clock\t$kind\t$level\t0"
+        puts $out "$name\t$cell\t$clock\t$kind\t$level\t0\t$source"
         incr rows
         continue
       }
@@ -103,7 +104,7 @@ foreach clock {clk_dsp hclk} {
           lappend outputs [$output getNet]
         }
       }
-      lappend pending [list $name $cell $clock $kind $level]
+      lappend pending [list $name $cell $clock $kind $level $source]
       foreach output $outputs {
         lappend queue [list $output [expr {$level + 1}] $name]
       }
@@ -114,9 +115,9 @@ foreach clock {clk_dsp hclk} {
   }
 }
 foreach row $pending {
-  lassign $row name cell clock kind level
+  lassign $row name cell clock kind level source
   set sinks [expr {[dict exists $driven $name] ? [dict get $driven $name] : 0}]
-  puts $out "$name\t$cell\t$clock\t$kind\t$level\t$sinks"
+  puts $out "$name\t$cell\t$clock\t$kind\t$level\t$sinks\t$source"
   incr rows
 }
 close $out

@@ -11,7 +11,7 @@ from pathlib import Path
 
 TOLERANCE_MW = 0.1
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-CLOCK_COLUMNS = ["instance", "cell", "clock", "kind", "level", "sinks"]
+CLOCK_COLUMNS = ["instance", "cell", "clock", "kind", "level", "sinks", "driver"]
 LOAD_COLUMNS = ["instance", "cell", "loads"]
 REPAIR_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 PHYSICAL = [
@@ -20,6 +20,7 @@ PHYSICAL = [
     ("tap cells", re.compile(r"tap", re.IGNORECASE)),
 ]
 TIE_CELL = re.compile(r"^sg13g2_tie(hi|lo)$")
+GATE_CELL = re.compile(r"^sg13g2_s?lgcp")
 PHYSICAL_UNIT = "fill, tap and antenna cells"
 PORT_UNIT = "output ports"
 UNATTRIBUTED = "unattributed"
@@ -72,13 +73,42 @@ def read_power(path):
 def read_clocks(path):
     clocks = {}
     for number, fields in read_tsv(path, CLOCK_COLUMNS):
-        name, cell, clock, kind, level, sinks = fields
-        if kind not in {"buffer", "gate", "load", "flop", "sram", "other"} or not level.isdigit() or not sinks.isdigit():
+        name, cell, clock, kind, level, sinks, driver = fields
+        if (kind not in {"buffer", "gate", "load", "flop", "sram", "other"} or not level.isdigit()
+                or not sinks.isdigit() or not driver):
             raise TableError(f"{path}:{number}: unparsed clock row {fields}")
-        clocks[name] = {"cell": cell, "clock": clock, "kind": kind, "level": int(level), "sinks": int(sinks)}
+        clocks[name] = {"cell": cell, "clock": clock, "kind": kind, "level": int(level), "sinks": int(sinks),
+                        "driver": driver}
     if not clocks:
         raise TableError(f"{path}: no clock tree cells")
     return clocks
+
+
+def gates_above(clocks, path):
+    """Nearest clock gate above every clock tree cell, or None on the free clock."""
+    nearest = {}
+    for start in clocks:
+        chain = []
+        name = start
+        while name not in nearest:
+            chain.append(name)
+            driver = clocks[name]["driver"]
+            if driver.startswith("port:"):
+                found = None
+                break
+            if driver not in clocks:
+                raise TableError(f"{path}: driver {driver} of {name} is not on the clock tree")
+            if clocks[driver]["kind"] == "gate":
+                found = driver
+                break
+            if len(chain) > len(clocks):
+                raise TableError(f"{path}: the clock tree loops through {name}")
+            name = driver
+        else:
+            found = nearest[name]
+        for name in chain:
+            nearest[name] = found
+    return nearest
 
 
 def read_loads(path):
@@ -119,7 +149,7 @@ def unit_of_name(name):
     return parts[0]
 
 
-def classify(name, cell, clocks, flop_cells, sram_cells):
+def classify(name, cell, clocks, gates, flop_cells, sram_cells):
     """Return (group, class label, sort key) of one instance."""
     if name in clocks:
         entry = clocks[name]
@@ -136,10 +166,12 @@ def classify(name, cell, clocks, flop_cells, sram_cells):
         if kind == "other":
             return (f"{clock} tree", f"{clock} other cells on the tree", (0, clock, 3))
         if kind == "flop":
-            return ("flip-flops", f"flip-flops on {clock}", (1, clock))
+            if gates[name]:
+                return ("flip-flops", f"flip-flops on {clock} behind a gate", (1, clock, 0))
+            return ("flip-flops", f"flip-flops on the free {clock}", (1, clock, 1))
         return ("SRAMs", "SRAMs", (2,))
     if cell in flop_cells:
-        return ("flip-flops", "flip-flops on no clock", (1, "~"))
+        return ("flip-flops", "flip-flops on no clock", (1, "~", 0))
     if cell in sram_cells:
         return ("SRAMs", "SRAMs on no clock", (2, "~"))
     for label, pattern in PHYSICAL:
@@ -217,6 +249,76 @@ def attribute_units(power, clocks, loads, groups):
     return unit, len(power) - len(fixed)
 
 
+def gate_table(power, clocks, gates, unit):
+    """Gates, gated and free flip-flops and the tree cells above them by unit and clock.
+
+    A gate below another gate is counted in its own unit, and the flip-flops
+    and tree cells below it go to it alone. A tree cell on the free clock is
+    shared out over the units of the clock pins below it, down to the first
+    gate, a gate counting as one pin.
+    """
+    rows = {}
+
+    def row(unit_name, clock):
+        return rows.setdefault((unit_name, clock), {"gates": 0, "gated flops": 0, "gated flops mW": 0.0,
+                                                    "gates mW": 0.0, "gated tree mW": 0.0, "free flops": 0,
+                                                    "free flops mW": 0.0, "free tree mW": 0.0})
+
+    # Count the clock pins below each free tree cell, deepest first
+    children = collections.defaultdict(list)
+    for name, entry in clocks.items():
+        children[entry["driver"]].append(name)
+    pins = {}
+    for name in sorted(clocks, key=lambda name: -clocks[name]["level"]):
+        entry = clocks[name]
+        if entry["kind"] in {"flop", "sram", "gate"}:
+            pins[name] = collections.Counter({unit.get(name, UNATTRIBUTED): 1})
+        else:
+            pins[name] = sum((pins[child] for child in children[name]), collections.Counter())
+
+    nested = 0
+    for name, entry in clocks.items():
+        if name not in power:
+            continue
+        power_mw = power[name][1][3] * 1e3
+        gate = gates[name]
+        kind = entry["kind"]
+        if kind == "gate":
+            target = row(unit[name], entry["clock"])
+            target["gates"] += 1
+            target["gates mW"] += power_mw
+            nested += gate is not None
+        elif kind == "flop" and gate:
+            target = row(unit.get(gate, UNATTRIBUTED), entry["clock"])
+            target["gated flops"] += 1
+            target["gated flops mW"] += power_mw
+        elif kind == "flop":
+            target = row(unit[name], entry["clock"])
+            target["free flops"] += 1
+            target["free flops mW"] += power_mw
+        elif kind == "sram":
+            continue
+        elif gate:
+            row(unit.get(gate, UNATTRIBUTED), entry["clock"])["gated tree mW"] += power_mw
+        else:
+            # Balancing loads and empty branches take the pins of the nearest cell above that has any
+            shares = pins[name]
+            above = name
+            while not shares and not clocks[above]["driver"].startswith("port:"):
+                above = clocks[above]["driver"]
+                shares = pins[above]
+            if not shares:
+                raise TableError(f"tree cell {name} on {entry['clock']} clocks nothing")
+            counted = sum(shares.values())
+            for unit_name, count in shares.items():
+                row(unit_name, entry["clock"])["free tree mW"] += power_mw * count / counted
+    return rows, nested
+
+
+def classes_sum(classes, *labels):
+    return sum(classes[label][4] for label in labels if label in classes)
+
+
 def add(table, key, values):
     row = table.setdefault(key, [0, 0.0, 0.0, 0.0, 0.0])
     row[0] += 1
@@ -224,13 +326,14 @@ def add(table, key, values):
         row[index + 1] += values[index] * 1e3
 
 
-def rst_table(header, rows):
+def rst_table(header, rows, left=1):
     text = [[str(cell) for cell in row] for row in [header] + rows]
     widths = [max(len(row[index]) for row in text) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule]
     for number, row in enumerate(text):
-        cells = [row[0].ljust(widths[0])] + [cell.rjust(width) for cell, width in zip(row[1:], widths[1:])]
+        cells = [cell.ljust(width) if index < left else cell.rjust(width)
+                 for index, (cell, width) in enumerate(zip(row, widths))]
         lines.append("  ".join(cells).rstrip())
         if number == 0:
             lines.append(rule)
@@ -257,6 +360,23 @@ def totals_row(table, total):
             figure(sums[4], 3), figure(100 * sums[4] / total, 2)]
 
 
+def gate_rows(gated):
+    columns = ["gates", "gated flops", "gated flops mW", "gates mW", "gated tree mW", "free flops",
+               "free flops mW", "free tree mW"]
+
+    def cells(name, clock, values):
+        return [name, clock] + [f"{values[column]:,}" if isinstance(values[column], int) else figure(values[column], 3)
+                                for column in columns]
+
+    order = sorted(gated, key=lambda key: (key[0] in (PORT_UNIT, UNATTRIBUTED), key[0], key[1]))
+    rows = [cells(name, clock, gated[(name, clock)]) for name, clock in order]
+    for clock in sorted({clock for name, clock in gated}):
+        sums = {column: sum(values[column] for (name, row_clock), values in gated.items() if row_clock == clock)
+                for column in columns}
+        rows.append(cells("total", clock, sums))
+    return rows
+
+
 def revision(label, signoff, clock_path, load_path, tolerance):
     progress(f"{label}: reading {signoff}")
     figures = read_figures(signoff / "report.json")
@@ -278,12 +398,19 @@ def revision(label, signoff, clock_path, load_path, tolerance):
     if unmatched > tolerance:
         raise TableError(f"{label}: {unmatched} unmatched instances, more than the tolerance of {tolerance}")
 
+    # Find the gate above each clock tree cell
+    gates = gates_above(clocks, clock_path)
+    loose = sorted(name for name, (cell, values) in power.items()
+                   if GATE_CELL.match(cell) and clocks.get(name, {}).get("kind") != "gate")
+    if loose:
+        raise TableError(f"{label}: {len(loose)} clock gates on no clock tree, first {loose[0]}")
+
     # Classify each instance
     flop_cells = {entry["cell"] for entry in clocks.values() if entry["kind"] == "flop"}
     sram_cells = {entry["cell"] for entry in clocks.values() if entry["kind"] == "sram"}
     groups, classes, keys, summary, group_rank = {}, {}, {}, {}, {}
     for name, (cell, values) in power.items():
-        group, label_text, key = classify(name, cell, clocks, flop_cells, sram_cells)
+        group, label_text, key = classify(name, cell, clocks, gates, flop_cells, sram_cells)
         groups[name] = group
         keys[label_text] = key
         add(classes, label_text, values)
@@ -295,6 +422,20 @@ def revision(label, signoff, clock_path, load_path, tolerance):
         add(units, unit[name], values)
     progress(f"{label}: {resolved} cells without a hierarchical name attributed by their loads, "
              f"{units.get(UNATTRIBUTED, [0])[0]} left unattributed")
+
+    # Split the flip-flops and clock trees by gate
+    gated, nested = gate_table(power, clocks, gates, unit)
+    for clock in sorted({clock for unit_name, clock in gated}):
+        rows = [values for (unit_name, row_clock), values in gated.items() if row_clock == clock]
+        flops = sum(values["gated flops mW"] + values["free flops mW"] for values in rows)
+        tree = sum(values["gates mW"] + values["gated tree mW"] + values["free tree mW"] for values in rows)
+        flop_rows = classes_sum(classes, f"flip-flops on {clock} behind a gate", f"flip-flops on the free {clock}")
+        tree_rows = summary.get(f"{clock} tree", [0] * 5)[4]
+        if abs(flops - flop_rows) > 1e-6 or abs(tree - tree_rows) > 1e-6:
+            raise TableError(f"{label}: the gate table of {clock} does not add up to its flip-flop and tree rows")
+    gate_count = sum(values["gates"] for values in gated.values())
+    gated_flops = sum(values["gated flops"] for values in gated.values())
+    progress(f"{label}: {gate_count} clock gates ({nested} behind another gate) clock {gated_flops} flip-flops")
 
     # Compare the totals with the sign-off figures
     total = sum(row[4] for row in classes.values())
@@ -337,6 +478,16 @@ def revision(label, signoff, clock_path, load_path, tolerance):
                        power_rows(classes, total, class_order) + [totals_row(classes, total)]), ""]
     text += [rst_table(["Unit", "Cells"] + header_power,
                        power_rows(units, total, unit_order) + [totals_row(units, total)]), ""]
+    flops_mw = sum(values["gated flops mW"] + values["free flops mW"] for values in gated.values())
+    gated_mw = sum(values["gated flops mW"] for values in gated.values())
+    all_flops = gated_flops + sum(values["free flops"] for values in gated.values())
+    behind = f"{nested} of the gates are" if nested else "None of the gates is"
+    text += [f"The {gate_count} clock gates clock {gated_flops:,} of the {all_flops:,} flip-flops on the clock "
+             f"trees, and these take {gated_mw:.3f} mW of the {flops_mw:.3f} mW of all of them. "
+             f"{behind} behind another gate.", ""]
+    text += [rst_table(["Unit", "Clock", "Gates", "Gated flops", "Gated flops (mW)", "Gates (mW)",
+                        "Tree below gates (mW)", "Free flops", "Free flops (mW)", "Free tree (mW)"],
+                       gate_rows(gated), left=2), ""]
     text += [rst_table(["Sign-off figure", "report.json (mW)", "Table rows", "Table (mW)", "Difference (mW)", "Check"],
                        comparison), ""]
     return "\n".join(text)
@@ -372,7 +523,14 @@ def main():
              "repair buffers, tie cells) is put in the unit that most of its loads belong to, following "
              "unnamed loads on to theirs, and a cell that drives only output ports is put under output "
              "ports. Clock buffers and balancing loads have a row of their own for each clock, while the "
-             "clock gates and flip-flops stay in their units.", ""]
+             "clock gates and flip-flops stay in their units.", "",
+             "A flip-flop is behind a gate when a clock gate lies on its clock path from the port, and the "
+             "gate table puts it, with the clock tree cells below the gate (buffers and balancing loads), "
+             "in the unit and row of the nearest gate above it. A gate below another gate is counted in its "
+             "own unit, and the flip-flops and tree cells below it go to it alone, not to the gate above. "
+             "Free flip-flops are put in their own units, and a clock tree cell on the free clock is shared "
+             "out over the units of the clock pins below it down to the first gate, a gate or SRAM counting "
+             "as one pin. The gate table adds up to the flip-flop class rows and the clock tree groups above.", ""]
     try:
         for label, signoff, clocks, loads in arguments.revision:
             text.append(revision(label, Path(signoff), Path(clocks), Path(loads), arguments.tolerance))
