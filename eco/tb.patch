@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-24 21:30:27.456495863 +0000
-+++ b/model/gen_cases.py	2026-12-24 21:30:27.466052900 +0000
+--- a/model/gen_cases.py	2026-12-25 13:30:14.266432072 +0000
++++ b/model/gen_cases.py	2026-12-25 13:30:14.275360572 +0000
 @@ -11,7 +11,7 @@
  import numpy as np
  
@@ -289,8 +289,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          stats = case.stats
          size = sum(p.stat().st_size for p in folder.iterdir())
 diff -ruN a/tb/bench_control.sv b/tb/bench_control.sv
---- a/tb/bench_control.sv	2026-12-24 21:30:27.455998502 +0000
-+++ b/tb/bench_control.sv	2026-12-24 21:30:27.466556924 +0000
+--- a/tb/bench_control.sv	2026-12-25 13:30:14.265941183 +0000
++++ b/tb/bench_control.sv	2026-12-25 13:30:14.271210140 +0000
 @@ -84,7 +84,8 @@
          idle = 1'b0;
          bus_ready = 1'b0;
@@ -302,8 +302,8 @@ diff -ruN a/tb/bench_control.sv b/tb/bench_control.sv
          $readmemh({folder, "/configs.hex"}, configs);
          $readmemh({folder, "/events.hex"}, events);
 diff -ruN a/tb/dse_tb.sv b/tb/dse_tb.sv
---- a/tb/dse_tb.sv	2026-12-24 21:30:27.456050088 +0000
-+++ b/tb/dse_tb.sv	2026-12-24 21:30:27.466841417 +0000
+--- a/tb/dse_tb.sv	2026-12-25 13:30:14.266001336 +0000
++++ b/tb/dse_tb.sv	2026-12-25 13:30:14.270937780 +0000
 @@ -241,6 +241,7 @@
  
      logic [31:0] summary [0:7];
@@ -337,8 +337,8 @@ diff -ruN a/tb/dse_tb.sv b/tb/dse_tb.sv
              $finish;
          end
 diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
---- a/tb/output_checker.sv	2026-12-24 21:30:27.456096645 +0000
-+++ b/tb/output_checker.sv	2026-12-24 21:30:27.467079813 +0000
+--- a/tb/output_checker.sv	2026-12-25 13:30:14.266057631 +0000
++++ b/tb/output_checker.sv	2026-12-25 13:30:14.270991801 +0000
 @@ -53,6 +53,7 @@
      int last_window;
      int last_cycle;
@@ -398,10 +398,32 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
      end
  
 diff -ruN a/tb/reference_driver.sv b/tb/reference_driver.sv
---- a/tb/reference_driver.sv	2026-12-24 21:30:27.456144926 +0000
-+++ b/tb/reference_driver.sv	2026-12-24 21:30:27.467315034 +0000
-@@ -89,7 +89,8 @@
+--- a/tb/reference_driver.sv	2026-12-25 13:30:14.266156356 +0000
++++ b/tb/reference_driver.sv	2026-12-25 13:30:14.271049209 +0000
+@@ -21,6 +21,8 @@
+     localparam int FREE = 0;
+     localparam int PACED = 1;
+     localparam int LATE = 2;
++    localparam int RING_WORDS = 512;
++    localparam int HOLD_CYCLES = 48;
+ 
+     logic [31:0] summary [0:7];
+     logic [31:0] lines [0:MAX_LINES * LINE_WORDS - 1];
+@@ -32,6 +34,8 @@
+     int late_line;
+     int transfers;
+     int stalls;
++    int held;
++    int ring_holds;
+     logic in_reset;
+     logic first_cycle_check;
+ 
+@@ -87,9 +91,12 @@
+         late_line = -1;
+         transfers = 0;
          stalls = 0;
++        held = 0;
++        ring_holds = 0;
          in_reset = 1'b1;
          if (!$value$plusargs("test=%s", test)) test = "workload";
 -        folder = $sformatf("tests/cases/%s", test);
@@ -410,9 +432,46 @@ diff -ruN a/tb/reference_driver.sv b/tb/reference_driver.sv
          $readmemh({folder, "/summary.hex"}, summary);
          $readmemh({folder, $sformatf("/lane%0d_lines.hex", LANE)}, lines);
          $readmemh({folder, $sformatf("/lane%0d_ref.hex", LANE)}, words);
+@@ -113,6 +120,7 @@
+                 word = 0;
+             end
+             in_reset = 1'b1;
++            held = 0;
+             if (ready) fail($sformatf("refL_ready is high during reset at %0d", cycle));
+             valid <= 1'b1;
+             first <= 1'b1;
+@@ -135,6 +143,17 @@
+ 
+             // Count the transfer of this cycle
+             if (offer && !ready) stalls++;
++
++            // Check a long hold past the line's first 512 words against the ring limit. The limit lies on a
++            // window's clipped start minus 32 in that line, so the words taken are 512 past a multiple of 8.
++            held = offer && !ready ? held + 1 : 0;
++            if (held == HOLD_CYCLES && word >= RING_WORDS) begin
++                ring_holds++;
++                if (word % 8 != 0) begin
++                    fail($sformatf("line %0d held at word %0d from %0d, which is not 512 words past a ring limit",
++                                   current, word, cycle - HOLD_CYCLES + 1));
++                end
++            end
+             if (offer && ready) begin
+                 transfers++;
+                 if (!exempt(current, word) && cycle > deadline(current, word) && late_line != current) begin
+@@ -160,8 +179,8 @@
+         end
+ 
+         if (cycle == int'(summary[4])) begin
+-            $display("[%0d] lane %0d: %0d reference words sent, %0d cycles held off by refL_ready", cycle, LANE,
+-                     transfers, stalls);
++            $display("[%0d] lane %0d: %0d reference words sent, %0d cycles held off by refL_ready, %0d ring holds",
++                     cycle, LANE, transfers, stalls, ring_holds);
+         end
+     end
+ 
 diff -ruN a/tb/rf_driver.sv b/tb/rf_driver.sv
---- a/tb/rf_driver.sv	2026-12-24 21:30:27.456188227 +0000
-+++ b/tb/rf_driver.sv	2026-12-24 21:30:27.467512203 +0000
+--- a/tb/rf_driver.sv	2026-12-25 13:30:14.266208744 +0000
++++ b/tb/rf_driver.sv	2026-12-25 13:30:14.271119100 +0000
 @@ -50,7 +50,8 @@
          reset_cycle = -1;
          in_reset = 1'b1;
@@ -424,8 +483,8 @@ diff -ruN a/tb/rf_driver.sv b/tb/rf_driver.sv
          $readmemh({folder, $sformatf("/lane%0d_lines.hex", LANE)}, lines);
          $readmemh({folder, $sformatf("/lane%0d_rf.hex", LANE)}, samples);
 diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
---- a/tb/run_bench.sh	2026-12-24 21:30:27.456230316 +0000
-+++ b/tb/run_bench.sh	2026-12-24 21:30:27.467723999 +0000
+--- a/tb/run_bench.sh	2026-12-25 13:30:14.266252145 +0000
++++ b/tb/run_bench.sh	2026-12-25 13:30:14.271165446 +0000
 @@ -8,7 +8,8 @@
  rtl=${RTL_DIR:-rtl}
  sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -437,8 +496,8 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
      tests=("$@")
  fi
 diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst	2026-12-24 21:30:27.458742731 +0000
-+++ b/tests/cases/README.rst	2026-12-24 21:30:27.467918354 +0000
+--- a/tests/cases/README.rst	2026-12-25 13:30:14.268676145 +0000
++++ b/tests/cases/README.rst	2026-12-25 13:30:14.277594796 +0000
 @@ -69,7 +69,8 @@
  ``summary.hex`` holds the line count of lane 0 and of lane 1, the event count,
  the configuration count, the last cycle of the run and flags. Flag bit 0 asks
@@ -449,7 +508,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  
  ``configs.hex`` holds 32 words per configuration: ENABLE, NCO_FREQ,
  LINE_WINDOWS (W - 1), QUALITY_THRESHOLD, ALIAS_THRESHOLD, three unused words
-@@ -130,3 +131,38 @@
+@@ -130,3 +131,47 @@
  64-bit word per expected result: displacement in bits 15:0, strain in 31:16,
  quality in 39:32, spare in bit 40, first in bit 41 and the window's last RF
  sample index in 63:48.
@@ -488,3 +547,12 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +
 +The testbench reads the cases from the folder that ``+cases=FOLDER`` names,
 +or else from ``tests/cases``.
++
++Because no pass of revision B reads down to the lowest word that the ring
++protects, the ``reference`` case can no longer find a ring limit that is one
++word off through the results. The revision B testbench checks the limit at
++refL_ready instead. When the reference of a line is held for 48 cycles past
++its first 512 words, the ring is full, and the words taken from that line
++must be 512 past a window's clipped start minus 32, which is a multiple of 8
++words from the line's start. The ``clamp``, ``settings`` and ``reference``
++cases fill the ring in this way.
