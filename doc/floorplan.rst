@@ -221,9 +221,25 @@ Clock tree
 ----------
 
 clk_dsp and hclk each get a tree with leaves of at most 8 sinks
-(``CTS_CLUSTER_SIZE``), the Liberty fanout limit, and a buffer at least every
-100 µm on the trunk (``CTS_BUF_DISTANCE``). The clock gates get subtrees of
-their own. Two hooks finish the tree.
+(``CTS_CLUSTER_SIZE``), the Liberty fanout limit, and a trunk buffer at
+least every 200 µm (``CTS_BUF_DISTANCE``). Each clock gate gets a subtree
+of its own below it, and the placer puts the gate in the middle of its
+registers, because the gated clock net connects it to all of them.
+
+The buffers are sized for their loads (``CTS_ARGS`` in ``flow/config.mk``).
+A leaf drives at most 8 clock pins of about 3 fF each plus its wire, which
+an ``sg13g2_buf_2`` drives with about 110 ps of slew at the typical corner,
+against the sign-off limit of 150 ps. The trunk uses ``sg13g2_buf_8``,
+whose 8.6 fF input is half that of an ``sg13g2_buf_16``, with the root an
+``sg13g2_buf_8`` as well. The tree builder gets the list ``sg13g2_buf_2``,
+``sg13g2_buf_4`` and ``sg13g2_buf_8`` and a cap derate of 1.0, so that it
+takes the smallest buffer that meets each load. Left to itself it put an
+``sg13g2_buf_16`` at every level, and in release 1.0 the clk_dsp tree drew
+64.7 mW of the block's 141.0 mW. A buffer every 200 µm in place of every
+100 µm halves the trunk's levels and shortens the insertion delay by about
+0.4 ns. The tree builder's balancing loads are left out
+(``-dont_use_dummy_load``): on release 1.0's placement they changed neither
+setup nor hold after the tree's repair. Run 21 compares these choices.
 
 ``flow/pre_cts.tcl`` takes the ten SRAM clock pins off clk_dsp before the
 tree is built. Otherwise the tree builder would balance them with the
@@ -241,10 +257,12 @@ registers on a macro tree of their own.
    than 0.6 ns gets one ``sg13g2_buf_2`` next to its clock pin, kept only if
    that brings the lead nearer to 0.5 ns.
 #. It splits every leaf that clocks a tracker lane's registers
-   (``u_tracker.u_lane*``) or a strain fitter's history and has more than
-   6 sinks. A clone of the leaf buffer takes the far half of the sinks, and a
-   full parent net is split first, so no clock net exceeds 8 sinks.
-   A later revision can then add flip-flops to these leaves.
+   (``u_tracker.u_lane*``) or a strain fitter's history, held target
+   (``hold_*``) or result (``res_*``) registers and has more than 6 sinks.
+   A clone of the leaf buffer takes the far half of the sinks, and a full
+   parent net is split first, so no clock net exceeds 8 sinks. A later
+   revision can then add flip-flops to these leaves, next to the logic
+   that drives their spare bits.
 #. It reads the constraints again with ``clock_tree_built`` set, so the port
    budgets count from the registers' mean clock arrival, and repairs setup
    and hold at the slow and fast corners with a hold margin of 0.05 ns

@@ -59,6 +59,50 @@ Crossings between hclk and clk_dsp are bounded with
 ``set_false_path -hold``, never with clock groups. Reset inputs get the same
 bound to their synchronizers.
 
+Clock gating
+------------
+
+A group of registers that loads on one condition takes its clock through a
+clock gate (the ``clock_gate`` wrapper around ``sg13g2_slgcp_1``) that the
+condition enables, and a register array written one word at a time gets a
+gate for each word. The gate's latch holds the enable while the clock is
+high, so the enable must settle one clock-gate setup time before the rising
+edge, like a flip-flop's data. test_mode forces every gate on.
+
+A group is gated only when it holds at least 8 flip-flops and its enable is
+on in clearly less than half of the cycles of the sustained workload. A
+clock leaf drives at most 8 sinks, so a smaller group cannot fill a leaf of
+its own, and the gate's clock pin switches every cycle at about the cost of
+two flip-flops' clock pins. For that reason the correlator's operand and
+accumulator registers (8 of every 16 cycles), the decimator's partial-sum
+rings and operand rows (every cycle) and the pipeline registers without an
+enable take the free clock.
+
+In the buffer controller, the seed store, the center-frequency estimator
+and the AHB-Lite registers, a gate also opens while its domain's reset is
+asserted, so that a simulation that holds the reset from time zero loads
+the reset values. In hardware the reset holds those registers anyway.
+
+The table gives the gates of each unit, counted per lane where the unit has
+one instance per lane, with the flip-flops behind them and on the free clock
+(from the elaborated RTL) and the enables' share of cycles on the workload.
+
+=====================  =====  ======  =====  ===========================================================
+Unit                   Gates  Gated   Free   Enables (share of cycles)
+=====================  =====  ======  =====  ===========================================================
+RF front end           2      71      52     accepted sample (33%), line settings (once a line)
+NCO mixer              6      122     59     sample (33%), line start
+Decimator              4      384     629    coefficients (once a line), held input (33%), output (8%)
+Center-frequency est.  15     529     218    baseband sample (8%), accumulations (33%), window (1%), CORDIC and divider (16%)
+Buffer controller      35     818     97     pass reads (11 to 19%), queue words (2 to 8%), window hold (1 to 37%)
+Seed store             4      50      11     seed write and read (1 to 2%)
+Tracker lane           10     506     51     window pop and report (1%), pass start (3%), queue words (under 1%)
+Tracker, shared        9      307     1,352  phase steps of the pass (6 to 31%); the correlator is not gated
+Strain fitter          18     514     128    history and fit steps (1 to 17%), per-word release and line counts
+Configuration sync     2      610     27     staging and shadow (on a configuration request)
+AHB-Lite registers     20     304     52     register writes (hclk)
+=====================  =====  ======  =====  ===========================================================
+
 Data flow
 ---------
 

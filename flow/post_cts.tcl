@@ -309,6 +309,23 @@ set ::clock_splits 0
 foreach net $leaves {
   split_clock_net $block $net
 }
+
+# Split the buffered clock nets that the tree builder left over the limit
+# It gave the root buffer of some gated subtrees of 64 to 72 registers 16
+# sinks, and Liberty's fanout limit of 8 holds for clocks as well.
+for {set round 0} {$round < 4} {incr round} {
+  set over {}
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [sinks_of $net]] > 8
+        && [string match "sg13g2_buf*" [[[$driver getInst] getMaster] getName]]} {
+      lappend over $net
+    }
+  }
+  foreach net $over {
+    split_clock_net $block $net
+  }
+}
 set crowded 0
 foreach net [$block getNets] {
   set driver [driver_of $net]
