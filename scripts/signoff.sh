@@ -31,12 +31,32 @@ if [ "${RELEASE:-0}" = 1 ]; then
     release=--release
 fi
 
-# Sign off one revision. Where the kit's deck marks a router jog, reroute
-# the nets under the markers and sign off again; the first verdict is kept
-# in its log.
+# Mend the router's Metal2 jogs before a revision's sign-off. The kit's deck
+# reads a notch where an off-track pin access meets a via, which the
+# router's own check does not see, so the deck runs alone first and the nets
+# under its markers are rerouted.
+mend_drc() {
+    local name=$1 config=$2 variant=$3
+    local target=build/signoff/$(basename $config .toml)-drc
+    echo "$step_prefix: ${name}_drc ..."
+    signoff_step $config --only drc -j $jobs --out $target > $out/${name}_drc.log 2>&1
+    grep -E "^(FAIL|SIGNOFF)" $out/${name}_drc.log
+    if grep -qs "<item>" $target/drc/*.lyrdb; then
+        step ${name}_drc_fix make drc-fix FLOW_VARIANT=$variant DRC_SIGNOFF=$target NUM_CORES=$jobs
+    elif grep -q "^FAIL  drc" $out/${name}_drc.log; then
+        echo "$step_prefix: ${name}_drc failed without markers, see $out/${name}_drc.log"
+    else
+        echo "$step_prefix: ${name}_drc found no markers"
+    fi
+}
+
+# Sign off one revision. Should the deck still mark a jog, for example one
+# that the mend's reroute left, reroute the nets under the markers once more
+# and sign off again; the first verdict is kept in its log.
 sign_off() {
     local name=$1 config=$2 variant=$3
     local target=build/signoff/$(basename $config .toml)
+    mend_drc $name $config $variant
     if signoff_step $config -j $jobs $record $release --out $target > $out/${name}_first.log 2>&1; then
         echo "$step_prefix: $name passed at the first run"
         cp $out/${name}_first.log $out/$name.log
