@@ -157,6 +157,22 @@ eco-b-apply:
 	grep -q FLW-0973 $(ECO_LOG)/5_5_eco_b.log
 	$(ORFS) FLOW_VARIANT=revb do-finish do-gds
 
+# Take the difference again under two string hash seeds, from the dumps of
+# the last eco-b-apply. Python orders a set of strings by a hash that changes
+# with every run, so a patch that follows that order does not repeat.
+.PHONY: eco-b-repeat
+eco-b-repeat:
+	mkdir -p $(REVB_WORK)/repeat_1 $(REVB_WORK)/repeat_2
+	PYTHONHASHSEED=1 python3 eco/netlist_diff.py $(REVB_WORK)/revision_a.tsv $(REVB_WORK)/revision_b.tsv $(SLOW_LIBERTY) \
+		$(REVB_WORK)/repeat_1/patch.json > $(REVB_WORK)/repeat_1/netlist_diff.log 2>&1 & first=$$!; \
+	PYTHONHASHSEED=2 python3 eco/netlist_diff.py $(REVB_WORK)/revision_a.tsv $(REVB_WORK)/revision_b.tsv $(SLOW_LIBERTY) \
+		$(REVB_WORK)/repeat_2/patch.json > $(REVB_WORK)/repeat_2/netlist_diff.log 2>&1; second=$$?; \
+	wait $$first && [ $$second = 0 ]
+	@if ! cmp $(REVB_WORK)/repeat_1/patch.json $(REVB_WORK)/repeat_2/patch.json; then \
+		diff $(REVB_WORK)/repeat_1/patch.json $(REVB_WORK)/repeat_2/patch.json | head -20; \
+		echo "eco-b-repeat: the patch changes with the hash seed"; exit 1; fi
+	@echo "eco-b-repeat: the patch is the same under both hash seeds"
+
 # Rerun a stage and everything after it from the saved database before it
 .PHONY: redo-synth redo-floorplan redo-place redo-cts redo-route redo-final
 redo-synth redo-floorplan redo-cts redo-route:
