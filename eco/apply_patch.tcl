@@ -199,6 +199,7 @@ proc data_nets {pins depth} {
   return $nets
 }
 set flops {}
+set register_names [dict create]
 set anchored [dict create]
 foreach flop [dict get $patch flops] {
   set name [dict get $flop name]
@@ -271,7 +272,8 @@ foreach flop [dict get $patch flops] {
   $inst setLocation {*}[$neighbour getLocation]
   $inst setPlacementStatus PLACED
   dict set anchored [$inst getName] 1
-  utl::info FLW 964 "Register $name joins the clock net [[[$inst findITerm CLK] getNet] getName] (root $root) and the scan chain before [$neighbour getName]."
+  utl::info FLW 964 "Register [dict get $flop name] joins the clock net [[[$inst findITerm CLK] getNet] getName] (root $root) and the scan chain before [$neighbour getName]."
+  dict set register_names [$inst getName] [dict get $flop name]
   lappend flops $inst
   lappend added $inst
 }
@@ -646,6 +648,24 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 969 "Placed [llength $added] new cells; $moved cells of revision A moved ([elapsed])."
+
+# Report each new register's distance to the cell that drives its data
+foreach inst $flops {
+  set data [[$inst findITerm D] getNet]
+  set driver ""
+  foreach iterm [$data getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 937 "No cell drives the data of [$inst getName]."
+  }
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+  utl::info FLW 938 [format "%s (%s) is %.1f um from its data driver %s (%s)." [$inst getName] [dict get $register_names [$inst getName]] $distance [$driver getName] [[$driver getMaster] getName]]
+}
 
 # Stop here for a trial on an unrouted database
 if {[info exists ::env(ECO_PLACE_ONLY)]} {

@@ -370,6 +370,6 @@ from its ``6_final.odb``; run 20's revision A layout is the same.
 corners' RC (capacitance times 1.12 at slow), so they read worse than the
 earlier nominal rows at the same layout quality.
 
-``22-eco-repeat.rst`` records why revision B's ECO came out differently from
+``23-eco-repeat.rst`` records why revision B's ECO came out differently from
 one run to the next, and two runs of the ECO on run 20's database that gave
 identical databases after the fix.

@@ -1,4 +1,4 @@
-Run 22: revision B's ECO made to repeat
+Run 23: revision B's ECO made to repeat
 =======================================
 
 Two ``make signoff`` runs on the same revision A database gave ECOs of the
