@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-25 13:30:14.266432072 +0000
-+++ b/model/gen_cases.py	2026-12-25 13:30:14.275360572 +0000
+--- a/model/gen_cases.py	2026-12-25 14:10:10.951062898 +0000
++++ b/model/gen_cases.py	2026-12-25 14:14:25.184042653 +0000
 @@ -11,7 +11,7 @@
  import numpy as np
  
@@ -40,7 +40,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          write_records(folder / "summary.hex", summary, len(summary))
  
          words = []
-@@ -433,6 +437,203 @@
+@@ -433,6 +437,273 @@
      return False
  
  
@@ -233,18 +233,88 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return case
 +
 +
++def adjacent():
++    case = Case("adjacent", 35)
++    config = standard(8)
++    index = case.config(config)
++    ready = case.setup(60, index)
++    length = config.rf_samples
++
++    # Start each line one or two cycles after the last sample of a whole line
++    gaps = [[1, 2, 1, 2, 3], [2, 1, 2, 1, 3]]
++    for lane in (0, 1):
++        start = ready + 130 + 13 * lane
++        earliest = ready
++        for gap in gaps[lane]:
++            current, reference = echo(case, config, lambda z: 0.4 + 0.6 * np.sin(z / 15.0), level=6000.0)
++            line = case.line(lane, start, current, reference, [index], ref_param=earliest)
++            earliest = start
++            start = line.last_cycle() + gap
++
++    # Every line must end whole, and its last RF sample must reach the write-back
++    for lane in (0, 1):
++        outputs = case.simulate(lane)
++        for number, line in enumerate(case.lanes[lane]):
++            output = outputs[number][0]
++            if len(output.results) != config.windows:
++                raise ValueError(f"adjacent: lane {lane} line {number} does not end whole")
++            changed = line.rf[:length]
++            changed[-1] = -changed[-1] if changed[-1] else 1000
++            if [model.pack(s) for s in model.baseband(config, changed)] == output.writeback:
++                raise ValueError(f"adjacent: lane {lane} line {number} writes back nothing of its last sample")
++    return case
++
++
++def boundary():
++    case = Case("boundary", 36)
++    probe = standard(8, quality_threshold=0x20)
++
++    # Find a line whose first pass lies beyond half a sample. The first pass of the first line after reset
++    # starts from offset 0 whatever the threshold, so minus its angle becomes ALIAS_THRESHOLD. Keep bit 3 of
++    # the threshold clear, because a stuck bit 3 then moves the limit by 8.
++    for shift in (-0.6, -0.65, -0.7, -0.75, -0.8, -0.85):
++        current, reference = echo(case, probe, lambda z, s=shift: s + 0 * z)
++        baseband = model.baseband(probe, current[:probe.rf_samples])
++        samples = [model.unpack(w) for w in reference]
++        step, _ = LaneModel("B").track_pass(probe, baseband, samples, 0, 0, model.reciprocal(probe, baseband, 0), 1)
++        if step.phase < 0 and not step.low and step.shift != 0 and not -step.phase & 8:
++            break
++    else:
++        raise ValueError("boundary: no first pass with a usable angle")
++    threshold = -step.phase
++    print(f"boundary: ALIAS_THRESHOLD {threshold:#06x}, first pass at angle {step.phase}", flush=True)
++
++    config = standard(8, quality_threshold=0x20, alias_threshold=threshold)
++    index = case.config(config)
++    ready = case.setup(60, index)
++    for lane in (0, 1):
++        case.line(lane, ready + 120 + 13 * lane, current, reference, [index], ref_param=ready)
++
++    # The first window must realign at the threshold and not one above it
++    for lane in (0, 1):
++        line = case.lanes[lane][0]
++        at, above = (LaneModel("B").run_line(standard(8, quality_threshold=0x20, alias_threshold=value),
++                                             line.rf[:line.count], line.reference).results[0]
++                     for value in (threshold, threshold + 1))
++        if at.passes < 2 or above.passes != 1 or at.displacement == above.displacement:
++            raise ValueError(f"boundary: lane {lane} does not realign at the exact threshold")
++    return case
++
++
 +REVISION_B = {
 +    "realign": realign,
 +    "subsample": subsample,
 +    "clamp": clamp_offsets,
 +    "alias": alias,
++    "adjacent": adjacent,
++    "boundary": boundary,
 +}
 +
 +
  # Cases
  
  def workload():
-@@ -709,6 +910,10 @@
+@@ -709,6 +980,10 @@
          current, reference = echo(case, config, profile, extra=160)
          case.line(lane, ready + 120 + 29 * lane, current, reference, [index], ref_param=ready)
  
@@ -255,7 +325,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      # Some window must realign onto offset 32 while the ring already holds the word 512 above its reach
      for lane in (0, 1):
          results = case.simulate(lane)[-1][0].results
-@@ -964,8 +1169,8 @@
+@@ -964,8 +1239,8 @@
      changed = case.simulate(0)
      line.alternatives = saved
      case.simulate(0)
@@ -266,7 +336,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return a != b
  
  
-@@ -1190,11 +1395,19 @@
+@@ -1190,11 +1465,19 @@
  def main():
      parser = argparse.ArgumentParser(description="Generate the bench cases into tests/cases")
      parser.add_argument("names", nargs="*", help="cases to generate, all by default")
@@ -289,8 +359,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          stats = case.stats
          size = sum(p.stat().st_size for p in folder.iterdir())
 diff -ruN a/tb/bench_control.sv b/tb/bench_control.sv
---- a/tb/bench_control.sv	2026-12-25 13:30:14.265941183 +0000
-+++ b/tb/bench_control.sv	2026-12-25 13:30:14.271210140 +0000
+--- a/tb/bench_control.sv	2026-12-25 14:10:10.951353642 +0000
++++ b/tb/bench_control.sv	2026-12-25 14:10:10.978567504 +0000
 @@ -84,7 +84,8 @@
          idle = 1'b0;
          bus_ready = 1'b0;
@@ -302,8 +372,8 @@ diff -ruN a/tb/bench_control.sv b/tb/bench_control.sv
          $readmemh({folder, "/configs.hex"}, configs);
          $readmemh({folder, "/events.hex"}, events);
 diff -ruN a/tb/dse_tb.sv b/tb/dse_tb.sv
---- a/tb/dse_tb.sv	2026-12-25 13:30:14.266001336 +0000
-+++ b/tb/dse_tb.sv	2026-12-25 13:30:14.270937780 +0000
+--- a/tb/dse_tb.sv	2026-12-25 14:10:10.951415508 +0000
++++ b/tb/dse_tb.sv	2026-12-25 14:10:10.978773019 +0000
 @@ -241,6 +241,7 @@
  
      logic [31:0] summary [0:7];
@@ -337,8 +407,8 @@ diff -ruN a/tb/dse_tb.sv b/tb/dse_tb.sv
              $finish;
          end
 diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
---- a/tb/output_checker.sv	2026-12-25 13:30:14.266057631 +0000
-+++ b/tb/output_checker.sv	2026-12-25 13:30:14.270991801 +0000
+--- a/tb/output_checker.sv	2026-12-25 14:10:10.951466754 +0000
++++ b/tb/output_checker.sv	2026-12-25 14:10:10.979004523 +0000
 @@ -53,6 +53,7 @@
      int last_window;
      int last_cycle;
@@ -398,8 +468,8 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
      end
  
 diff -ruN a/tb/reference_driver.sv b/tb/reference_driver.sv
---- a/tb/reference_driver.sv	2026-12-25 13:30:14.266156356 +0000
-+++ b/tb/reference_driver.sv	2026-12-25 13:30:14.271049209 +0000
+--- a/tb/reference_driver.sv	2026-12-25 14:10:10.951522609 +0000
++++ b/tb/reference_driver.sv	2026-12-25 14:10:10.979277504 +0000
 @@ -21,6 +21,8 @@
      localparam int FREE = 0;
      localparam int PACED = 1;
@@ -470,8 +540,8 @@ diff -ruN a/tb/reference_driver.sv b/tb/reference_driver.sv
      end
  
 diff -ruN a/tb/rf_driver.sv b/tb/rf_driver.sv
---- a/tb/rf_driver.sv	2026-12-25 13:30:14.266208744 +0000
-+++ b/tb/rf_driver.sv	2026-12-25 13:30:14.271119100 +0000
+--- a/tb/rf_driver.sv	2026-12-25 14:10:10.951571821 +0000
++++ b/tb/rf_driver.sv	2026-12-25 14:10:10.979471147 +0000
 @@ -50,7 +50,8 @@
          reset_cycle = -1;
          in_reset = 1'b1;
@@ -483,21 +553,21 @@ diff -ruN a/tb/rf_driver.sv b/tb/rf_driver.sv
          $readmemh({folder, $sformatf("/lane%0d_lines.hex", LANE)}, lines);
          $readmemh({folder, $sformatf("/lane%0d_rf.hex", LANE)}, samples);
 diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
---- a/tb/run_bench.sh	2026-12-25 13:30:14.266252145 +0000
-+++ b/tb/run_bench.sh	2026-12-25 13:30:14.271165446 +0000
+--- a/tb/run_bench.sh	2026-12-25 14:10:10.951615623 +0000
++++ b/tb/run_bench.sh	2026-12-25 14:14:25.324641858 +0000
 @@ -8,7 +8,8 @@
  rtl=${RTL_DIR:-rtl}
  sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
  cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 -tests=(workload lines pairing clipping reference apply settings resets ahb phases review disabled)
-+tests=(realign subsample clamp alias workload lines pairing clipping reference apply settings resets ahb phases review
-+    disabled)
++tests=(realign subsample clamp alias adjacent boundary workload lines pairing clipping reference apply settings resets
++    ahb phases review disabled)
  if [ $# -gt 0 ]; then
      tests=("$@")
  fi
 diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst	2026-12-25 13:30:14.268676145 +0000
-+++ b/tests/cases/README.rst	2026-12-25 13:30:14.277594796 +0000
+--- a/tests/cases/README.rst	2026-12-25 14:10:10.951785471 +0000
++++ b/tests/cases/README.rst	2026-12-25 14:34:22.406903349 +0000
 @@ -69,7 +69,8 @@
  ``summary.hex`` holds the line count of lane 0 and of lane 1, the event count,
  the configuration count, the last cycle of the run and flags. Flag bit 0 asks
@@ -508,7 +578,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  
  ``configs.hex`` holds 32 words per configuration: ENABLE, NCO_FREQ,
  LINE_WINDOWS (W - 1), QUALITY_THRESHOLD, ALIAS_THRESHOLD, three unused words
-@@ -130,3 +131,47 @@
+@@ -130,3 +131,55 @@
  64-bit word per expected result: displacement in bits 15:0, strain in 31:16,
  quality in 39:32, spare in bit 40, first in bit 41 and the window's last RF
  sample index in 63:48.
@@ -523,7 +593,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +
 +    python3 model/gen_cases.py --revision B
 +
-+Four cases exist only in revision B. Each checks its own content with the
++Six cases exist only in revision B. Each checks its own content with the
 +model when it is generated, and fails if the content is missing.
 +
 +=========  ==================================================================
@@ -543,6 +613,14 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +alias      shifts of 0.6 to 1.05 samples at 5 MHz with QUALITY_THRESHOLD
 +           0xF0, then 0x80, so that every realignment is near the alias
 +           limit, with and without low quality, and resL_spare stays 0
++adjacent   whole lines of 8 windows, each followed by the next rfL_first 1
++           or 2 cycles after its last sample, so that the mixer still holds
++           the last sample when the next line starts, and that sample
++           reaches the last write-back word
++boundary   one line of 8 windows on each lane whose first pass lies exactly
++           at minus ALIAS_THRESHOLD, with bit 3 of the threshold clear, so
++           that the first window realigns at the threshold and would not at
++           one above it
 +=========  ==================================================================
 +
 +The testbench reads the cases from the folder that ``+cases=FOLDER`` names,
