@@ -317,7 +317,7 @@ Sign-off
 ``make signoff`` rebuilds the design from synthesis to GDS, runs ``signoff
 run signoff/dse.toml`` on the final database and then the own checks below,
 each followed by a run on a planted fault that must fail. A check that fails
-and is listed in ``signoff/pending`` counts as open; any other failure fails
+and is listed in ``tb/pending`` counts as open; any other failure fails
 the target.
 
 =======================  ==================================================

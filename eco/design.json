@@ -75,6 +75,8 @@
       "+test=subsample +cases=build/revb/src/tests/cases",
       "+test=clamp +cases=build/revb/src/tests/cases",
       "+test=alias +cases=build/revb/src/tests/cases",
+      "+test=adjacent +cases=build/revb/src/tests/cases",
+      "+test=boundary +cases=build/revb/src/tests/cases",
       "+test=workload +cases=build/revb/src/tests/cases",
       "+test=clipping +cases=build/revb/src/tests/cases",
       "+test=review +cases=build/revb/src/tests/cases",

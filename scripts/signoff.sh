@@ -100,6 +100,7 @@ step views make views VIEW_OUT=build/views/a
 revb=build/dse/results/ihp-sg13g2/dse/revb
 if [ "${SKIP_REVB:-0}" != 1 ]; then
     step eco_b make eco-b NUM_CORES=$jobs
+    step eco_b_repeat make eco-b-repeat
     sign_off signoff_b signoff/dse_eco.toml revb
     step power_table_b make power-table POWER_SIGNOFF=build/signoff/dse_eco POWER_DB=$revb/6_final.odb
     step xcheck_b env BUILD=$out/xcheck_b RTL_DIR=build/revb/src/rtl bash scripts/run_xcheck.sh
@@ -116,13 +117,13 @@ fi
 open=()
 unlisted=()
 for name in "${failures[@]}"; do
-    if [ -f signoff/pending ] && grep -q "^$name[[:space:]]" signoff/pending; then
+    if [ -f tb/pending ] && grep -q "^$name[[:space:]]" tb/pending; then
         open+=("$name")
     else
         unlisted+=("$name")
     fi
 done
-echo "signoff: open and listed in signoff/pending: ${open[*]:-none}"
+echo "signoff: open and listed in tb/pending: ${open[*]:-none}"
 echo "signoff: failed and not listed: ${unlisted[*]:-none}"
 echo "$passed passed, $failed failed"
 [ ${#unlisted[@]} -eq 0 ]
