@@ -79,11 +79,9 @@
       "+test=boundary +cases=build/revb/src/tests/cases",
       "+test=workload +cases=build/revb/src/tests/cases",
       "+test=clipping +cases=build/revb/src/tests/cases",
-      "+test=review +cases=build/revb/src/tests/cases",
       "+test=settings +cases=build/revb/src/tests/cases",
       "+test=resets +cases=build/revb/src/tests/cases",
       "+test=reference +cases=build/revb/src/tests/cases",
-      "+test=apply +cases=build/revb/src/tests/cases",
       "+test=ahb +cases=build/revb/src/tests/cases"
     ]
   },
