@@ -241,6 +241,31 @@ takes the smallest buffer that meets each load. Left to itself it put an
 (``-dont_use_dummy_load``): on release 1.0's placement they changed neither
 setup nor hold after the tree's repair. Run 21 compares these choices.
 
+The table gives the clock report (``make clock-report``) of release 1.0
+(run 20) and of the gated design with the sized tree (the build of commit
+b53b9a5, run 24): insertion delay from the clock port to the registers
+(shortest, mean and longest), register skew and the largest slew on the
+tree, at the slow and fast corners.
+
+======  ======  =====================  =======  =======  =====================  =======
+Build   Corner  clk_dsp insertion      clk_dsp  Largest  hclk insertion         hclk
+                (ns)                   skew     slew     (ns)                   skew
+======  ======  =====================  =======  =======  =====================  =======
+Run 20  slow    2.140 / 2.346 / 2.447  0.306    0.148    0.611 / 0.745 / 0.795  0.184
+Run 20  fast    0.973 / 1.110 / 1.182  0.209    0.108    0.301 / 0.362 / 0.399  0.098
+Run 24  slow    2.334 / 2.852 / 3.350  1.016    0.362    0.979 / 1.112 / 1.186  0.207
+Run 24  fast    1.028 / 1.251 / 1.469  0.441    0.158    0.432 / 0.486 / 0.519  0.088
+======  ======  =====================  =======  =======  =====================  =======
+
+The gated tree is longer and wider. The tree builder hangs each gate by
+its own estimate of the subtree below it, which misses by up to 0.6 ns, so
+the registers behind some gates arrive 0.5 ns before the free registers and
+others 0.3 ns after. The largest slew is at the clock pin of a gate that
+hangs on a long trunk net. Setup and hold are met at sign-off with these
+arrivals, but the skew and the longest insertion break the clock report's
+own limits (0.50 ns and 3.20 ns at the slow corner), which stand open. Run
+22 records two ways of rebalancing the gates that did not converge.
+
 ``flow/pre_cts.tcl`` takes the ten SRAM clock pins off clk_dsp before the
 tree is built. Otherwise the tree builder would balance them with the
 registers on a macro tree of their own.
@@ -330,7 +355,7 @@ Check                    What it judges
                          the database gives
 ``make clock-report``    Insertion delay, register skew and SRAM clock lead
                          of clk_dsp and hclk at each corner and mode
-``make utilization``     The 2:1 outline and the 52 ± 1% utilization at the
+``make utilization``     The 2:1 outline and the 52 ± 2% utilization at the
                          floorplan, and the final utilization
 =======================  ==================================================
 

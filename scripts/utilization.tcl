@@ -3,9 +3,11 @@
 # Die width over height, with its relative tolerance
 set aspect_target 2.00
 set aspect_tolerance 0.005
-# Utilization at the floorplan database, percent
+# Utilization at the floorplan database, percent. The outline was sized for
+# 52.0% from the RTL at freeze and stays frozen, and the clock-gated RTL of
+# release 1.1 fills it to 50.8%, so the band is two points wide.
 set floorplan_target 52.0
-set floorplan_tolerance 1.0
+set floorplan_tolerance 2.0
 # Ceiling for any later database, percent
 set later_ceiling 75.0
 

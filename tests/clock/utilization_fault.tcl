@@ -5,10 +5,11 @@ read_db $::env(UTIL_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Pull the east core edge in by 110 um
-# The die is left as it is, so only the utilization moves (about 2 points up).
+# Pull the east core edge in by 270 um
+# The die is left as it is, so only the utilization moves (about 5 points up,
+# past the band of 52 +/- 2% from the gated RTL's 50.8%).
 set core [$block getCoreArea]
-set east [expr {[$core xMax] - 110 * $dbu}]
+set east [expr {[$core xMax] - 270 * $dbu}]
 $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] $east [$core yMax]]
 set narrowed [$block getCoreArea]
 if {[$narrowed xMax] != $east} {
