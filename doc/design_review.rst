@@ -177,3 +177,41 @@ the ECO runs.
      - The schedule table summed to 27 and the changes in its paragraph to 31, not 32. A seven-cycle CORDIC seemed to leave out alpha(14) = 1. The one-term decision of revision B rested on a routed slack that was not stated.
      - The table lists the RTL's stages, which sum to 32. The CORDIC runs iterations 0 to 13 in seven cycles, and the angle sum adds alpha(14) a cycle later from the sign of y. The slack of the path into the offset register is recorded in the ECO run.
      - Schedule read from the RTL, with the tracker's pass-loop assertion in every bench run. Slack: revision B's worst setup slack over every endpoint is +0.082 ns at the slow corner (ECO runs 19 and 20), so the paths into the offset registers have at least that; revision A's is +0.170 ns.
+
+Release 1.0 review
+------------------
+
+The release 1.0 layout and records were reviewed before the power work of
+release 1.1. The sized clock tree and the clock gates then changed the clock
+architecture, which the floorplan guide (Clock tree) and the specification
+(Clock gating) describe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 30
+
+   * - C1
+     - medium
+     - Sign-off gave two verdicts: the same Metal2 notch came back in every build, and ``make signoff`` passed revision A only at its second sign-off after ``make drc-fix``.
+     - ``make signoff`` runs the kit's deck alone before each revision's sign-off (``signoff run --only drc`` with its own output folder) and reroutes the nets under any marker before the sign-off itself.
+     - Run 24: the deck found no marker on either revision before the sign-off, and each revision's sign-off ran once.
+   * - C2
+     - medium
+     - The grid is frozen in revision B, but no check showed it.
+     - Revision B's frozen table names TopMetal1, which only the grid uses, and ``make grid-frozen`` compares the supply nets' wires and vias on Metal1 to Metal5 of both databases.
+     - ``make grid-frozen`` on release 1.0: 70,117 shapes, no difference; ``make grid-frozen-fault`` fails on a copy with one Metal5 strap moved by three tracks. Run 24: see the run record.
+   * - C3
+     - medium
+     - Two survivors of revision B's mutant draw were not analysed: lane 1's report release bit 0 inverted, and a propagate term of the tracker angle's carry tree stuck at 1.
+     - The release bit moves the ring limit by one word, which only the reference ready timing shows. Revision B's reference driver now checks that a held line stops at a ring limit, which catches it in three cases. The carry term matters only for values that the vectoring never reaches (README, Open items).
+     - Revision B's bench on the mutated RTL fails clamp, settings and reference; an ABC PDR proof of the tracker angle shows the carry term's condition unreachable.
+   * - C4
+     - high
+     - Revision B's ECO did not repeat: two runs on the same database rerouted 489 and 494 nets, and the worst new path came out at +0.082 and +0.258 ns.
+     - The netlist difference sorted equally loaded nets of a buffer tree in Python's set order, which follows the string hash. It now breaks such ties by name, and ``make signoff`` checks that the patch is the same under two hash seeds.
+     - Run 23: two ECOs on release 1.0's database gave byte-identical databases. Run 24: ``make eco-b-repeat``.
+   * - C5
+     - low
+     - The README's targets table gave revision B no hclk setup figure.
+     - Both revisions' hclk figures are read from the sign-off's setup report.
+     - README, Targets and results.
