@@ -2,20 +2,20 @@ name,figure,value
 dse,bench_cycles,198864
 dse,bench_cycles_per_result,96
 dse,bench_result_latency_cycles,640
-dse,cell_area_um2,1.62151e+06
+dse,cell_area_um2,1.48393e+06
 dse,core_area_um2,3.58595e+06
 dse,die_area_um2,3.61654e+06
-dse,excepted_endpoints,5522
+dse,excepted_endpoints,5590
 dse,exceptions,14
-dse,hold_slack_ns,0.051622
+dse,hold_slack_ns,0.048609
 dse,max_delays_ns,7.52
 dse,period_ns,7.52
-dse,power_mw,141.011
+dse,power_mw,65.3205
 dse,result_latency_spread_cycles,0
-dse,setup_slack_ns,0.169625
-dse,synth_cells,181504
-dse,timed_endpoints,47843
-dse,wire_length_um,4.03831e+06
+dse,setup_slack_ns,0.437392
+dse,synth_cells,157764
+dse,timed_endpoints,48247
+dse,wire_length_um,3.89187e+06
 dse_eco,bench_cycles,198864
 dse_eco,bench_cycles_per_result,96
 dse_eco,bench_result_latency_cycles,640
