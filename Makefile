@@ -130,7 +130,10 @@ revb-sources:
 	bash eco/sources.sh $(REVB_SRC)
 
 # Revision B: synthesize its RTL, take the difference against revision A's
-# finished database, apply it there as a functional ECO, and finish
+# finished database, apply it there as a functional ECO, and finish. The
+# repair at extracted parasitics of revision A's last stage follows, since
+# the patch's gates come at the smallest drive (run 24: -1.235 ns into a
+# lane's result registers before it).
 REVB_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dse/revb
 REVB_WORK := $(WORK_HOME)/revb-eco
 SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -141,6 +144,7 @@ ECO_LOG := $(WORK_HOME)/logs/ihp-sg13g2/dse/revb
 eco-b: revb-sources
 	$(ORFS) FLOW_VARIANT=revb VERILOG_FILES="$$(ls $(CURDIR)/$(REVB_SRC)/rtl/*.sv | tr '\n' ' ')" synth
 	$(MAKE) --no-print-directory eco-b-apply
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=revb
 
 # The ECO from revision B's synthesized netlist on: difference, patch, finish
 eco-b-apply:
