@@ -144,7 +144,7 @@ ECO_LOG := $(WORK_HOME)/logs/ihp-sg13g2/dse/revb
 eco-b: revb-sources
 	$(ORFS) FLOW_VARIANT=revb VERILOG_FILES="$$(ls $(CURDIR)/$(REVB_SRC)/rtl/*.sv | tr '\n' ' ')" synth
 	$(MAKE) --no-print-directory eco-b-apply
-	$(MAKE) --no-print-directory eco FLOW_VARIANT=revb
+	ECO_FREEZE_CLOCK=1 ECO_SETUP_MARGIN=0.3 $(MAKE) --no-print-directory eco FLOW_VARIANT=revb
 
 # The ECO from revision B's synthesized netlist on: difference, patch, finish
 eco-b-apply:

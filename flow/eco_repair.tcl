@@ -21,6 +21,9 @@ proc elapsed {} {
 # corner after a repair to 0.03 ns, so hold is repaired to the flow's 0.05.
 set cap_share 0.8
 set setup_margin 0.1
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
 set hold_margin 0.05
 set round $::env(ECO_ROUND)
 
@@ -170,7 +173,24 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Hold the clock tree in place where a revision keeps it frozen
+set held {}
+if {[info exists ::env(ECO_FREEZE_CLOCK)]} {
+  foreach inst [$block getInsts] {
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  utl::info FLW 939 "Held [llength $held] clock tree cells in place."
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 report_state "After the repair, before rerouting"
 utl::info FLW 971 "Repaired at extracted parasitics ([elapsed])."
 
