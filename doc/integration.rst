@@ -223,6 +223,12 @@ static IR drop of at most 3% per rail is measured with feed points at exactly
 those crossings, and it does not include the drop of the chip grid above
 TopMetal1.
 
+The block draws 65.3 mW at the typical corner on the sustained workload
+(revision A, run 24), of which 15.9 mW is the clock tree and 30.7 mW the
+flip-flops, and revision B 65.4 mW. Release 1.0 drew 141.0 mW. The 219
+clock gates hold most registers still between their loads, so the draw
+falls when the RF rate does. Only the workload run was measured.
+
 Views
 -----
 
@@ -287,8 +293,8 @@ the layout itself:
   constant outputs (hrdata[31:16], and res0_spare and res1_spare in
   revision A) and the unread
   inputs (hwdata[31:16] and htrans[0]) have no arcs either.
-* The netlists leave out the filler cells. They keep the antenna diodes (76
-  in revision A, 88 in revision B), because the SPEF names their pins.
+* The netlists leave out the filler cells. They keep the antenna diodes (103
+  in revision A, 112 in revision B), because the SPEF names their pins.
 
 The mode SDCs source the files in ``constraints/`` by relative path, so read
 them from the output folder. They also source the sign-off tool's SDC
@@ -297,12 +303,12 @@ arrival, so the layout and its SPEF must be loaded before them.
 
 The chip's clock tree must allow for the insertion delays below. They are
 the output of ``make view-figures`` (``scripts/view_figures.py``) on the
-views that run 20's ``make signoff`` wrote: for each corner, the rising-edge
+views that run 24's ``make signoff`` wrote: for each corner, the rising-edge
 delay from each clock port to the registers, shortest and longest (the
 models' ``min_clock_tree_path`` and ``max_clock_tree_path``), and the range
-of clock-to-output delays at the smallest load (1 fF). The two revisions
-differ by at most 3 ps, since the ECO left the clock tree as it was and put
-its 26 registers on leaves that had room.
+of clock-to-output delays at the smallest load (1 fF). Release 1.1's clock
+gates and smaller tree buffers make the clk_dsp insertion longer and wider
+than release 1.0's (1.686 to 2.396 ns at the slow corner).
 
 Revision A (``build/views/a``):
 
@@ -310,21 +316,25 @@ Revision A (``build/views/a``):
 Corner  clk_dsp (ns)    hclk (ns)       Clock to output
                                         (ns)
 ======  ==============  ==============  ===============
-slow    1.686 to 2.396  0.535 to 0.725  1.413 to 3.692
-typ     1.110 to 1.577  0.363 to 0.493  0.900 to 2.340
-fast    0.781 to 1.112  0.262 to 0.353  0.603 to 1.553
+slow    1.837 to 3.344  0.908 to 1.125  1.542 to 4.422
+typ     1.153 to 2.094  0.580 to 0.712  0.972 to 2.725
+fast    0.770 to 1.387  0.385 to 0.464  0.656 to 1.738
 ======  ==============  ==============  ===============
 
-Revision B (``build/views/b``):
+Revision B (``build/views/b``, written from the database of revision B's
+third ECO attempt in run 24, which is not signed off):
 
 ======  ==============  ==============  ===============
 Corner  clk_dsp (ns)    hclk (ns)       Clock to output
                                         (ns)
 ======  ==============  ==============  ===============
-slow    1.686 to 2.399  0.535 to 0.725  1.413 to 3.693
-typ     1.110 to 1.579  0.363 to 0.493  0.900 to 2.340
-fast    0.781 to 1.112  0.262 to 0.353  0.603 to 1.552
+slow    1.839 to 3.351  0.907 to 1.126  1.543 to 4.425
+typ     1.154 to 2.098  0.579 to 0.713  0.974 to 2.727
+fast    0.771 to 1.388  0.384 to 0.465  0.657 to 1.739
 ======  ==============  ==============  ===============
+
+The two revisions differ by at most 7 ps, since the ECO left the clock tree
+as it was and put its 26 registers on leaves that had room.
 
 Fill and density
 ----------------

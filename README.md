@@ -23,60 +23,78 @@ each). `runs/README.rst` lists the flow runs.
 
 ## Status
 
-Release 1.0 is commit 0994a7f. Both revisions are signed off from one
-`make signoff` on a clean checkout of it (run 20), and `signoff run
---release` passes on both configurations on that build: `SIGNOFF PASS dse:
-30 passed` and `SIGNOFF PASS dse_eco: 31 passed`, each with the record check
-against `runs/signoff.csv`. The records of the release landed in the commits
-after it; nothing is pending.
+Release 1.1 is commit a87d7c4, and it is not signed off as a whole. It
+cuts revision A's power from 141.0 mW to 65.3 mW with a clock tree sized for its loads and 219 clock gates in the
+RTL, at release 1.0's outline, pins, macros, grid and targets. Release 1.0
+is commit 0994a7f (141.0 mW; `runs/20-signoff-0994a7f.rst`).
 
-Run 20 (`runs/20-signoff-0994a7f.rst`) was `SKIP_BUILD=1 RECORD=1
-SIGNOFF_JOBS=8 make signoff` on a clean checkout of commit 0994a7f, on the
-revision A build that `make signoff` had made from an empty folder on a
-clean checkout of commit 27aefba (`rtl/`, `constraints/` and `flow/` are the
-same in both commits). Revision A gave `SIGNOFF PASS dse: 29 passed` after
-`make drc-fix` had rerouted the two nets under the deck's one Metal2 notch,
-with the same figures as run 12. Revision B, the functional ECO on that
-database, gave `SIGNOFF PASS dse_eco: 30 passed` at its first run: the ECO'd
-netlist is proved equal to revision B's resynthesized netlist (10,949
-registers, 190 outputs, 1,540 SRAM inputs) and that netlist to revision B's
-RTL, and the ECO added 124 cells and moved none (goal: at most 150). The
-own checks passed on both revisions: the four-state reset check, the scan
-shift through every chain, the clock report, the utilization report and
-the integration tables, each with its planted fault on revision A, and
-`make views` wrote the views of both.
+Run 24 (`runs/24-release-1.1.rst`) built revision A from an empty folder on
+commit b53b9a5 and ran `SKIP_BUILD=1 RECORD=1 make signoff` on a clean
+clone of commit 93f886f on that build. Its ECO step ran with commit
+deee152's netlist difference, and revision B's repair was added after it
+(commits 2773758 and a87d7c4). `rtl/` and `constraints/` are the same in
+all of them, and `flow/` differs only in the revision B repair's options.
 
-The RTL of revision A was frozen at commit a93e9fb and changed once since, in
-commit 6909be6: run 10's sign-off report showed its worst path on the lane
-select of all 128 correlator operands, so the correlator now decodes its
-selects a cycle early into registered copies. Revision B's RTL and bench
-changes are patches in `eco/` that `make revb-sources` applies to a copy in
-`build/revb/src`; revision A's sources stay as they are.
+- Revision A: `SIGNOFF OPEN dse: 28 passed; open: mutants`, at its first
+  sign-off, after the kit's deck had found no marker. The mutant check
+  catches 24 of 30 with the locked bench (limit 26) and stands in
+  `tb/pending`; every other check passed, the power goal too (65.3 of 85
+  mW). `signoff run --release` on it: `SIGNOFF FAIL dse: 29 passed;
+  failed: mutants`.
+- Revision B: not signed off. The ECO as `make signoff` ran it (118 cells
+  added, none moved) failed setup by 1.235 ns: the patch's smallest-drive gates
+  drive long wires into lane 1's result registers. Two more attempts added
+  the repair at extracted parasitics to the ECO; the third and best
+  (`SIGNOFF FAIL dse_eco: 28 passed; failed: slack, goals`) left -0.121 ns
+  on 8 endpoints, and its placement moved 53 cells of revision A, so that
+  cells added or moved came to 175 of 150. Both stand in `tb/pending`.
+  Everything else passed on it: equivalence, the rtl check, gate-level
+  simulation, frozen (the clock tree held in place), DRC, LVS, IR drop,
+  power (65.4 mW) and the mutants (26 of 30 and 18 of 20).
+
+Own checks of run 24 that failed: the clock report on both revisions
+(clk_dsp register skew 1.016 ns at the slow corner against its own 0.50 ns,
+longest insertion 3.350 ns against 3.20 ns) and its planted fault, which
+fails on those too; they stand in `tb/pending`. The floorplan utilization
+checks failed at 52 ± 1% because the gated RTL fills the frozen outline to
+50.8%; they now allow 52 ± 2% (commit 3111d46) and pass on run 24's
+databases. The other own checks passed on both revisions: the four-state
+reset check, the scan shift through every chain, the integration tables,
+the grid comparison of revision B with revision A, the power tables and
+the views.
+
+The RTL of revision A was frozen at commit a93e9fb and has changed twice
+since: in commit 6909be6 the correlator decodes its selects a cycle early
+(run 10's worst path), and in release 1.1 the clock gates went in (merged
+at commit 8aa7647), because release 1.0's power report gave the flip-flops
+56.9 mW and the clock tree 64.7 mW of 141.0 mW. The specification (Clock
+gating) lists the gates. Revision B's RTL and bench changes are patches in
+`eco/` that `make revb-sources` applies to a copy in `build/revb/src`.
 
 ## Targets and results
 
-Every figure is from run 20's sign-off of that revision unless it names
-another run.
+Every figure is from run 24's sign-off of that revision unless it names
+another run; revision B's are from its third ECO attempt.
 
 | Target | Revision A | Revision B |
 |---|---|---|
-| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.170 ns (functional), +1.463 ns (shift), extracted at max RC | setup +0.082 ns (functional, into a new fitter register), +1.463 ns (shift) |
-| hclk 14.99 ns, 0.45 ns uncertainty | setup +2.408 ns at the slow corner (run 12) | no separate figure; the worst setup slack over all paths is +0.082 ns |
-| Hold with 50 ps uncertainty, slow and fast | +0.154 ns (slow), +0.052 ns (fast) | +0.154 ns (slow), +0.052 ns (fast) |
-| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.134 ns (clk_dsp) and 0.136 ns (hclk) at slow | every port constrained, 0.137 ns and 0.136 ns |
+| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.437 ns (functional), +2.341 ns (shift), extracted at max RC | setup -0.121 ns (functional, 8 endpoints into lane 1's result registers; open), +2.341 ns (shift) |
+| hclk 14.99 ns, 0.45 ns uncertainty | setup +3.244 ns at the slow corner (worst hclk endpoint of the setup report) | setup +3.245 ns at the slow corner |
+| Hold with 50 ps uncertainty, slow and fast | +0.086 ns (slow), +0.049 ns (fast) | +0.084 ns (slow), +0.048 ns (fast) |
+| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.216 ns (clk_dsp) and 0.140 ns (hclk) at slow | every port constrained, 0.219 ns and 0.140 ns |
 | One result per lane every 96 cycles | 96 cycles (`FIGURE cycles_per_result`, bench `test=workload`) | 96 cycles |
 | Result latency fixed, at most 1,000 cycles | 640 cycles in every run, spread 0 | 640 cycles in every run, spread 0 |
-| Revision B: realign on low quality, clamp at 16, flag on resL_spare | — | bench runs realign, subsample, clamp and alias pass on the patched RTL and on the final netlist (gatesim) |
-| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | 124 added, 0 moved, 30 freed cells reused in place, 19 removed; frozen passes with the 26 new registers as the only added clock sinks |
-| Size | 86,099 logic cells after synthesis, 101,466 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | 86,131 logic cells in the resynthesized RTL, 101,583 placed |
-| 2:1 outline from 52% utilization, die at most 3,650,000 µm² | 2,689.44 x 1,344.72 µm (3,616,544 µm²), 59.0% at the end | the same outline, 59.1% |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, supplies up to TopMetal1 | signals on Metal2 to Metal5 (4,065,767 µm), nothing on TopMetal2 |
-| Static IR drop within 3% per rail | 0.141% (VDD), 0.111% (VSS), fed at the chip's TopMetal2 crossings | 0.141% (VDD), 0.116% (VSS) |
-| DRC and LVS clean | 0 markers of the kit's main rules after `drc-fix` (1 before); LVS clean | 0 markers; LVS clean |
-| Slew, load and fanout | worst SRAM input slew 0.524 of 0.595 ns, worst load 50.4 of 64 fF, worst fanout 6 of 8 | the same worst pins |
-| Coverage 90% of lines and branches | 100% of lines, 99.5% of branches | 100% of lines, 99.5% of branches |
-| Mutants 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | 27 of 30 and 17 of 20 |
-| Power (no target) | 141.0 mW at the typical corner on the workload run | 141.1 mW |
+| Power at most 85 mW, typical corner, workload run | 65.3 mW (release 1.0: 141.0 mW) | 65.4 mW (release 1.0: 141.1 mW) |
+| Revision B: realign on low quality, clamp at 16, flag on resL_spare | — | bench runs realign, subsample, clamp, alias, adjacent and boundary pass on the patched RTL and on the final netlist (gatesim) |
+| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | 122 added and 53 moved after the repair (175, open), 23 removed, 41 resized; before the repair 118 added, 0 moved; frozen passes with the 26 new registers as the only added clock sinks and the grid unchanged |
+| Size | 76,706 logic cells (buffers and ties aside), 90,327 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | 77,042 logic cells in the resynthesized RTL, 90,435 placed |
+| 2:1 outline from 52% utilization, die at most 3,650,000 µm² | 2,689.44 x 1,344.72 µm (3,616,544 µm²), sized at 52.0% from the RTL at freeze; 50.8% at the floorplan and 55.2% at the end with the gated RTL | the same outline, 55.3% at the end |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,891,873 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,917,814 µm), nothing on TopMetal2 |
+| Static IR drop within 3% per rail | 0.091% (VDD), 0.078% (VSS), fed at the chip's TopMetal2 crossings | 0.091% (VDD), 0.078% (VSS) |
+| DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | 0 markers; LVS clean |
+| Slew, load and fanout | worst SRAM input slew 0.502 of 0.595 ns, worst load 43.9 of 64 fF, worst fanout 8 of 8; clock-pin slew 103 ps at typical (limit 150) | the same worst pins; clock-pin slew 103 ps |
+| Coverage 90% of lines and branches | 100% of lines, 97.8% of branches | 99.9% of lines, 97.7% of branches |
+| Mutants 26 of 30 and 14 of 20 | 24 of 30 (open, `tb/pending`) and 18 of 20 | 26 of 30 and 18 of 20 |
 
 The size by unit, with the multipliers counted, is in the specification
 (Size), generated by `scripts/unit_size.sh` from the RTL at freeze. In short,
@@ -86,20 +104,44 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
 
 ## Open items and known weaknesses
 
-- Revision B's mutant draw (drawn over its patched RTL) leaves three of 30
-  survivors against revision A's one: the request synchronizer's second
-  stage (as in revision A), lane 1's report release bit 0 inverted (revision
-  A's bench kills lane 0's), and a propagate term of the tracker angle's
-  carry tree stuck at 1. The last two are not yet analysed or killed.
+- Revision A's mutant check catches 24 of 30 (limit 26) and stands in
+  `tb/pending`. The clock gates changed the draw, and the locked bench
+  cannot take new cases. Revision B's bench catches 26 of 30 and 18 of 20.
+  The survivors of revision A's draw:
+  - 9, the mixer's sample gate also opening on a line's first sample: when
+    a line starts 1 or 2 cycles after a whole line, the mixer is still
+    working on that line's last sample, and the line's last write-back word
+    changes. No locked case starts a lane 0 line that soon after a whole
+    line; revision B's `test=adjacent` does, and catches it.
+  - 19, bit 3 of the alias threshold held at 1 in the lower alias limit:
+    only a pass whose angle lies up to 7 below minus the threshold is judged
+    otherwise. One pass of about 20,000 in the locked cases falls there, and
+    its whole-sample shift is 0. Revision B's `test=boundary` puts the
+    threshold at its first pass's angle and catches it.
+  - 17, the clock of one current-queue word's gate inverted: the word loads
+    half a cycle early, and only a pop in its push cycle could see that.
+    Pushes come at least 10 cycles apart and every word is popped within 9
+    cycles, so the queue is empty at each push and no output changes.
+  - 26, a propagate term of the tracker angle's middle carry stuck at 1:
+    the term matters only for y of 2^17 or more, which the vectoring never
+    reaches (an ABC PDR proof of the unit settled it in 169 s; the sign-off
+    command's proof settled it in release 1.0 and now stops at its 20 s CPU
+    limit).
+  - 30, the select-step-4 term of bit 18 of the tracker CORDIC's x dropped:
+    x stays below 2^18 during the iterations, so the term is always 0 (a
+    bounded check of the unit from any state at phase 0 finds bits 18 and 19
+    of x clear in every iteration cycle).
+  - 22, the request synchronizer's second stage without reset, as below.
+- The scan chains are stitched by location before the clock tree, so they
+  step between the registers of different clock gates. Hold repair puts a
+  few hundred buffers on those scan data inputs (run 22). Stitching by gate
+  would remove most of them; it is not done.
 - The kit's extra DRC rules and its density rules are not run, and the
   block has no metal fill (`doc/integration.rst`, Fill and density).
-- The router can leave a 5 nm jog that the kit's deck reads as a Metal2
-  notch. `make signoff` then reroutes the nets under the marker (`make
-  drc-fix`) and signs off again; the first verdict stays in its log.
 - The flow's global-route estimate at max RC reads about 0.9 ns worse than
-  the extracted layout (run 11), and its repair spends 11 minutes on paths
+  the extracted layout (run 11), and its repair spends minutes on paths
   that the extraction then meets.
-- Equivalence and the rtl check compare the functional mode only, and four
+- Equivalence and the rtl check compare the functional mode only, and a few
   of the rtl check's compare points rest on random simulation.
 - The scan checks cover shifting only. No capture patterns or fault
   coverage are produced.
@@ -109,11 +151,23 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
 - The clock report holds the port registers to the same skew limit as all
   registers, of which they are a subset, so its port check can hardly fail
   on its own. The sign-off run's port skew check is the one that binds.
-- Revision B's new registers sit on the clock leaves that had room, up to
-  about 1 mm from the logic that drives them; a strong buffer drives each
-  such data wire. The ECO's own proof covers the patched logic's cones; the
-  sign-off equivalence check is the one that binds.
-- Four mutants survive, none of which changes a port in any cycle:
+- Revision B's new registers still sit far from some of their logic. The
+  ECO reports each one's distance to the cell that drives its data
+  (`FLW-0938`): in run 24 the history bits are 4 to 60 µm from the bit
+  before them and the fitters' held bits 134 and 173 µm from their
+  drivers, but the fitters' result bits lie 555 and 850 µm and the lanes'
+  flags 820 and 928 µm from the strong buffers next to their drivers. The
+  leaves kept with room near the fitters' result registers were not the
+  nearest with room to the data's origin that the ECO looks for; this was
+  not traced further.
+- Revision B's patch gates come at the smallest drive, so the ECO now ends
+  with the repair at extracted parasitics (run 24: -1.235 ns before it).
+- The ECO's own proof covers the patched logic's cones; the sign-off
+  equivalence check is the one that binds. Running the whole ECO twice on
+  one database gave identical databases (run 23, on release 1.0's build);
+  `make signoff` repeats only the netlist difference, under two hash seeds.
+- Mutants that survive both revisions' benches and change no port in any
+  cycle:
   - the request synchronizer's second stage without reset: the synchronized
     reset stays low for at least two clk_dsp edges, and the stage takes the
     first stage's 0 at the first while the handshake is held in reset;
@@ -123,10 +177,7 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
     bench run);
   - the head-ready seed-busy term stuck at 1: a seed read takes at most 4
     cycles from the head's request, and a head is taken at least 57 cycles
-    after it;
-  - the seed store's read-request condition inverted for its held epoch:
-    the head window cannot change between its request and its pop, the only
-    cycle that uses the seed's validity.
+    after it.
 - Yosys maps some adders as ripple chains, so the tracker's arithmetic is
   written with explicit carry-save rows and prefix carries.
 
@@ -149,17 +200,21 @@ with a line of passed and failed steps.
 
 `make signoff` rebuilds revision A from synthesis to GDS (`make synth
 floorplan place-detail cts route final eco`; `SKIP_BUILD=1` judges the
-databases already there), runs `signoff run signoff/dse.toml` on it, and
-then the own checks, each with its planted fault: `make xcheck`, `make
+databases already there), runs the kit's deck alone and reroutes the nets
+under any marker, runs `signoff run signoff/dse.toml` on it, tables its
+power (`make power-table`), and then the own checks, each with its planted fault: `make xcheck`, `make
 scan-shift`, `make clock-report`, `make utilization` and `make
 check-integration`, and writes the views (`make views`). It then applies
-revision B's ECO (`make eco-b`), signs it off with `signoff/dse_eco.toml`,
-and runs the four-state reset check, the scan shift, the clock report, the
-utilization report and the integration tables on revision B and writes its
-views. Where a sign-off fails on the deck's markers alone, it reroutes the
+revision B's ECO (`make eco-b`, which ends with the repair at extracted
+parasitics), checks that the ECO's netlist difference repeats (`make
+eco-b-repeat`), signs it off with `signoff/dse_eco.toml`, and runs the
+four-state reset check, the scan shift, the clock report, the
+utilization report, the integration tables and the grid comparison with
+revision A (`make grid-frozen`, with its planted fault) on revision B and
+writes its views. Where a sign-off fails on the deck's markers alone, it reroutes the
 nets under them (`make drc-fix`) and signs off again. `RECORD=1` writes
 `runs/signoff.csv`; `RELEASE=1` signs off as a release, which compares with
-the committed record and so cannot write it. A failure that `signoff/pending`
+the committed record and so cannot write it. A failure that `tb/pending`
 lists counts as open. Revision A's build takes about two hours at 8 threads,
 and the sign-offs, checks, views and ECO about two more.
 
