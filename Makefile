@@ -132,8 +132,9 @@ revb-sources:
 # Revision B: synthesize its RTL, take the difference against revision A's
 # finished database, apply it there as a functional ECO, and finish. The
 # repair at extracted parasitics of revision A's last stage follows, since
-# the patch's gates come at the smallest drive (run 24: -1.235 ns into a
-# lane's result registers before it).
+# the patch's gates come at the smallest drive (run 25: -0.460 ns into a
+# lane's result registers before it). It holds the clock tree and every
+# cell that it leaves unchanged in place, and swaps no pins.
 REVB_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dse/revb
 REVB_WORK := $(WORK_HOME)/revb-eco
 SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -144,7 +145,7 @@ ECO_LOG := $(WORK_HOME)/logs/ihp-sg13g2/dse/revb
 eco-b: revb-sources
 	$(ORFS) FLOW_VARIANT=revb VERILOG_FILES="$$(ls $(CURDIR)/$(REVB_SRC)/rtl/*.sv | tr '\n' ' ')" synth
 	$(MAKE) --no-print-directory eco-b-apply
-	ECO_FREEZE_CLOCK=1 ECO_SETUP_MARGIN=0.3 $(MAKE) --no-print-directory eco FLOW_VARIANT=revb
+	ECO_FREEZE_CLOCK=1 ECO_HOLD_PLACED=1 ECO_SETUP_MARGIN=0.3 $(MAKE) --no-print-directory eco FLOW_VARIANT=revb
 
 # The ECO from revision B's synthesized netlist on: difference, patch, finish
 eco-b-apply:

@@ -554,6 +554,64 @@ while {[llength $waiting] > 0} {
   set waiting $next
 }
 
+# The waves place each gate once, by the cells placed before it, so two new
+# gates in a chain can stand far apart (run 24: eco_cell_55 212 um from the
+# eco_cell_59 it alone drives, 40 fF on a sg13g2_a221oi_1, 0.77 ns). Move
+# each new gate, a number of times in turn, to the mean of the centres of
+# its nets, each net's centre taken over its other cells where they stand
+# now. That is the least squared wire length of the new gates, with revision
+# A's cells and the new registers on their clock leaves held where they are.
+set refine_passes 40
+set movable {}
+foreach inst $added {
+  if {![dict exists $anchored [$inst getName]]} {
+    lappend movable $inst
+  }
+}
+for {set pass 0} {$pass < $refine_passes} {incr pass} {
+  set shift 0
+  foreach inst $movable {
+    set sum_x 0.0
+    set sum_y 0.0
+    set nets 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {SCD SCE}
+          || [llength [$net getITerms]] > 20} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer ne $inst && [$peer getPlacementStatus] ne "NONE"} {
+          lassign [$peer getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs] == 0} {
+        continue
+      }
+      set sum_x [expr {$sum_x + double([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+      set sum_y [expr {$sum_y + double([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+      incr nets
+    }
+    if {$nets == 0} {
+      continue
+    }
+    lassign [$inst getLocation] old_x old_y
+    set x [expr {int($sum_x / $nets)}]
+    set y [expr {int($sum_y / $nets)}]
+    set shift [expr {$shift + abs($x - $old_x) + abs($y - $old_y)}]
+    $inst setLocation $x $y
+  }
+  if {$shift < [llength $movable] * [$block getDefUnits] / 10} {
+    break
+  }
+}
+utl::info FLW 936 "Refined the places of [llength $movable] new cells in [expr {$pass + 1}] passes."
+
 # A new register sits on a clock leaf with room, which can lie far from
 # the gate that drives its data (run 18: 760 um, 139 fF on a sg13g2_a22oi_1,
 # setup -0.42 ns). Where the driver is over 150 um away, a strong buffer

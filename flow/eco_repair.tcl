@@ -170,8 +170,17 @@ remove_fillers
 source $flow_dir/fastroute.tcl
 source $flow_dir/pre_global_route.tcl
 global_route -start_incremental
+# Where a revision holds revision A's cells in place (ECO_HOLD_PLACED), the
+# repair swaps no pins: the parasitics read from the SPEF belong to the
+# pins as they were routed, so a swapped pin reads a wire that it no longer
+# has, and run 24's two rounds each lost about 0.3 ns of the repaired slack
+# once the swapped and resized nets were routed again
+set setup_options {}
+if {[info exists ::env(ECO_HOLD_PLACED)]} {
+  lappend setup_options -skip_pin_swap
+}
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Hold the clock tree in place where a revision keeps it frozen
@@ -186,6 +195,22 @@ if {[info exists ::env(ECO_FREEZE_CLOCK)]} {
     }
   }
   utl::info FLW 939 "Held [llength $held] clock tree cells in place."
+}
+# Hold every cell that the repair left as it was, so that the detailed
+# placer moves only the new and resized cells (run 24: legalizing 41
+# upsized cells moved 53 cells of revision A)
+if {[info exists ::env(ECO_HOLD_PLACED)]} {
+  set kept 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+      incr kept
+    }
+  }
+  utl::info FLW 935 "Held $kept unchanged cells in place."
 }
 detailed_placement
 foreach inst $held {
