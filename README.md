@@ -51,6 +51,12 @@ all of them, and `flow/` differs only in the revision B repair's options.
   Everything else passed on it: equivalence, the rtl check, gate-level
   simulation, frozen (the clock tree held in place), DRC, LVS, IR drop,
   power (65.4 mW) and the mutants (26 of 30 and 18 of 20).
+- Revision B after run 24: commit 70f9ec3 places the patch's gates by wire
+  length and holds revision A's unchanged cells in place during the repair.
+  Trial run 25 (`runs/25-eco-b-placement.rst`) ran that ECO on run 24's
+  revision A database: setup +0.306 ns, hold +0.048 ns, 129 cells added or
+  moved, and every check passed but the two open rows that it had closed
+  and the record. A `make signoff` with that ECO is to record it.
 
 Own checks of run 24 that failed: the clock report on both revisions
 (clk_dsp register skew 1.016 ns at the slow corner against its own 0.50 ns,
