@@ -158,3 +158,13 @@ bits 518 and 357 µm and the lanes' flags 928 and 601 µm from the
 fitter 1,326 and 1,015 µm from the buffer after the lane's flag. The clk_dsp
 leaves near the lanes' result logic have no room, so the flags sit at the
 nearest leaf with room.
+
+Two runs
+--------
+
+The whole ECO ran a second time from the same revision A database, with the
+same threads (``eco/apply_patch.tcl`` at 8, the two repair rounds at 7).
+``5_route_pre_eco.odb``, ``5_route.odb``, ``6_final.odb``, ``6_final.def``
+and ``6_final.v`` of the two runs are byte for byte identical, and so are
+the SPEF files but for their ``*DATE`` lines; the ECO and repair logs differ
+only in times and memory.
