@@ -176,7 +176,7 @@ the ECO runs.
      - medium
      - The schedule table summed to 27 and the changes in its paragraph to 31, not 32. A seven-cycle CORDIC seemed to leave out alpha(14) = 1. The one-term decision of revision B rested on a routed slack that was not stated.
      - The table lists the RTL's stages, which sum to 32. The CORDIC runs iterations 0 to 13 in seven cycles, and the angle sum adds alpha(14) a cycle later from the sign of y. The slack of the path into the offset register is recorded in the ECO run.
-     - Schedule read from the RTL, with the tracker's pass-loop assertion in every bench run. Slack: revision B's worst setup slack over every endpoint is +0.082 ns at the slow corner (ECO runs 19 and 20), so the paths into the offset registers have at least that; revision A's is +0.170 ns.
+     - Schedule read from the RTL, with the tracker's pass-loop assertion in every bench run. Slack: revision B's worst setup slack over every endpoint is +0.082 ns at the slow corner (ECO runs 19 and 20), so the paths into the offset registers have at least that; revision A's is +0.170 ns. In release 1.1 (run 26) the two are +0.306 ns and +0.437 ns.
 
 Release 1.0 review
 ------------------
@@ -209,7 +209,7 @@ architecture, which the floorplan guide (Clock tree) and the specification
      - high
      - Revision B's ECO did not repeat: two runs on the same database rerouted 489 and 494 nets, and the worst new path came out at +0.082 and +0.258 ns.
      - The netlist difference sorted equally loaded nets of a buffer tree in Python's set order, which follows the string hash. It now breaks such ties by name, and ``make signoff`` checks that the patch is the same under two hash seeds.
-     - Run 23: two ECOs on release 1.0's database gave byte-identical databases. Run 24: ``make eco-b-repeat``.
+     - Run 23: two ECOs on release 1.0's database gave byte-identical databases. Run 25: two ECOs on release 1.1's gave byte-identical databases, and run 26's ``make signoff`` the same again. Runs 24 and 26: ``make eco-b-repeat``.
    * - C5
      - low
      - The README's targets table gave revision B no hclk setup figure.

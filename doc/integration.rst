@@ -224,8 +224,8 @@ those crossings, and it does not include the drop of the chip grid above
 TopMetal1.
 
 The block draws 65.3 mW at the typical corner on the sustained workload
-(revision A, run 24), of which 15.9 mW is the clock tree and 30.7 mW the
-flip-flops, and revision B 65.4 mW. Release 1.0 drew 141.0 mW. The 219
+(revision A, runs 24 and 26), of which 15.9 mW is the clock tree and 30.7 mW
+the flip-flops, and revision B 65.4 mW (run 26). Release 1.0 drew 141.0 mW. The 219
 clock gates hold most registers still between their loads, so the draw
 falls when the RF rate does. Only the workload run was measured.
 
@@ -294,7 +294,7 @@ the layout itself:
   revision A) and the unread
   inputs (hwdata[31:16] and htrans[0]) have no arcs either.
 * The netlists leave out the filler cells. They keep the antenna diodes (103
-  in revision A, 112 in revision B), because the SPEF names their pins.
+  in revision A, 108 in revision B), because the SPEF names their pins.
 
 The mode SDCs source the files in ``constraints/`` by relative path, so read
 them from the output folder. They also source the sign-off tool's SDC
@@ -303,7 +303,8 @@ arrival, so the layout and its SPEF must be loaded before them.
 
 The chip's clock tree must allow for the insertion delays below. They are
 the output of ``make view-figures`` (``scripts/view_figures.py``) on the
-views that run 24's ``make signoff`` wrote: for each corner, the rising-edge
+views that run 26's ``make signoff`` wrote (revision A's are the same as
+run 24's): for each corner, the rising-edge
 delay from each clock port to the registers, shortest and longest (the
 models' ``min_clock_tree_path`` and ``max_clock_tree_path``), and the range
 of clock-to-output delays at the smallest load (1 fF). Release 1.1's clock
@@ -322,18 +323,18 @@ fast    0.770 to 1.387  0.385 to 0.464  0.656 to 1.738
 ======  ==============  ==============  ===============
 
 Revision B (``build/views/b``, written from the database of revision B's
-third ECO attempt in run 24, which is not signed off):
+ECO in run 26, which signed off):
 
 ======  ==============  ==============  ===============
 Corner  clk_dsp (ns)    hclk (ns)       Clock to output
                                         (ns)
 ======  ==============  ==============  ===============
-slow    1.839 to 3.351  0.907 to 1.126  1.543 to 4.425
-typ     1.154 to 2.098  0.579 to 0.713  0.974 to 2.727
-fast    0.771 to 1.388  0.384 to 0.465  0.657 to 1.739
+slow    1.839 to 3.348  0.907 to 1.126  1.542 to 4.425
+typ     1.154 to 2.096  0.580 to 0.713  0.972 to 2.727
+fast    0.771 to 1.388  0.384 to 0.465  0.656 to 1.739
 ======  ==============  ==============  ===============
 
-The two revisions differ by at most 7 ps, since the ECO left the clock tree
+The two revisions differ by at most 4 ps, since the ECO left the clock tree
 as it was and put its 26 registers on leaves that had room.
 
 Fill and density

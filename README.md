@@ -23,17 +23,19 @@ each). `runs/README.rst` lists the flow runs.
 
 ## Status
 
-Release 1.1 is commit a87d7c4, and it is not signed off as a whole. It
-cuts revision A's power from 141.0 mW to 65.3 mW with a clock tree sized for its loads and 219 clock gates in the
-RTL, at release 1.0's outline, pins, macros, grid and targets. Release 1.0
-is commit 0994a7f (141.0 mW; `runs/20-signoff-0994a7f.rst`).
+Release 1.1 is commit f4a59d5. It cuts revision A's power from 141.0 mW to
+65.3 mW with a clock tree sized for its loads and 219 clock gates in the
+RTL, at release 1.0's outline, pins, macros, grid and targets. Revision B
+signs off; revision A stands open on its mutant check alone, which the
+locked bench cannot meet. Release 1.0 is commit 0994a7f (141.0 mW;
+`runs/20-signoff-0994a7f.rst`).
 
-Run 24 (`runs/24-release-1.1.rst`) built revision A from an empty folder on
-commit b53b9a5 and ran `SKIP_BUILD=1 RECORD=1 make signoff` on a clean
-clone of commit 93f886f on that build. Its ECO step ran with commit
-deee152's netlist difference, and revision B's repair was added after it
-(commits 2773758 and a87d7c4). `rtl/` and `constraints/` are the same in
-all of them, and `flow/` differs only in the revision B repair's options.
+Run 26 (`runs/26-release-1.1-b.rst`) ran `SKIP_BUILD=1 RECORD=1 make
+signoff` on a clean clone of commit f4a59d5, on run 24's build of revision
+A (`runs/24-release-1.1.rst`: built from an empty folder on commit
+b53b9a5). `rtl/`, `constraints/` and the scripts that build revision A are
+the same in both commits; the commits between them change revision B's ECO,
+the checks and the documents.
 
 - Revision A: `SIGNOFF OPEN dse: 28 passed; open: mutants`, at its first
   sign-off, after the kit's deck had found no marker. The mutant check
@@ -41,29 +43,22 @@ all of them, and `flow/` differs only in the revision B repair's options.
   `tb/pending`; every other check passed, the power goal too (65.3 of 85
   mW). `signoff run --release` on it: `SIGNOFF FAIL dse: 29 passed;
   failed: mutants`.
-- Revision B: not signed off. The ECO as `make signoff` ran it (118 cells
-  added, none moved) failed setup by 1.235 ns: the patch's smallest-drive gates
-  drive long wires into lane 1's result registers. Two more attempts added
-  the repair at extracted parasitics to the ECO; the third and best
-  (`SIGNOFF FAIL dse_eco: 28 passed; failed: slack, goals`) left -0.121 ns
-  on 8 endpoints, and its placement moved 53 cells of revision A, so that
-  cells added or moved came to 175 of 150. Both stand in `tb/pending`.
-  Everything else passed on it: equivalence, the rtl check, gate-level
-  simulation, frozen (the clock tree held in place), DRC, LVS, IR drop,
-  power (65.4 mW) and the mutants (26 of 30 and 18 of 20).
-- Revision B after run 24: commit 70f9ec3 places the patch's gates by wire
-  length and holds revision A's unchanged cells in place during the repair.
-  Trial run 25 (`runs/25-eco-b-placement.rst`) ran that ECO on run 24's
-  revision A database: setup +0.306 ns, hold +0.048 ns, 129 cells added or
-  moved, and every check passed but the two open rows that it had closed
-  and the record. A `make signoff` with that ECO is to record it.
+- Revision B: `SIGNOFF PASS dse_eco: 30 passed`, at its first sign-off,
+  after the kit's deck had found no marker: setup +0.306 ns, hold +0.048
+  ns, 129 cells added or moved (121 added, 8 moved; limit 150), 65.4 mW.
+  The ECO places the patch's gates by wire length and holds revision A's
+  unchanged cells in place during its repair (commit 70f9ec3); run 24's
+  ECO had left -0.121 ns and 175 cells added or moved after three
+  attempts. `signoff run --release` on it: `SIGNOFF PASS dse_eco: 31
+  passed` (after the record was committed, commit eff1ccb).
 
-Own checks of run 24 that failed: the clock report on both revisions
-(clk_dsp register skew 1.016 ns at the slow corner against its own 0.50 ns,
-longest insertion 3.350 ns against 3.20 ns) and its planted fault, which
-fails on those too; they stand in `tb/pending`. The floorplan utilization
+Own checks of run 26 that failed: the clock report on both revisions
+(clk_dsp register skew 1.016 ns on revision A and 1.019 ns on revision B at
+the slow corner against its own 0.50 ns, longest insertion 3.350 and 3.354
+ns against 3.20 ns) and its planted fault, which fails on those too; they
+stand in `tb/pending`. The floorplan utilization
 checks failed at 52 ± 1% because the gated RTL fills the frozen outline to
-50.8%; they now allow 52 ± 2% (commit 3111d46) and pass on run 24's
+50.8%; they now allow 52 ± 2% (commit 3111d46) and pass on run 26's
 databases. The other own checks passed on both revisions: the four-state
 reset check, the scan shift through every chain, the integration tables,
 the grid comparison of revision B with revision A, the power tables and
@@ -79,23 +74,23 @@ gating) lists the gates. Revision B's RTL and bench changes are patches in
 
 ## Targets and results
 
-Every figure is from run 24's sign-off of that revision unless it names
-another run; revision B's are from its third ECO attempt.
+Every figure is from run 26's sign-off of that revision unless it names
+another run; revision A's equal run 24's.
 
 | Target | Revision A | Revision B |
 |---|---|---|
-| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.437 ns (functional), +2.341 ns (shift), extracted at max RC | setup -0.121 ns (functional, 8 endpoints into lane 1's result registers; open), +2.341 ns (shift) |
+| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.437 ns (functional), +2.341 ns (shift), extracted at max RC | setup +0.306 ns (functional), +2.341 ns (shift) |
 | hclk 14.99 ns, 0.45 ns uncertainty | setup +3.244 ns at the slow corner (worst hclk endpoint of the setup report) | setup +3.245 ns at the slow corner |
 | Hold with 50 ps uncertainty, slow and fast | +0.086 ns (slow), +0.049 ns (fast) | +0.084 ns (slow), +0.048 ns (fast) |
-| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.216 ns (clk_dsp) and 0.140 ns (hclk) at slow | every port constrained, 0.219 ns and 0.140 ns |
+| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.216 ns (clk_dsp) and 0.140 ns (hclk) at slow | every port constrained, 0.220 ns and 0.140 ns |
 | One result per lane every 96 cycles | 96 cycles (`FIGURE cycles_per_result`, bench `test=workload`) | 96 cycles |
 | Result latency fixed, at most 1,000 cycles | 640 cycles in every run, spread 0 | 640 cycles in every run, spread 0 |
 | Power at most 85 mW, typical corner, workload run | 65.3 mW (release 1.0: 141.0 mW) | 65.4 mW (release 1.0: 141.1 mW) |
 | Revision B: realign on low quality, clamp at 16, flag on resL_spare | — | bench runs realign, subsample, clamp, alias, adjacent and boundary pass on the patched RTL and on the final netlist (gatesim) |
-| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | 122 added and 53 moved after the repair (175, open), 23 removed, 41 resized; before the repair 118 added, 0 moved; frozen passes with the 26 new registers as the only added clock sinks and the grid unchanged |
-| Size | 76,706 logic cells (buffers and ties aside), 90,327 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | 77,042 logic cells in the resynthesized RTL, 90,435 placed |
+| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | 129: 121 added and 8 moved (resized cells that the repair's placement shifted), 23 removed, 17 resized; frozen passes with the 26 new registers as the only added clock sinks and the grid unchanged |
+| Size | 76,706 logic cells (buffers and ties aside), 90,327 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | 77,042 logic cells in the resynthesized RTL, 90,430 placed |
 | 2:1 outline from 52% utilization, die at most 3,650,000 µm² | 2,689.44 x 1,344.72 µm (3,616,544 µm²), sized at 52.0% from the RTL at freeze; 50.8% at the floorplan and 55.2% at the end with the gated RTL | the same outline, 55.3% at the end |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,891,873 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,917,814 µm), nothing on TopMetal2 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,891,873 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,915,908 µm), nothing on TopMetal2 |
 | Static IR drop within 3% per rail | 0.091% (VDD), 0.078% (VSS), fed at the chip's TopMetal2 crossings | 0.091% (VDD), 0.078% (VSS) |
 | DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | 0 markers; LVS clean |
 | Slew, load and fanout | worst SRAM input slew 0.502 of 0.595 ns, worst load 43.9 of 64 fF, worst fanout 8 of 8; clock-pin slew 103 ps at typical (limit 150) | the same worst pins; clock-pin slew 103 ps |
@@ -159,19 +154,25 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
   on its own. The sign-off run's port skew check is the one that binds.
 - Revision B's new registers still sit far from some of their logic. The
   ECO reports each one's distance to the cell that drives its data
-  (`FLW-0938`): in run 24 the history bits are 4 to 60 µm from the bit
-  before them and the fitters' held bits 134 and 173 µm from their
-  drivers, but the fitters' result bits lie 555 and 850 µm and the lanes'
-  flags 820 and 928 µm from the strong buffers next to their drivers. The
-  leaves kept with room near the fitters' result registers were not the
-  nearest with room to the data's origin that the ECO looks for; this was
-  not traced further.
-- Revision B's patch gates come at the smallest drive, so the ECO now ends
-  with the repair at extracted parasitics (run 24: -1.235 ns before it).
+  (`FLW-0938`): in run 26 the history bits are 4 to 59 µm from the bit
+  before them and the fitters' held bits 158 and 109 µm from their
+  drivers, but the fitters' result bits lie 518 and 357 µm and the lanes'
+  flags 928 and 601 µm from the strong buffers next to their drivers. The
+  clk_dsp leaves near the lanes' result logic have no room, so the flags
+  sit at the nearest leaf that has; setup is met on those paths.
+- Revision B's patch gates come at the smallest drive. The ECO places them
+  by wire length and ends with the repair at extracted parasitics, which
+  swaps no pins and holds revision A's unchanged cells (run 26: -0.460 ns
+  before the repair, +0.306 ns at sign-off). The repair's `repair_design`
+  adds one buffer in each round for a net of 9 loads that its own fanout
+  report counts and the sign-off's fanout check does not; this was not
+  traced further.
 - The ECO's own proof covers the patched logic's cones; the sign-off
   equivalence check is the one that binds. Running the whole ECO twice on
-  one database gave identical databases (run 23, on release 1.0's build);
-  `make signoff` repeats only the netlist difference, under two hash seeds.
+  one database gave identical databases (run 23 on release 1.0's build, run
+  25 on release 1.1's, where run 26's `make signoff` then gave the same
+  database again); `make signoff` itself repeats only the netlist
+  difference, under two hash seeds.
 - Mutants that survive both revisions' benches and change no port in any
   cycle:
   - the request synchronizer's second stage without reset: the synchronized
