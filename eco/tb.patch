@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-25 14:10:10.951062898 +0000
-+++ b/model/gen_cases.py	2026-12-25 14:14:25.184042653 +0000
+--- a/model/gen_cases.py	2026-12-26 01:07:41.431980395 +0000
++++ b/model/gen_cases.py	2026-12-26 01:07:41.434327049 +0000
 @@ -11,7 +11,7 @@
  import numpy as np
  
@@ -10,16 +10,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  ROOT = Path(__file__).resolve().parent.parent
  CASES = ROOT / "tests" / "cases"
-@@ -144,6 +144,8 @@
- 
- 
- class Case:
-+    revision = "A"
-+
-     def __init__(self, name, seed):
-         self.name = name
-         self.rng = np.random.default_rng(seed)
-@@ -225,7 +227,8 @@
+@@ -229,7 +229,8 @@
  
      # Model runs
  
@@ -29,7 +20,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          states = {LaneModel(revision, **faults).state(): LaneModel(revision, **faults)}
          resets = sorted(self.dsp_resets)
          for number, line in enumerate(self.lanes[lane_number]):
-@@ -296,8 +299,9 @@
+@@ -300,8 +301,9 @@
              shutil.rmtree(folder)
          folder.mkdir(parents=True)
  
@@ -40,8 +31,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          write_records(folder / "summary.hex", summary, len(summary))
  
          words = []
-@@ -433,6 +437,273 @@
-     return False
+@@ -515,6 +517,205 @@
+ }
  
  
 +# Revision B cases
@@ -233,74 +224,6 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return case
 +
 +
-+def adjacent():
-+    case = Case("adjacent", 35)
-+    config = standard(8)
-+    index = case.config(config)
-+    ready = case.setup(60, index)
-+    length = config.rf_samples
-+
-+    # Start each line one or two cycles after the last sample of a whole line
-+    gaps = [[1, 2, 1, 2, 3], [2, 1, 2, 1, 3]]
-+    for lane in (0, 1):
-+        start = ready + 130 + 13 * lane
-+        earliest = ready
-+        for gap in gaps[lane]:
-+            current, reference = echo(case, config, lambda z: 0.4 + 0.6 * np.sin(z / 15.0), level=6000.0)
-+            line = case.line(lane, start, current, reference, [index], ref_param=earliest)
-+            earliest = start
-+            start = line.last_cycle() + gap
-+
-+    # Every line must end whole, and its last RF sample must reach the write-back
-+    for lane in (0, 1):
-+        outputs = case.simulate(lane)
-+        for number, line in enumerate(case.lanes[lane]):
-+            output = outputs[number][0]
-+            if len(output.results) != config.windows:
-+                raise ValueError(f"adjacent: lane {lane} line {number} does not end whole")
-+            changed = line.rf[:length]
-+            changed[-1] = -changed[-1] if changed[-1] else 1000
-+            if [model.pack(s) for s in model.baseband(config, changed)] == output.writeback:
-+                raise ValueError(f"adjacent: lane {lane} line {number} writes back nothing of its last sample")
-+    return case
-+
-+
-+def boundary():
-+    case = Case("boundary", 36)
-+    probe = standard(8, quality_threshold=0x20)
-+
-+    # Find a line whose first pass lies beyond half a sample. The first pass of the first line after reset
-+    # starts from offset 0 whatever the threshold, so minus its angle becomes ALIAS_THRESHOLD. Keep bit 3 of
-+    # the threshold clear, because a stuck bit 3 then moves the limit by 8.
-+    for shift in (-0.6, -0.65, -0.7, -0.75, -0.8, -0.85):
-+        current, reference = echo(case, probe, lambda z, s=shift: s + 0 * z)
-+        baseband = model.baseband(probe, current[:probe.rf_samples])
-+        samples = [model.unpack(w) for w in reference]
-+        step, _ = LaneModel("B").track_pass(probe, baseband, samples, 0, 0, model.reciprocal(probe, baseband, 0), 1)
-+        if step.phase < 0 and not step.low and step.shift != 0 and not -step.phase & 8:
-+            break
-+    else:
-+        raise ValueError("boundary: no first pass with a usable angle")
-+    threshold = -step.phase
-+    print(f"boundary: ALIAS_THRESHOLD {threshold:#06x}, first pass at angle {step.phase}", flush=True)
-+
-+    config = standard(8, quality_threshold=0x20, alias_threshold=threshold)
-+    index = case.config(config)
-+    ready = case.setup(60, index)
-+    for lane in (0, 1):
-+        case.line(lane, ready + 120 + 13 * lane, current, reference, [index], ref_param=ready)
-+
-+    # The first window must realign at the threshold and not one above it
-+    for lane in (0, 1):
-+        line = case.lanes[lane][0]
-+        at, above = (LaneModel("B").run_line(standard(8, quality_threshold=0x20, alias_threshold=value),
-+                                             line.rf[:line.count], line.reference).results[0]
-+                     for value in (threshold, threshold + 1))
-+        if at.passes < 2 or above.passes != 1 or at.displacement == above.displacement:
-+            raise ValueError(f"boundary: lane {lane} does not realign at the exact threshold")
-+    return case
-+
-+
 +REVISION_B = {
 +    "realign": realign,
 +    "subsample": subsample,
@@ -314,7 +237,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # Cases
  
  def workload():
-@@ -709,6 +980,10 @@
+@@ -791,6 +992,10 @@
          current, reference = echo(case, config, profile, extra=160)
          case.line(lane, ready + 120 + 29 * lane, current, reference, [index], ref_param=ready)
  
@@ -325,7 +248,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      # Some window must realign onto offset 32 while the ring already holds the word 512 above its reach
      for lane in (0, 1):
          results = case.simulate(lane)[-1][0].results
-@@ -964,8 +1239,8 @@
+@@ -1046,8 +1251,8 @@
      changed = case.simulate(0)
      line.alternatives = saved
      case.simulate(0)
@@ -336,31 +259,34 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return a != b
  
  
-@@ -1190,11 +1465,19 @@
- def main():
+@@ -1273,15 +1478,21 @@
      parser = argparse.ArgumentParser(description="Generate the bench cases into tests/cases")
      parser.add_argument("names", nargs="*", help="cases to generate, all by default")
+     parser.add_argument("--extra", action="store_true", help="generate the further cases into tests/extra")
 +    parser.add_argument("--revision", choices=("A", "B"), default="A", help="revision of the tracker's decision")
      arguments = parser.parse_args()
--    names = arguments.names or list(BUILDERS)
+-    builders = BUILDERS
+-    if arguments.extra:
 +    Case.revision = arguments.revision
 +    builders = dict(BUILDERS)
 +    if arguments.revision == "B":
++        if arguments.extra:
++            parser.error("revision B runs its further cases from tests/cases")
 +        builders.update(REVISION_B)
-+    names = arguments.names or list(builders)
-+    unknown = [name for name in names if name not in builders]
-+    if unknown:
++    elif arguments.extra:
+         builders = EXTRA_BUILDERS
+         Case.root = EXTRA
+     names = arguments.names or list(builders)
+     unknown = [name for name in names if name not in builders]
+     if unknown:
+-        parser.error(f"no case {', '.join(unknown)}")
 +        parser.error(f"revision {arguments.revision} has no case {', '.join(unknown)}")
      for name in names:
          print(f"case {name}: building", flush=True)
--        case = BUILDERS[name]()
-+        case = builders[name]()
-         folder = case.write()
-         stats = case.stats
-         size = sum(p.stat().st_size for p in folder.iterdir())
+         case = builders[name]()
 diff -ruN a/tb/bench_control.sv b/tb/bench_control.sv
---- a/tb/bench_control.sv	2026-12-25 14:10:10.951353642 +0000
-+++ b/tb/bench_control.sv	2026-12-25 14:10:10.978567504 +0000
+--- a/tb/bench_control.sv	2026-12-26 01:07:41.436574618 +0000
++++ b/tb/bench_control.sv	2026-12-26 01:07:41.438803572 +0000
 @@ -84,7 +84,8 @@
          idle = 1'b0;
          bus_ready = 1'b0;
@@ -372,8 +298,8 @@ diff -ruN a/tb/bench_control.sv b/tb/bench_control.sv
          $readmemh({folder, "/configs.hex"}, configs);
          $readmemh({folder, "/events.hex"}, events);
 diff -ruN a/tb/dse_tb.sv b/tb/dse_tb.sv
---- a/tb/dse_tb.sv	2026-12-25 14:10:10.951415508 +0000
-+++ b/tb/dse_tb.sv	2026-12-25 14:10:10.978773019 +0000
+--- a/tb/dse_tb.sv	2026-12-26 01:07:41.440974477 +0000
++++ b/tb/dse_tb.sv	2026-12-26 01:07:41.443182452 +0000
 @@ -241,6 +241,7 @@
  
      logic [31:0] summary [0:7];
@@ -407,8 +333,8 @@ diff -ruN a/tb/dse_tb.sv b/tb/dse_tb.sv
              $finish;
          end
 diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
---- a/tb/output_checker.sv	2026-12-25 14:10:10.951466754 +0000
-+++ b/tb/output_checker.sv	2026-12-25 14:10:10.979004523 +0000
+--- a/tb/output_checker.sv	2026-12-26 01:07:41.445443827 +0000
++++ b/tb/output_checker.sv	2026-12-26 01:07:41.447643887 +0000
 @@ -53,6 +53,7 @@
      int last_window;
      int last_cycle;
@@ -468,8 +394,8 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
      end
  
 diff -ruN a/tb/reference_driver.sv b/tb/reference_driver.sv
---- a/tb/reference_driver.sv	2026-12-25 14:10:10.951522609 +0000
-+++ b/tb/reference_driver.sv	2026-12-25 14:10:10.979277504 +0000
+--- a/tb/reference_driver.sv	2026-12-26 01:07:41.449784205 +0000
++++ b/tb/reference_driver.sv	2026-12-26 01:07:41.451953798 +0000
 @@ -21,6 +21,8 @@
      localparam int FREE = 0;
      localparam int PACED = 1;
@@ -540,8 +466,8 @@ diff -ruN a/tb/reference_driver.sv b/tb/reference_driver.sv
      end
  
 diff -ruN a/tb/rf_driver.sv b/tb/rf_driver.sv
---- a/tb/rf_driver.sv	2026-12-25 14:10:10.951571821 +0000
-+++ b/tb/rf_driver.sv	2026-12-25 14:10:10.979471147 +0000
+--- a/tb/rf_driver.sv	2026-12-26 01:07:41.454157364 +0000
++++ b/tb/rf_driver.sv	2026-12-26 01:07:41.456303103 +0000
 @@ -50,7 +50,8 @@
          reset_cycle = -1;
          in_reset = 1'b1;
@@ -553,8 +479,8 @@ diff -ruN a/tb/rf_driver.sv b/tb/rf_driver.sv
          $readmemh({folder, $sformatf("/lane%0d_lines.hex", LANE)}, lines);
          $readmemh({folder, $sformatf("/lane%0d_rf.hex", LANE)}, samples);
 diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
---- a/tb/run_bench.sh	2026-12-25 14:10:10.951615623 +0000
-+++ b/tb/run_bench.sh	2026-12-25 14:14:25.324641858 +0000
+--- a/tb/run_bench.sh	2026-12-26 01:07:41.458598040 +0000
++++ b/tb/run_bench.sh	2026-12-26 01:07:41.460843155 +0000
 @@ -8,7 +8,8 @@
  rtl=${RTL_DIR:-rtl}
  sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -566,8 +492,8 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
      tests=("$@")
  fi
 diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst	2026-12-25 14:10:10.951785471 +0000
-+++ b/tests/cases/README.rst	2026-12-25 14:34:22.406903349 +0000
+--- a/tests/cases/README.rst	2026-12-26 01:07:41.462984625 +0000
++++ b/tests/cases/README.rst	2026-12-26 01:07:41.465075891 +0000
 @@ -69,7 +69,8 @@
  ``summary.hex`` holds the line count of lane 0 and of lane 1, the event count,
  the configuration count, the last cycle of the run and flags. Flag bit 0 asks

@@ -105,19 +105,23 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
 
 ## Open items and known weaknesses
 
-- Revision A's mutant check catches 24 of 30 (limit 26) and stands in
-  `tb/pending`. The clock gates changed the draw, and the locked bench
-  cannot take new cases. Revision B's bench catches 26 of 30 and 18 of 20.
-  The survivors of revision A's draw:
+- Revision A's mutant check catches 26 of 30 (limit 26) and 18 of 20 with
+  the further cases `adjacent` and `boundary` in `tests/extra`, which its
+  sign-off configuration runs as a further bench (`[[extra_bench]]`). The
+  clock gates changed the draw, and the locked bench cannot take new cases;
+  by the locked bench alone, which is what a release counts, it catches 24
+  of 30, so `signoff run --release` on revision A fails on mutants.
+  Revision B's bench runs the same two cases and catches 26 of 30 and 18 of
+  20. The survivors of revision A's draw (by the locked bench):
   - 9, the mixer's sample gate also opening on a line's first sample: when
     a line starts 1 or 2 cycles after a whole line, the mixer is still
     working on that line's last sample, and the line's last write-back word
     changes. No locked case starts a lane 0 line that soon after a whole
-    line; revision B's `test=adjacent` does, and catches it.
+    line; the further case `adjacent` does, and catches it.
   - 19, bit 3 of the alias threshold held at 1 in the lower alias limit:
     only a pass whose angle lies up to 7 below minus the threshold is judged
     otherwise. One pass of about 20,000 in the locked cases falls there, and
-    its whole-sample shift is 0. Revision B's `test=boundary` puts the
+    its whole-sample shift is 0. The further case `boundary` puts the
     threshold at its first pass's angle and catches it.
   - 17, the clock of one current-queue word's gate inverted: the word loads
     half a cycle early, and only a pop in its push cycle could see that.
