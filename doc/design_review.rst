@@ -194,7 +194,7 @@ architecture, which the floorplan guide (Clock tree) and the specification
      - medium
      - Sign-off gave two verdicts: the same Metal2 notch came back in every build, and ``make signoff`` passed revision A only at its second sign-off after ``make drc-fix``.
      - ``make signoff`` runs the kit's deck alone before each revision's sign-off (``signoff run --only drc`` with its own output folder) and reroutes the nets under any marker before the sign-off itself.
-     - Run 24: the deck found no marker on either revision before its first sign-off, and revision A's sign-off ran once.
+     - Runs 24 and 27: the deck found no marker on either revision before its first sign-off, and each revision's sign-off ran once; run 27 rebuilt revision A from an empty folder.
    * - C2
      - medium
      - The grid is frozen in revision B, but no check showed it.
@@ -209,7 +209,7 @@ architecture, which the floorplan guide (Clock tree) and the specification
      - high
      - Revision B's ECO did not repeat: two runs on the same database rerouted 489 and 494 nets, and the worst new path came out at +0.082 and +0.258 ns.
      - The netlist difference sorted equally loaded nets of a buffer tree in Python's set order, which follows the string hash. It now breaks such ties by name, and ``make signoff`` checks that the patch is the same under two hash seeds.
-     - Run 23: two ECOs on release 1.0's database gave byte-identical databases. Run 25: two ECOs on release 1.1's gave byte-identical databases, and run 26's ``make signoff`` the same again. Runs 24 and 26: ``make eco-b-repeat``.
+     - Run 23: two ECOs on release 1.0's database gave byte-identical databases. Run 25: two ECOs on release 1.1's gave byte-identical databases, and the ``make signoff`` of runs 26 and 27 the same again. Runs 24, 26 and 27: ``make eco-b-repeat``.
    * - C5
      - low
      - The README's targets table gave revision B no hclk setup figure.

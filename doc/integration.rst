@@ -224,8 +224,8 @@ those crossings, and it does not include the drop of the chip grid above
 TopMetal1.
 
 The block draws 65.3 mW at the typical corner on the sustained workload
-(revision A, runs 24 and 26), of which 15.9 mW is the clock tree and 30.7 mW
-the flip-flops, and revision B 65.4 mW (run 26). Release 1.0 drew 141.0 mW. The 219
+(revision A, runs 24, 26 and 27), of which 15.9 mW is the clock tree and
+30.7 mW the flip-flops, and revision B 65.4 mW (runs 26 and 27). Release 1.0 drew 141.0 mW. The 219
 clock gates hold most registers still between their loads, so the draw
 falls when the RF rate does. Only the workload run was measured.
 
@@ -303,8 +303,8 @@ arrival, so the layout and its SPEF must be loaded before them.
 
 The chip's clock tree must allow for the insertion delays below. They are
 the output of ``make view-figures`` (``scripts/view_figures.py``) on the
-views that run 26's ``make signoff`` wrote (revision A's are the same as
-run 24's): for each corner, the rising-edge
+views that run 27's ``make signoff`` wrote (byte for byte the same as run
+26's, and revision A's as run 24's): for each corner, the rising-edge
 delay from each clock port to the registers, shortest and longest (the
 models' ``min_clock_tree_path`` and ``max_clock_tree_path``), and the range
 of clock-to-output delays at the smallest load (1 fF). Release 1.1's clock
@@ -323,7 +323,7 @@ fast    0.770 to 1.387  0.385 to 0.464  0.656 to 1.738
 ======  ==============  ==============  ===============
 
 Revision B (``build/views/b``, written from the database of revision B's
-ECO in run 26, which signed off):
+ECO in run 27, which signed off, the same as run 26's):
 
 ======  ==============  ==============  ===============
 Corner  clk_dsp (ns)    hclk (ns)       Clock to output

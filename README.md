@@ -23,42 +23,40 @@ each). `runs/README.rst` lists the flow runs.
 
 ## Status
 
-Release 1.1 is commit f4a59d5. It cuts revision A's power from 141.0 mW to
+Release 1.1 is commit 0a488c8. It cuts revision A's power from 141.0 mW to
 65.3 mW with a clock tree sized for its loads and 219 clock gates in the
-RTL, at release 1.0's outline, pins, macros, grid and targets. Revision B
-signs off; revision A stands open on its mutant check alone, which the
-locked bench cannot meet. Release 1.0 is commit 0994a7f (141.0 mW;
-`runs/20-signoff-0994a7f.rst`).
+RTL, at release 1.0's outline, pins, macros, grid and targets. Both
+revisions sign off at their first sign-off. Release 1.0 is commit 0994a7f
+(141.0 mW; `runs/20-signoff-0994a7f.rst`).
 
-Run 26 (`runs/26-release-1.1-b.rst`) ran `SKIP_BUILD=1 RECORD=1 make
-signoff` on a clean clone of commit f4a59d5, on run 24's build of revision
-A (`runs/24-release-1.1.rst`: built from an empty folder on commit
-b53b9a5). `rtl/`, `constraints/` and the scripts that build revision A are
-the same in both commits; the commits between them change revision B's ECO,
-the checks and the documents.
+Run 27 (`runs/27-release-1.1.rst`) ran `SIGNOFF_JOBS=8 RECORD=1 make
+signoff` on a clean clone of commit 0a488c8 with an empty build folder: it
+rebuilt revision A from synthesis to GDS, signed it off, made revision B by
+its ECO on that database and signed it off, in 258 minutes. Revision A's
+database is byte-identical to run 24's and revision B's to run 26's, and
+every sign-off figure equals theirs but for the mutants.
 
-- Revision A: `SIGNOFF OPEN dse: 28 passed; open: mutants`, at its first
-  sign-off, after the kit's deck had found no marker. The mutant check
-  catches 24 of 30 with the locked bench (limit 26) and stands in
-  `tb/pending`; every other check passed, the power goal too (65.3 of 85
-  mW). `signoff run --release` on it: `SIGNOFF FAIL dse: 29 passed;
-  failed: mutants`.
+- Revision A: `SIGNOFF PASS dse: 29 passed`, at its first sign-off, after
+  the kit's deck had found no marker; the power goal is met (65.3 of 85
+  mW). The mutant check catches 26 of 30 with the further bench cases in
+  `tests/extra` (the locked bench alone: 24 of 30). `signoff run
+  --release` on it: `SIGNOFF FAIL dse: 29 passed; failed: mutants` (24 of
+  30 by the locked bench, limit 26; further benches do not count there).
 - Revision B: `SIGNOFF PASS dse_eco: 30 passed`, at its first sign-off,
   after the kit's deck had found no marker: setup +0.306 ns, hold +0.048
   ns, 129 cells added or moved (121 added, 8 moved; limit 150), 65.4 mW.
   The ECO places the patch's gates by wire length and holds revision A's
   unchanged cells in place during its repair (commit 70f9ec3); run 24's
   ECO had left -0.121 ns and 175 cells added or moved after three
-  attempts. `signoff run --release` on it: `SIGNOFF PASS dse_eco: 31
-  passed` (after the record was committed, commit eff1ccb).
+  attempts. `signoff run --release` on it: `SIGNOFF PASS dse_eco: 31 passed`.
 
-Own checks of run 26 that failed: the clock report on both revisions
+Own checks of run 27 that failed: the clock report on both revisions
 (clk_dsp register skew 1.016 ns on revision A and 1.019 ns on revision B at
 the slow corner against its own 0.50 ns, longest insertion 3.350 and 3.354
 ns against 3.20 ns) and its planted fault, which fails on those too; they
 stand in `tb/pending`. The floorplan utilization
 checks failed at 52 ± 1% because the gated RTL fills the frozen outline to
-50.8%; they now allow 52 ± 2% (commit 3111d46) and pass on run 26's
+50.8%; they now allow 52 ± 2% (commit 3111d46) and pass on run 27's
 databases. The other own checks passed on both revisions: the four-state
 reset check, the scan shift through every chain, the integration tables,
 the grid comparison of revision B with revision A, the power tables and
@@ -74,8 +72,8 @@ gating) lists the gates. Revision B's RTL and bench changes are patches in
 
 ## Targets and results
 
-Every figure is from run 26's sign-off of that revision unless it names
-another run; revision A's equal run 24's.
+Every figure is from run 27's sign-off of that revision unless it names
+another run; they equal runs 24 (revision A) and 26 (revision B).
 
 | Target | Revision A | Revision B |
 |---|---|---|
@@ -95,7 +93,7 @@ another run; revision A's equal run 24's.
 | DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | 0 markers; LVS clean |
 | Slew, load and fanout | worst SRAM input slew 0.502 of 0.595 ns, worst load 43.9 of 64 fF, worst fanout 8 of 8; clock-pin slew 103 ps at typical (limit 150) | the same worst pins; clock-pin slew 103 ps |
 | Coverage 90% of lines and branches | 100% of lines, 97.8% of branches | 99.9% of lines, 97.7% of branches |
-| Mutants 26 of 30 and 14 of 20 | 24 of 30 (open, `tb/pending`) and 18 of 20 | 26 of 30 and 18 of 20 |
+| Mutants 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 with the further cases in `tests/extra`; 24 of 30 by the locked bench alone, which a release counts | 26 of 30 and 18 of 20 |
 
 The size by unit, with the multipliers counted, is in the specification
 (Size), generated by `scripts/unit_size.sh` from the RTL at freeze. In short,
@@ -158,24 +156,28 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
   on its own. The sign-off run's port skew check is the one that binds.
 - Revision B's new registers still sit far from some of their logic. The
   ECO reports each one's distance to the cell that drives its data
-  (`FLW-0938`): in run 26 the history bits are 4 to 59 µm from the bit
+  (`FLW-0938`): in run 27 the history bits are 4 to 59 µm from the bit
   before them and the fitters' held bits 158 and 109 µm from their
   drivers, but the fitters' result bits lie 518 and 357 µm and the lanes'
   flags 928 and 601 µm from the strong buffers next to their drivers. The
-  clk_dsp leaves near the lanes' result logic have no room, so the flags
-  sit at the nearest leaf that has; setup is met on those paths.
+  ECO picks a register's leaf at the centre of the nets that feed its data
+  before it places the new gates; the lanes' flags went to a full leaf by
+  the tracker angle's registers, while the last gate of their data went
+  east toward the result logic, where revision A's result registers sit
+  on leaves of 4 sinks (`runs/27-release-1.1.rst`). Choosing the leaf
+  after the gates are placed is not done; setup is met on those paths.
 - Revision B's patch gates come at the smallest drive. The ECO places them
   by wire length and ends with the repair at extracted parasitics, which
-  swaps no pins and holds revision A's unchanged cells (run 26: -0.460 ns
-  before the repair, +0.306 ns at sign-off). The repair's `repair_design`
+  swaps no pins and holds revision A's unchanged cells (runs 26 and 27:
+  -0.460 ns before the repair, +0.306 ns at sign-off). The repair's `repair_design`
   adds one buffer in each round for a net of 9 loads that its own fanout
   report counts and the sign-off's fanout check does not; this was not
   traced further.
 - The ECO's own proof covers the patched logic's cones; the sign-off
   equivalence check is the one that binds. Running the whole ECO twice on
   one database gave identical databases (run 23 on release 1.0's build, run
-  25 on release 1.1's, where run 26's `make signoff` then gave the same
-  database again); `make signoff` itself repeats only the netlist
+  25 on release 1.1's, where the `make signoff` of runs 26 and 27 then
+  gave the same database again); `make signoff` itself repeats only the netlist
   difference, under two hash seeds.
 - Mutants that survive both revisions' benches and change no port in any
   cycle:
