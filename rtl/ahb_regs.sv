@@ -118,7 +118,7 @@ module ahb_regs #(
     assign address_index = haddr[11:2];
     assign transfer_taken = hsel && hready && htrans[1];
     assign address_mapped = (address_index <= 10'(INDEX_ALIAS_THRESHOLD))
-                         || (address_index[9:5] == 5'b00010 && address_index[4:0] < 5'(FIR_TAPS));
+                         || (address_index[9:5] == 5'b00010 && {1'b0, address_index[4:0]} < 6'(FIR_TAPS));
     assign transfer_error = hsize != 3'd2
                          || haddr[1:0] != 2'b00
                          || !address_mapped
