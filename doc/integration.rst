@@ -36,13 +36,15 @@ and SRAM tables below are checked against both.
 Clocks and resets
 -----------------
 
-Drive clk_dsp at 133 MHz (7.52 ns) and hclk at 66.7 MHz (14.99 ns). The two
+Drive clk_dsp at 133 MHz (7.52 ns) and hclk at 66.7 MHz (14.99 ns). Either
+clock may run slower, as long as clk_dsp is at least as fast as hclk. The two
 clocks are asynchronous, and every crossing between them is inside the block.
 Both enter at the middle of the south edge. Hold each reset low for at least 8
 cycles of its own clock. The AHB-Lite port takes its first address phase at the
-third rising edge of hclk after hresetn is released, and the RF and reference
-ports their first transfer at the fourth rising edge of clk_dsp after
-rst_dsp_n is released.
+third rising edge of hclk after hresetn is released. The RF port takes its
+first sample at the third rising edge of clk_dsp after rst_dsp_n is released,
+and the reference port its first word at the fourth, because refL_ready is
+registered.
 
 Beamformer side
 ---------------
@@ -67,7 +69,9 @@ The reference must lead the RF by at least 48 baseband samples: reference
 sample m + 48 of a line (or its last sample) must be transferred no later than
 the cycle in which the beamformer presents RF sample 4m + 3 of the paired line.
 Send as far ahead as refL_ready allows. The ring in the block holds 512
-samples. After rst_dsp_n the frame store must restart at a line start.
+samples. After a broken line, the rest of its reference line must still be
+sent, so the first windows of a line that starts before that is done can
+underrun. After rst_dsp_n the frame store must restart at a line start.
 
 refL_ready alone bounds the lead, so you need not limit it yourself, even
 across a long pause of the RF between lines. It keeps the reference at most
@@ -85,7 +89,8 @@ Software
 Write the registers, then write CTRL with APPLY set, and poll until CTRL.APPLY
 reads 0. Writes while an apply is pending get an ERROR response and have no
 effect. A new configuration takes effect at each lane's next line start. After
-hresetn, apply a configuration again before the lanes can process lines.
+hresetn or rst_dsp_n, apply a configuration again before the lanes can process
+lines. STATUS.SHADOW_VALID does not show a later rst_dsp_n.
 
 Placement on the chip
 ---------------------

@@ -107,11 +107,10 @@ On the AHB-Lite port the first address phase that is taken is the one sampled
 at the third rising edge of hclk. An address phase sampled earlier is ignored
 and answered OKAY.
 
-On the clk_dsp ports the registered refL_ready first rises at the third rising
-edge of clk_dsp, so the first cycle after the reset ends is the one that ends
-at the fourth rising edge. From that edge on, an RF line may start and a
-reference word is transferred. No RF sample or reference word is taken
-earlier.
+The RF port takes its first sample at the third rising edge of clk_dsp, and
+the reference port its first word at the fourth, because refL_ready is
+registered and first rises at the third. No RF sample is taken earlier than
+the third edge, and no reference word earlier than the fourth.
 
 AHB-Lite slave
 --------------
@@ -177,6 +176,8 @@ Apply and a line start in the same or nearby cycles             The line runs wi
 rst_dsp_n alone                                                 Lanes stop, outputs in flight are lost, shadow and seeds
                                                                 invalid, a pending apply completes after the reset.
 hresetn alone                                                   Registers to defaults, pending apply dropped, shadow invalid
-                                                                from the next line start of each lane.
+                                                                from the next line start of each lane. A line that starts
+                                                                up to three clk_dsp cycles after hresetn is asserted may
+                                                                still run with the old shadow.
 Both resets together                                            Everything returns to its reset state.
 ==============================================================  ===============================================================

@@ -40,10 +40,11 @@ The two clocks are asynchronous to each other. Each reset is asserted
 asynchronously and released through a two-stage synchronizer in its own
 domain. Each reset must be held low for at least 8 cycles of its own clock.
 The domain leaves reset at the second rising edge of its clock after the pin is
-released. The first transfer that it accepts is sampled at the third rising
-edge of hclk on the AHB-Lite port, and at the fourth rising edge of clk_dsp on
-the RF and reference ports, because refL_ready is a registered output. The effect of a reset of one domain alone is given under
-`Configuration and status`_.
+released. The first transfer on the AHB-Lite port is sampled at the third
+rising edge of hclk. The RF port takes its first sample at the third rising
+edge of clk_dsp, and the reference port its first word at the fourth, because
+refL_ready is registered. The effect of a reset of one domain alone is given
+under `Configuration and status`_.
 
 Setup uncertainty is 0.23 ns on clk_dsp and 0.45 ns on hclk. Hold uncertainty
 is 0.05 ns on both, in both modes.
@@ -226,19 +227,22 @@ sample until the next rfL_first.
 
 A line breaks when a sample comes early or late. A sample is early when it
 arrives 1 or 2 cycles after the previous one. A sample is late when no sample
-arrives 3 cycles after the previous one. A rfL_first in the middle of a line is
-treated as early or late by the same rule, and it also starts the next line.
+arrives 3 cycles after the previous one. A rfL_first inside a line always
+breaks it, also when it comes on time, and starts the next line.
 When a line breaks, the lane sets its sticky RATE_ERROR flag and drops the
 early sample (unless it carries rfL_first). The windows of the broken line
 whose last RF sample had arrived are processed normally. The count of those
 windows is the line's window count K. Later windows do not exist, and no
-result is produced for them. A line that ends normally has K = W.
+result is produced for them. A line that ends normally has K = W. A broken
+line writes back the baseband samples m whose RF sample 4m + 3 arrived, and no
+others.
 
 Every line start (every accepted rfL_first, processed or not) counts for the
 pairing with reference lines. A line is processed only when, at its
 rfL_first, the shadow configuration is valid and CTRL.ENABLE is 1 in the
 shadow. An unprocessed line drops all its RF samples and produces no
-write-back and no results. Its reference line is accepted and discarded.
+write-back and no results. It sets neither RATE_ERROR nor REF_ERROR. Its
+reference line is accepted and discarded.
 
 NCO mixer
 ---------
@@ -431,7 +435,8 @@ lane's most recent processed line that reached window k. It is written after
 each window's final pass. The seed for window k is read during window k - 1's
 frame, so at the start of window k the tracker only selects between the SRAM
 value and window k - 1's final offset. Seeds become valid when a line has
-written all its W entries, and invalid at rst_dsp_n and whenever a line starts
+written all its W entries, unless a line of another W has started since that
+line started, and invalid at rst_dsp_n and whenever a processed line starts
 with another W than the lane's previous processed line. While seeds are
 invalid, no SRAM value reaches an offset.
 
@@ -447,8 +452,8 @@ and quality 0, its final offset is the seed offset, and the lane's sticky
 UNDERRUN flag is set. The seed offset is taken as it is, without the clip of
 step 1. For example, window W - 1 with a seed offset of -5 returns
 displacement -1280 and final offset -5, although a pass would have clipped
-the offset to 0. A window of quality 0 is of low quality for the next
-window's seed.
+the offset to 0. An underrun window is of low quality for the next window's
+seed.
 
 The integration requirement that makes underruns impossible is that the frame
 store leads the RF by at least 48 baseband samples. Reference sample m + 48
@@ -536,9 +541,10 @@ the next line's reference.
 
 refL_ready also keeps the reference at most one line ahead of the RF. The
 reference line of the next RF line can be sent before that line starts, and
-ready falls as soon as the first word of the line after it arrives, until the
-next RF line starts. The integration notes rely on both limits when they ask
-the frame store to send as far ahead as refL_ready allows.
+ready falls in the cycle after the first word of the line after it is
+transferred, so one more word can follow it. refL_ready then stays low until
+the next RF line starts. The integration notes rely on both limits when they
+ask the frame store to send as far ahead as refL_ready allows.
 
 A_DLY is tied to 1, the BIST inputs are tied inactive, and the bit masks are
 tied to write whole words.
@@ -586,12 +592,16 @@ stops new lines only, and a line in progress runs to its last result.
 Resets of one domain alone:
 
 - rst_dsp_n alone. The lanes stop, results and write-back in flight are lost,
-  the shadow becomes invalid, and seeds become invalid. A request that is
-  pending survives and completes once the clk_dsp side leaves reset.
+  the shadow becomes invalid, and seeds become invalid. The flags collected
+  since the last apply are cleared. A request that is pending survives and
+  completes once the clk_dsp side leaves reset.
 - hresetn alone. The registers return to their defaults, a pending request is
   dropped, and the shadow is marked invalid. Each lane then finishes its line
   in progress and stops at its next line start until software applies a
-  configuration again.
+  configuration again. A line that starts up to three clk_dsp cycles after
+  hresetn is asserted may still run with the old shadow. The clk_dsp side
+  keeps the flags that it has collected and returns them with the next
+  apply.
 
 While the shadow is invalid, the lanes drop RF lines and discard reference
 lines by the pairing rule, and produce no results.
