@@ -148,8 +148,10 @@ Offset      Name                Access  Reset        Fields
 ==========  ==================  ======  ===========  ========================================================
 
 CTRL.APPLY is set by writing 1, and reads 1 until the handshake has completed.
-Writing 0 to it has no effect. A write of CTRL that sets APPLY also writes
-ENABLE, and the apply then carries the new ENABLE.
+An apply completes within 20 hclk cycles at the rated clocks, or within that
+time after rst_dsp_n ends when it meets that reset. Writing 0 to CTRL.APPLY
+has no effect. A write of CTRL that sets APPLY also writes ENABLE, and the
+apply then carries the new ENABLE.
 
 STATUS.SHADOW_VALID is the shadow's validity as returned by the last
 completed apply, and it is cleared by hresetn. The sticky flags of the clk_dsp
