@@ -179,8 +179,8 @@ class Case:
     def configure(self, cycle, index):
         return self.bus(cycle, EVENT_CONFIG, index, 0, CONFIG_CYCLES)
 
-    def apply(self, cycle, enable=1, check=True):
-        return self.bus(cycle, EVENT_APPLY, enable, int(check), APPLY_CYCLES)
+    def apply(self, cycle, enable=1, check=True, shadow_valid=False):
+        return self.bus(cycle, EVENT_APPLY, enable, int(check) | int(shadow_valid) << 1, APPLY_CYCLES)
 
     def setup(self, cycle, index, enable=1):
         return self.apply(self.configure(cycle, index), enable)
@@ -817,15 +817,18 @@ def apply_sweep():
     profile = lambda z: 0.1 + 0 * z
     signals = [echo(case, config, profile) for _ in range(4)]
 
-    # Reset the clock domain of the signal processing at each step of the handshake
-    for point, delay in enumerate(range(0, 34)):
+    # Reset the clock domain of the signal processing in each of 34 cycles, the last one a cycle before the
+    # apply completes (23 or 24 cycles after its event on the bench's clocks). Every reset then meets a pending
+    # apply, which must complete after it with a valid shadow and the new settings. A later reset would meet
+    # no pending apply and leave the shadow invalid.
+    for point, delay in enumerate(range(-12, 22)):
         new = pair[(point + 1) % 2]
         case.configure(time - 220, new)
-        case.apply(time, check=True)
+        case.apply(time, check=True, shadow_valid=True)
         case.dsp_reset(time + delay, 8)
         for lane in (0, 1):
             current, reference = signals[(point + lane) % 4]
-            case.line(lane, time + 150 + 11 * lane, current, reference, [new, None], ref_param=time + 40)
+            case.line(lane, time + 150 + 11 * lane, current, reference, [new], ref_param=time + 40)
         time += 400
     time += D + 200
     case.apply(time, check=True)
