@@ -817,18 +817,20 @@ def apply_sweep():
     profile = lambda z: 0.1 + 0 * z
     signals = [echo(case, config, profile) for _ in range(4)]
 
-    # Reset the clock domain of the signal processing in each of 34 cycles, the last one a cycle before the
-    # apply completes (23 or 24 cycles after its event on the bench's clocks). Every reset then meets a pending
-    # apply, which must complete after it with a valid shadow and the new settings. A later reset would meet
-    # no pending apply and leave the shadow invalid.
-    for point, delay in enumerate(range(-12, 22)):
+    # Reset the clock domain of the signal processing in each cycle from the CTRL write to the last one before
+    # the apply completes (23 or 24 cycles after its event on the bench's clocks), and in ten cycles after
+    # that. An apply that the reset meets must complete after it with a valid shadow and the new settings. A
+    # reset after the completion leaves the shadow invalid, so the line after it is dropped.
+    for point, delay in enumerate(list(range(-2, 22)) + list(range(25, 35))):
         new = pair[(point + 1) % 2]
+        met = delay < 22
         case.configure(time - 220, new)
-        case.apply(time, check=True, shadow_valid=True)
+        case.apply(time, check=True, shadow_valid=met)
         case.dsp_reset(time + delay, 8)
         for lane in (0, 1):
             current, reference = signals[(point + lane) % 4]
-            case.line(lane, time + 150 + 11 * lane, current, reference, [new], ref_param=time + 40)
+            case.line(lane, time + 150 + 11 * lane, current, reference, [new] if met else [None],
+                      count=config.rf_samples, ref_param=time + 40)
         time += 400
     time += D + 200
     case.apply(time, check=True)
