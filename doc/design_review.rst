@@ -55,7 +55,7 @@ First review
      - high
      - rst_dsp_n during a pending apply, or hresetn during a capture, leaves the handshake stuck or loads a mix of old and new values.
      - A pending apply survives rst_dsp_n. hresetn invalidates the shadow. A capture becomes valid only after a three-cycle check.
-     - ``test=apply``: rst_dsp_n in each of 34 cycles up to the one before an apply completes. The apply completes once the clk_dsp side leaves reset, with the new configuration in the shadow and STATUS.SHADOW_VALID at 1, and the next line runs with the new settings. ``test=apply`` and ``test=resets``: hresetn at every handshake phase and around the capture. The shadow is old, new or invalid, and the next apply completes.
+     - ``test=apply``: rst_dsp_n in each cycle from the CTRL write to the last one before the apply completes. The apply completes once the clk_dsp side leaves reset, with the new configuration in the shadow and STATUS.SHADOW_VALID at 1, and the next line runs with the new settings. A reset in the ten cycles after the completion leaves the shadow invalid and the next line dropped. ``test=apply`` and ``test=resets``: hresetn at every handshake phase and around the capture. The shadow is old, new or invalid, and the next apply completes.
    * - R8
      - medium
      - An apply at line n + 1 changes the settings of line n's last windows, and clearing ENABLE drops them.
