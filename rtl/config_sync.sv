@@ -5,6 +5,7 @@ module config_sync #(
 ) (
     input  logic                    hclk,
     input  logic                    hrst_n,
+    input  logic                    handshake_rst_n,
     input  logic                    reg_enable,
     input  logic [15:0]             reg_nco_freq,
     input  logic [7:0]              reg_line_windows_m1,
@@ -72,7 +73,7 @@ module config_sync #(
         .WIDTH(1)
     ) u_sync_ack (
         .clk  (hclk),
-        .rst_n(hrst_n),
+        .rst_n(handshake_rst_n),
         .d    (ack),
         .q    (ack_sync)
     );
@@ -81,8 +82,8 @@ module config_sync #(
     assign snapshot_capture = request && ack_sync;
     assign status_load = returning && !ack_sync;
 
-    always_ff @(posedge hclk or negedge hrst_n) begin
-        if (!hrst_n) begin
+    always_ff @(posedge hclk or negedge handshake_rst_n) begin
+        if (!handshake_rst_n) begin
             request <= 1'b0;
             returning <= 1'b0;
         end else begin
@@ -97,13 +98,14 @@ module config_sync #(
         end
     end
 
-    // Capture the status snapshot, held stable while the acknowledge is high
+    // Capture the status snapshot, held stable while the acknowledge is high.
+    // Every acknowledge follows a shadow move, which leaves the shadow valid.
     always_ff @(posedge hclk or negedge hrst_n) begin
         if (!hrst_n) begin
             status_shadow_valid <= 1'b0;
             status_flags <= '0;
         end else if (snapshot_capture) begin
-            status_shadow_valid <= shadow_valid;
+            status_shadow_valid <= 1'b1;
             status_flags <= snapshot;
         end
     end
@@ -231,12 +233,18 @@ module config_sync #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sticky <= '0;
-            snapshot <= '0;
         end else if (shadow_move) begin
             sticky <= '0;
-            snapshot <= sticky | error_pulses;
         end else begin
             sticky <= sticky | error_pulses;
+        end
+    end
+
+    // Keep the snapshot out of rst_dsp_n, which may fall while the hclk side
+    // captures it. It loads only at a move, before the acknowledge rises.
+    always_ff @(posedge clk) begin
+        if (shadow_move) begin
+            snapshot <= sticky | error_pulses;
         end
     end
 

@@ -79,6 +79,18 @@ module dse #(
         .rst_n_out(ahb_rst_n)
     );
 
+    // Reset the hclk side of the apply handshake from either pin. A clk_dsp
+    // reset must clear it at once, so that no capture or completion follows,
+    // and a pending apply then starts again once both sides are out of reset.
+    logic handshake_rst_n;
+
+    reset_sync u_reset_sync_handshake (
+        .clk      (hclk),
+        .rst_n_in (hresetn && rst_dsp_n),
+        .test_mode(test_mode),
+        .rst_n_out(handshake_rst_n)
+    );
+
     // Registers and shadow
     logic                   reg_enable;
     logic [15:0]            reg_nco_freq;
@@ -135,6 +147,7 @@ module dse #(
     ) u_config_sync (
         .hclk                 (hclk),
         .hrst_n               (ahb_rst_n),
+        .handshake_rst_n      (handshake_rst_n),
         .reg_enable           (reg_enable),
         .reg_nco_freq         (reg_nco_freq),
         .reg_line_windows_m1  (reg_line_windows_m1),
