@@ -21,6 +21,9 @@ set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]
 # Reset inputs
 # Both resets are asserted asynchronously and released through their own
 # reset synchronizer, so they get the crossing bound instead of a port budget.
+# rst_dsp_n also reaches hclk flip-flops, through the AND with hresetn that
+# feeds the reset synchronizer of the handshake's hclk side, and the same
+# bound covers that path.
 set_max_delay 7.52 -ignore_clock_latency -from [get_ports {rst_dsp_n hresetn}]
 # Reset release is synchronized inside the block; a hold check from the pin has no meaning.
 set_false_path -hold -from [get_ports {rst_dsp_n hresetn}]
