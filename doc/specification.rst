@@ -38,7 +38,9 @@ hresetn    reset, active low                          hclk domain
 
 The two clocks are asynchronous to each other. Each reset is asserted
 asynchronously and released through a two-stage synchronizer in its own
-domain. Each reset must be held low for at least 8 cycles of its own clock.
+domain. The hclk side of the configuration handshake has an hclk synchronizer
+of its own, which either reset asserts. Each reset must be held low for at
+least 8 cycles of its own clock.
 The domain leaves reset at the second rising edge of its clock after the pin is
 released. The first transfer that it accepts is sampled at the third rising
 edge of hclk on the AHB-Lite port, and at the fourth rising edge of clk_dsp on
@@ -602,9 +604,9 @@ Test
 Full scan uses mux-D flip-flops in 8 chains (scan_in[7:0], scan_out[7:0]).
 Chains do not mix clocks. No chain ends on a synchronizer's first stage. Clock
 gates are sg13g2_slgcp_1 cells in the clock_gate wrapper, forced on by
-test_mode. In test mode each synchronized reset is replaced by its raw reset
-pin. The scan ports are declared in the RTL with the outputs tied low, and the
-flow stitches the chains.
+test_mode. In test mode each synchronized reset is replaced by the raw reset
+pins that assert it. The scan ports are declared in the RTL with the outputs
+tied low, and the flow stitches the chains.
 
 Revision B
 ----------
