@@ -39,6 +39,7 @@ module config_sync #(
     // hclk side
     logic              request;
     logic              returning;
+    logic              ack_low_sync;
     logic              ack_sync;
     logic              snapshot_capture;
 
@@ -68,15 +69,19 @@ module config_sync #(
     logic [5:0]        sticky;
     logic [5:0]        snapshot;
 
-    // Synchronize the acknowledge into hclk
+    // Synchronize the acknowledge inverted, so that the handshake reset reads
+    // it as high. status_load then only falls as that reset arrives, and
+    // cannot pulse on the skew between returning and the synchronizer.
     sync_2ff #(
         .WIDTH(1)
     ) u_sync_ack (
         .clk  (hclk),
         .rst_n(handshake_rst_n),
-        .d    (ack),
-        .q    (ack_sync)
+        .d    (!ack),
+        .q    (ack_low_sync)
     );
+
+    assign ack_sync = !ack_low_sync;
 
     // Raise the request after an APPLY write and drop it when the acknowledge arrives
     assign snapshot_capture = request && ack_sync;
