@@ -226,6 +226,13 @@ xcheck:
 	bash scripts/run_xcheck.sh
 	bash tests/xcheck/fault.sh
 
+# The register map at 32 taps, which no bench of the sign-off command may
+# build, since its benches take the top's parameters as they are
+.PHONY: taps32
+taps32:
+	bash scripts/run_taps32.sh
+	bash tests/extra/taps32_fault.sh
+
 model-test:
 	python3 model/test_model.py
 

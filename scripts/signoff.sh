@@ -83,6 +83,8 @@ step power_table_fault make power-table-fault
 # Run the project's own checks, each with its planted fault
 step xcheck env BUILD=$out/xcheck bash scripts/run_xcheck.sh
 step xcheck_fault env BUILD=$out/xcheck bash tests/xcheck/fault.sh
+step taps32 env BUILD=$out/taps32 bash scripts/run_taps32.sh
+step taps32_fault env BUILD=$out/taps32 bash tests/extra/taps32_fault.sh
 step scan_shift make scan-shift
 step scan_shift_fault make scan-shift-fault
 step clock_report make clock-report
@@ -104,6 +106,7 @@ if [ "${SKIP_REVB:-0}" != 1 ]; then
     sign_off signoff_b signoff/dse_eco.toml revb
     step power_table_b make power-table POWER_SIGNOFF=build/signoff/dse_eco POWER_DB=$revb/6_final.odb
     step xcheck_b env BUILD=$out/xcheck_b RTL_DIR=build/revb/src/rtl bash scripts/run_xcheck.sh
+    step taps32_b env BUILD=$out/taps32_b RTL_DIR=build/revb/src/rtl bash scripts/run_taps32.sh
     step scan_shift_b env BUILD=build/scan-b make scan-shift DB=$revb/6_final.odb
     step clock_report_b make clock-report CLOCK_DB=$revb/6_final.odb
     step utilization_b make utilization FINAL_DB=$revb/6_final.odb

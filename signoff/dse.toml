@@ -31,10 +31,3 @@ files = ["tb/ahb_master.sv", "tb/bench_control.sv", "tb/rf_driver.sv", "tb/refer
 timescale = "1ns/1ps"
 defines = ["FUNCTIONAL"]
 plusargs = ["+test=../extra/adjacent", "+test=../extra/boundary"]
-
-# The COEF map and the apply with the block built at 32 taps, the top of the allowed range
-[[extra_bench]]
-top = "taps32_tb"
-files = ["tb/ahb_master.sv", "tests/extra/taps32_tb.sv"]
-timescale = "1ns/1ps"
-defines = ["FUNCTIONAL"]
