@@ -509,9 +509,41 @@ def boundary():
     return case
 
 
+def broken_lead():
+    case = Case("broken_lead", 37)
+    config = standard(256)
+    index = case.config(config)
+    ready = case.setup(60, index)
+    profile = lambda z: 0.3 + 0.6 * np.sin(z / 40.0)
+
+    # Break a long line late or early, drop stray samples, pause and run a whole line. The frame store sends
+    # from the start, so most of the broken line's reference is still to come when the line breaks.
+    plans = [
+        # RF samples, cycles to the next sample, stray samples, pause after the last stray sample
+        (317, 6, 40, 20000),
+        (250, 2, 40, 6000),
+    ]
+    last = 0
+    for lane, (count, gap, strays, pause) in enumerate(plans):
+        current, reference = echo(case, config, profile)
+        broken = case.line(lane, ready + 120 + 13 * lane, current, reference, [index], count=count, early=gap,
+                           junk=strays, ref_param=ready, lead=False)
+        windows = len(case.simulate(lane)[0][0].results)
+        if len(reference) - model.reach(config, windows - 1) <= 512:
+            raise ValueError(f"broken_lead: lane {lane} breaks with less than a ring of its reference to come")
+        current, reference = echo(case, config, profile)
+        line = case.line(lane, broken.last_cycle() + pause, current, reference, [index], ref_param=ready)
+        last = max(last, line.last_cycle())
+        print(f"broken_lead: lane {lane} breaks after {windows} windows and pauses {pause} cycles", flush=True)
+    done = case.apply(last + D + 100)
+    case.status(done, STATUS_RATE | STATUS_UNDERRUN | STATUS_REF, STATUS_RATE)
+    return case
+
+
 EXTRA_BUILDERS = {
     "adjacent": adjacent,
     "boundary": boundary,
+    "broken_lead": broken_lead,
 }
 
 
