@@ -30,6 +30,8 @@ APPLY_CYCLES = 70
 STATUS_CYCLES = 30
 SETTLE = 40
 PHASE_CYCLES = 1499
+READY_DELAY = 4
+ESTIMATE_MARGIN = 24
 LINE_WORDS = 24
 LIMITS = {"lines": 1024, "rf": 131072, "ref": 65536, "wb": 65536, "res": 16384, "events": 1024}
 
@@ -135,6 +137,7 @@ class Line:
     probe: bool = False
     lead: bool = True
     checked: bool = True
+    estimate: bool = False
     outputs: list = field(default_factory=list)
 
     def last_cycle(self):
@@ -222,10 +225,56 @@ class Case:
 
     def arrival(self, line):
         if line.ref_mode == REF_FREE:
-            return None
+            return self.estimate(line) if line.estimate else None
         late = line.late_word if line.ref_mode == REF_LATE else None
         late_cycle = line.ref_param - line.start if late is not None else None
         return [paced_offset(s, late, late_cycle) for s in range(len(line.reference))]
+
+    # Estimate the port cycles of a frame store that sends one word a cycle whenever refL_ready allows. Ready
+    # holds the words after the first of a line until the RF line before it has started. Read stalls and the
+    # exact cycle in which ready rises are left out, so every window's reach and every word that needs its
+    # lead must keep ESTIMATE_MARGIN cycles from its deadline.
+    def estimate(self, line):
+        lane = next(lines for lines in self.lanes if any(other is line for other in lines))
+        if self.dsp_resets or any(other.ref_mode != REF_FREE for other in lane):
+            raise ValueError(f"{self.name}: no arrival estimate for a lane with resets or paced references")
+
+        # Send the lane's reference lines in order
+        bases = [0]
+        for other in lane:
+            bases.append(bases[-1] + len(other.reference))
+        cycle = FIRST_ACCEPT - 1
+        for number, other in enumerate(lane):
+            arrival = []
+            for s in range(len(other.reference)):
+                cycle = max(cycle + 1, other.ref_param)
+                if number > 0 and s > 0:
+                    cycle = max(cycle, lane[number - 1].start + READY_DELAY)
+                arrival.append(cycle - other.start)
+
+                # Stay clear of the ring limit, behind the oldest line that may still have a window pending
+                oldest = next((n for n in range(number + 1) if lane[n].last_cycle() + D >= cycle), number)
+                if bases[number] + s - bases[oldest] > 512 - 64:
+                    raise ValueError(f"{self.name}: the ring limit can hold back word {s} of a line at {other.start}")
+            if other is line:
+                break
+
+        # Keep every outcome clear of its deadlines
+        for alternative in line.alternatives:
+            if alternative is None:
+                continue
+            config = self.configs[alternative]
+            for k in range(config.windows):
+                if 32 * k + 63 >= line.count:
+                    break
+                deadline = model.RF_INTERVAL * (32 * k + 63) + 32
+                if abs(arrival[model.reach(config, k, self.revision)] - deadline) < ESTIMATE_MARGIN:
+                    raise ValueError(f"{self.name}: window {k} of the line at {line.start} is too close to its"
+                                     " deadline")
+            if line.lead and any(arrival[s] > model.lead_deadline(config, s) - ESTIMATE_MARGIN
+                                 for s in range(len(arrival))):
+                raise ValueError(f"{self.name}: the line at {line.start} misses its lead")
+        return arrival
 
     # Model runs
 
@@ -540,10 +589,51 @@ def broken_lead():
     return case
 
 
+def far_behind():
+    case = Case("far_behind", 38)
+    config = standard(3)
+    index = case.config(config)
+    ready = case.setup(60, index)
+    period = 3 * config.rf_samples + 7
+    line_count = 16
+
+    # Lead two lines, then hold the reference until five or six more RF lines have started. The line at
+    # which it resumes follows a pause, so that no pass of an older line stalls the catch-up.
+    plans = [
+        # lines behind, cycles after that line's start
+        (5, 10),
+        (6, 2),
+    ]
+    for lane, (behind, delay) in enumerate(plans):
+        resume = 1 + behind
+        starts = [ready + 120 + 17 * lane + period * n + (700 if n >= resume else 0) for n in range(line_count)]
+        for number, start in enumerate(starts):
+            current, reference = echo(case, config, lambda z, s=1 - 2 * lane: s * (0.7 + 0.1 * np.sin(z / 6.0)))
+            case.line(lane, start, current, reference, [index],
+                      ref_param=ready if number < 2 else starts[resume] + delay,
+                      lead=number < 2 or number > resume, estimate=True)
+
+    # Every window must underrun until the reference has caught up, and one of them on a stored seed
+    for lane, (behind, delay) in enumerate(plans):
+        resume = 1 + behind
+        outputs = case.simulate(lane)
+        for number, line in enumerate(outputs):
+            flags = [r.underrun for r in line[0].results]
+            if flags != [2 <= number < resume] * len(flags):
+                raise ValueError(f"far_behind: lane {lane} line {number} does not underrun as planned")
+        if not any(r.underrun and r.seed != 0 for line in outputs for r in line[0].results):
+            raise ValueError(f"far_behind: lane {lane} has no underrun on a stored seed")
+    last = max(line.last_cycle() for lane in case.lanes for line in lane)
+    done = case.apply(last + D + 100)
+    case.status(done, STATUS_RATE | STATUS_UNDERRUN | STATUS_REF, STATUS_UNDERRUN)
+    return case
+
+
 EXTRA_BUILDERS = {
     "adjacent": adjacent,
     "boundary": boundary,
     "broken_lead": broken_lead,
+    "far_behind": far_behind,
 }
 
 

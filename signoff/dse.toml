@@ -20,14 +20,16 @@ reason = "the result spare bit is reserved for revision B's realignment flag and
 
 # Further cases of revision A, outside the bench's locked set: whole lines
 # that start one to three cycles after the last sample of the line before,
-# a first pass exactly at the alias threshold, and a whole line after a
-# broken one (model/gen_cases.py --extra, vectors in tests/extra). The bench
-# reads a case's folder under tests/cases, hence the relative name.
-# Revision B's bench runs adjacent and boundary from its own tests/cases.
+# a first pass exactly at the alias threshold, a whole line after a broken
+# one, and a reference five or six lines behind the RF (model/gen_cases.py
+# --extra, vectors in tests/extra). The bench reads a case's folder under
+# tests/cases, hence the relative name. Revision B's bench runs adjacent and
+# boundary from its own tests/cases.
 [[extra_bench]]
 top = "dse_tb"
 files = ["tb/ahb_master.sv", "tb/bench_control.sv", "tb/rf_driver.sv", "tb/reference_driver.sv",
          "tb/output_checker.sv", "tb/dse_tb.sv"]
 timescale = "1ns/1ps"
 defines = ["FUNCTIONAL"]
-plusargs = ["+test=../extra/adjacent", "+test=../extra/boundary", "+test=../extra/broken_lead"]
+plusargs = ["+test=../extra/adjacent", "+test=../extra/boundary", "+test=../extra/broken_lead",
+            "+test=../extra/far_behind"]
