@@ -629,11 +629,43 @@ def far_behind():
     return case
 
 
+def short_reference():
+    case = Case("short_reference", 39)
+    first = standard(105)
+    second = standard(106)
+    a = case.config(first)
+    b = case.config(second)
+    ready = case.setup(60, a)
+    profile = lambda z: 0.4 + 0.5 * np.sin(z / 30.0)
+
+    # Send a short reference line, apply another W during its RF line, and follow it with the next line,
+    # right after it or after a pause
+    plans = [
+        # missing words, cycles from the last RF sample to the next line
+        (46, 25),
+        (50, 7584),
+    ]
+    starts = [ready + 120, ready + 120 + 13]
+    last = 0
+    for lane, (missing, gap) in enumerate(plans):
+        current, reference = echo(case, first, profile)
+        short = case.line(lane, starts[lane], current, reference[:first.samples - missing], [a], ref_param=ready,
+                          lead=False, checked=False)
+        current, reference = echo(case, second, profile)
+        line = case.line(lane, short.last_cycle() + gap, current, reference, [b], ref_param=ready)
+        last = max(last, line.last_cycle())
+    case.setup(starts[1] + 600, b)
+    done = case.apply(last + D + 100)
+    case.status(done, STATUS_RATE | STATUS_REF, STATUS_REF)
+    return case
+
+
 EXTRA_BUILDERS = {
     "adjacent": adjacent,
     "boundary": boundary,
     "broken_lead": broken_lead,
     "far_behind": far_behind,
+    "short_reference": short_reference,
 }
 
 
