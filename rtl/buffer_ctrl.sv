@@ -55,6 +55,7 @@ module buffer_ctrl #(
     localparam int REACH = 15 + OFFSET_LIMIT;
     localparam int RING_MARGIN = 509;
     localparam int CHECK_DELAY = 33;
+    localparam logic signed [15:0] BEHIND_LIMIT = 16'sh7FFF;
 
     // Read sequencer
     logic       read_busy;
@@ -118,13 +119,17 @@ module buffer_ctrl #(
     logic        ring_room;
     logic [1:0]  pending_windows;
     logic        last_line_skipped;
-    logic [2:0]  next_pairing;
     logic        next_started;
     logic [11:0] next_base;
     logic        ring_idle;
 
     // Line pairing
-    logic [2:0]  rf_sequence;
+    logic        rf_start;
+    logic        ref_start;
+    logic signed [15:0] lines_behind;
+    logic        lines_far;
+    logic signed [4:0]  lines_near;
+    logic [1:0]  rf_sequence;
     logic [2:0]  ref_sequence;
     logic [2:0]  check_sequence;
     logic [3:0]       rf_processed;
@@ -134,23 +139,22 @@ module buffer_ctrl #(
     logic        ref_closed [4];
     logic        ref_line_open;
     logic [11:0] ref_open_count;
-    logic [2:0]  open_sequence;
     logic [1:0]  closing_sequence;
-    logic [2:0]  first_pairing;
-    logic [2:0]  open_pairing;
-    logic        first_paired;
-    logic        open_paired;
+    logic        first_started;
+    logic        open_started;
     logic        first_processed;
     logic        open_processed;
     logic [11:0] open_line_words;
     logic        first_write;
     logic        open_write;
     logic        word_write;
-    logic [2:0]  ahead;
-    logic [2:0]  check_pairing;
+    logic [2:0]  check_distance;
+    logic signed [5:0]  check_behind;
+    logic        check_recent;
     logic [11:0] check_line_words;
     logic        check_now;
     logic        lines_room;
+    logic        lines_behind_clk;
 
     // Window hand-over
     logic [7:0]  window_index;
@@ -158,7 +162,9 @@ module buffer_ctrl #(
     logic [5:0]  hold_timer;
     logic        hold_checked;
     logic        hold_underrun;
-    logic [2:0]  hold_sequence;
+    logic [1:0]  hold_sequence;
+    logic signed [6:0]  hold_lines;
+    logic signed [6:0]  hold_lines_start;
     logic [7:0]  hold_index;
     logic [11:0] hold_reach;
     logic [11:0] hold_cur_target;
@@ -167,8 +173,8 @@ module buffer_ctrl #(
     logic [11:0] hold_reach_address;
     logic [10:0] window_start;
     logic [11:0] window_reach;
-    logic [2:0]  hold_pairing;
     logic        hold_started;
+    logic        hold_lost;
     logic [11:0] hold_line_base;
     logic [11:0] reach_address;
     logic [11:0] accepted_margin;
@@ -473,20 +479,19 @@ module buffer_ctrl #(
     // belongs to the line it opens and any other word to the open line. Both
     // cases are decided side by side from registers, and the first flag only
     // selects, because it comes with the word and drives the queue enables.
-    assign open_sequence = ref_sequence - 3'd1;
     assign closing_sequence = ref_sequence[1:0] - 2'd1;
-    assign first_pairing = rf_sequence - ref_sequence;
-    assign open_pairing = rf_sequence - open_sequence;
-    assign first_paired = first_pairing != 3'd0 && first_pairing <= 3'd4;
-    assign open_paired = open_pairing != 3'd0 && open_pairing <= 3'd4;
+    assign first_started = lines_near > 5'sd0;
+    assign open_started = lines_near >= 5'sd0;
     assign first_processed = rf_processed[ref_sequence[1:0]];
-    assign open_processed = rf_processed[open_sequence[1:0]];
-    assign open_line_words = {1'b0, rf_windows_m1[open_sequence[1:0]], 3'd0} + 12'd16;
+    assign open_processed = rf_processed[closing_sequence];
+    assign open_line_words = {1'b0, rf_windows_m1[closing_sequence], 3'd0} + 12'd16;
 
-    // Write a first word whenever its line is processed or not yet paired,
-    // since index 0 is always inside the line
-    assign first_write = !first_paired || first_processed;
-    assign open_write = ref_line_open && (!open_paired || (open_processed && ref_open_count < open_line_words));
+    // Write a first word whenever its line is processed or not yet started,
+    // since index 0 is always inside the line. The words of a line whose RF
+    // line has left the line table are dropped.
+    assign first_write = !first_started || (lines_near <= 5'sd4 && first_processed);
+    assign open_write = ref_line_open && (!open_started
+                                          || (lines_near <= 5'sd3 && open_processed && ref_open_count < open_line_words));
     assign word_write = ref_in_first ? first_write : open_write;
     assign ref_push = ref_in_valid && word_write;
 
@@ -558,18 +563,44 @@ module buffer_ctrl #(
     // Pair RF lines with reference lines by count
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rf_sequence <= 3'd0;
-        end else if (line_start || line_skip) begin
-            rf_sequence <= rf_sequence + 3'd1;
+            rf_sequence <= 2'd0;
+        end else if (rf_start) begin
+            rf_sequence <= rf_sequence + 2'd1;
         end
     end
+
+    // Count the RF lines that the reference has not reached. At its limit the
+    // count stays until reset, so a lag too long to count leaves every later
+    // line unpaired, and its windows underrun, rather than mispaired.
+    assign rf_start = line_start || line_skip;
+    assign ref_start = ref_in_valid && ref_in_first;
+
+    clock_gate u_lines_behind_gate (
+        .clk      (clk),
+        .enable   (rf_start != ref_start || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(lines_behind_clk)
+    );
+
+    always_ff @(posedge lines_behind_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lines_behind <= 16'sd0;
+        end else if (lines_behind != BEHIND_LIMIT) begin
+            lines_behind <= lines_behind + {{15{!rf_start}}, 1'b1};
+        end
+    end
+
+    // Keep a short copy of the count for the compares. Every decision below
+    // turns within a few lines of zero, and 8 stands for any longer lag.
+    assign lines_far = !lines_behind[15] && |lines_behind[14:3];
+    assign lines_near = lines_far ? 5'sd8 : lines_behind[4:0];
 
     for (genvar w = 0; w < 4; w++) begin : g_rf_line_entry
         logic rf_line_clk;
 
         clock_gate u_rf_line_gate (
             .clk      (clk),
-            .enable   ((line_start || line_skip) && rf_sequence[1:0] == 2'(w)),
+            .enable   (rf_start && rf_sequence == 2'(w)),
             .test_mode(test_mode),
             .gated_clk(rf_line_clk)
         );
@@ -580,18 +611,20 @@ module buffer_ctrl #(
         end
     end
 
-    // Check each reference line length once it is closed and paired
-    assign check_pairing = rf_sequence - check_sequence;
+    // Check each reference line length once it is closed and its RF line has
+    // started. A line whose RF line has left the line table is passed over.
+    assign check_distance = ref_sequence - check_sequence;
+    assign check_behind = lines_near + $signed({3'd0, check_distance});
+    assign check_recent = check_behind <= 6'sd4;
     assign check_line_words = {1'b0, rf_windows_m1[check_sequence[1:0]], 3'd0} + 12'd16;
-    assign check_now = ref_closed[check_sequence[1:0]] && check_pairing != 3'd0 && check_pairing <= 3'd4
-                       && ref_sequence != check_sequence;
+    assign check_now = ref_closed[check_sequence[1:0]] && check_distance != 3'd0 && check_behind > 6'sd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             check_sequence <= 3'd0;
             ref_error <= 1'b0;
         end else begin
-            ref_error <= check_now && rf_processed[check_sequence[1:0]]
+            ref_error <= check_now && check_recent && rf_processed[check_sequence[1:0]]
                          && ref_count[check_sequence[1:0]] != check_line_words;
             if (check_now) begin
                 check_sequence <= check_sequence + 3'd1;
@@ -672,8 +705,7 @@ module buffer_ctrl #(
     // Drop ready early enough for the three words it can no longer stop
     assign ring_used = ref_next - ring_protect;
     assign ring_room = $signed(ring_used) <= $signed(12'(RING_MARGIN));
-    assign ahead = ref_sequence - rf_sequence + {2'd0, ref_in_valid && ref_in_first};
-    assign lines_room = ahead == 3'd0 || ahead == 3'd1 || ahead[2];
+    assign lines_room = lines_near >= (ref_start ? 5'sd0 : -5'sd1);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -707,9 +739,8 @@ module buffer_ctrl #(
     end
 
     // Find the base of the next RF line's reference
-    assign next_pairing = ref_sequence - rf_sequence;
-    assign next_started = next_pairing != 3'd0 && next_pairing <= 3'd4;
-    assign next_base = next_started ? ref_base[rf_sequence[1:0]] : ref_next;
+    assign next_started = lines_behind[15];
+    assign next_base = next_started ? ref_base[rf_sequence] : ref_next;
 
     // The tracker never releases the words of a skipped line. While no
     // window is pending and the newest RF line was skipped, every word
@@ -757,9 +788,18 @@ module buffer_ctrl #(
     assign window_far = {1'b0, window_start} + 12'(REACH);
     assign window_last = {1'b0, line_windows_m1, 3'd0} + 12'd15;
     assign window_reach = window_far < window_last ? window_far : window_last;
-    assign hold_pairing = ref_sequence - hold_sequence;
-    assign hold_started = hold_pairing != 3'd0 && hold_pairing <= 3'd4;
-    assign hold_line_base = hold_started ? ref_base[hold_sequence[1:0]] : ref_next;
+
+    // Count the reference lines started from the held window's line on. The
+    // line table holds the bases of the last four, and 5 means lost. The count
+    // starts at -64 for a longer lag, which no run of line starts can make up
+    // before the window is handed over.
+    assign hold_lines_start = (!lines_behind[15] && |lines_behind[14:6] ? -7'sd64 : 7'sd1 - lines_behind[6:0])
+                              + $signed({6'd0, ref_start});
+    assign hold_lost = hold_lines >= 7'sd5;
+    assign hold_started = hold_lines >= 7'sd1 && !hold_lost;
+    assign hold_line_base = hold_started ? ref_base[hold_sequence] : ref_next;
+
+    // Measure the reach against the accepted and the written words
     assign reach_address = hold_line_base + hold_reach;
     assign accepted_margin = ref_next - reach_address;
     assign written_margin = ref_written - hold_reach_address;
@@ -786,11 +826,17 @@ module buffer_ctrl #(
             hold_timer <= 6'd0;
             hold_checked <= 1'b0;
             hold_underrun <= 1'b0;
+            hold_lines <= 7'sd0;
             underrun <= 1'b0;
             window_ready <= 1'b0;
         end else begin
             underrun <= 1'b0;
             window_ready <= hold_done;
+            if (window_close) begin
+                hold_lines <= hold_lines_start;
+            end else if (hold_busy && ref_start && !hold_lost) begin
+                hold_lines <= hold_lines + 7'sd1;
+            end
             if (window_close) begin
                 hold_busy <= 1'b1;
                 hold_timer <= 6'd1;
@@ -823,7 +869,7 @@ module buffer_ctrl #(
     );
 
     always_ff @(posedge hold_window_clk) begin
-        hold_sequence <= rf_sequence - 3'd1;
+        hold_sequence <= rf_sequence - 2'd1;
         hold_index <= window_index;
         hold_reach <= window_reach;
         hold_cur_target <= cur_line_base + {1'b0, window_start} + 12'd16;
