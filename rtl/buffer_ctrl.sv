@@ -13,6 +13,7 @@ module buffer_ctrl #(
     input  logic        bb_first,
     input  logic        line_start,
     input  logic        line_skip,
+    input  logic        line_end,
     input  logic [7:0]  line_windows_m1,
     input  logic        window_close,
 
@@ -118,7 +119,7 @@ module buffer_ctrl #(
     logic [11:0] ring_used;
     logic        ring_room;
     logic [1:0]  pending_windows;
-    logic        last_line_skipped;
+    logic        line_finished;
     logic        next_started;
     logic [11:0] next_base;
     logic        ring_idle;
@@ -142,9 +143,12 @@ module buffer_ctrl #(
     logic [1:0]  closing_sequence;
     logic        first_started;
     logic        open_started;
+    logic        first_needed;
+    logic        open_needed;
     logic        first_processed;
     logic        open_processed;
     logic [11:0] open_line_words;
+    logic        hold_waiting;
     logic        first_write;
     logic        open_write;
     logic        word_write;
@@ -486,12 +490,19 @@ module buffer_ctrl #(
     assign open_processed = rf_processed[closing_sequence];
     assign open_line_words = {1'b0, rf_windows_m1[closing_sequence], 3'd0} + 12'd16;
 
-    // Write a first word whenever its line is processed or not yet started,
-    // since index 0 is always inside the line. The words of a line whose RF
-    // line has left the line table are dropped.
-    assign first_write = !first_started || (lines_near <= 5'sd4 && first_processed);
-    assign open_write = ref_line_open && (!open_started
-                                          || (lines_near <= 5'sd3 && open_processed && ref_open_count < open_line_words));
+    // Write the words of a line that has not started, and of a started line
+    // only while a window can still reach them: the line is the newest,
+    // processed and still running, or it is the line of a closed window that
+    // waits for its check and the word lies within that window's reach. Any
+    // other word is dropped, so a reference that is behind passes at one word
+    // a cycle. A first word is always inside its line.
+    assign hold_waiting = hold_busy && !hold_checked;
+    assign first_needed = (first_processed && lines_near == 5'sd1 && !line_finished)
+                          || (hold_waiting && hold_lines == 7'sd0);
+    assign open_needed = (open_processed && ref_open_count < open_line_words && lines_near == 5'sd0 && !line_finished)
+                         || (hold_waiting && hold_lines == 7'sd1 && ref_open_count <= hold_reach);
+    assign first_write = !first_started || first_needed;
+    assign open_write = ref_line_open && (!open_started || open_needed);
     assign word_write = ref_in_first ? first_write : open_write;
     assign ref_push = ref_in_valid && word_write;
 
@@ -727,14 +738,14 @@ module buffer_ctrl #(
         end
     end
 
-    // Note whether the newest RF line was skipped
+    // Note whether the newest RF line has ended, broken off or been skipped
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            last_line_skipped <= 1'b0;
-        end else if (line_skip) begin
-            last_line_skipped <= 1'b1;
+            line_finished <= 1'b0;
         end else if (line_start) begin
-            last_line_skipped <= 1'b0;
+            line_finished <= 1'b0;
+        end else if (line_end || line_skip) begin
+            line_finished <= 1'b1;
         end
     end
 
@@ -742,10 +753,9 @@ module buffer_ctrl #(
     assign next_started = lines_behind[15];
     assign next_base = next_started ? ref_base[rf_sequence] : ref_next;
 
-    // The tracker never releases the words of a skipped line. While no
-    // window is pending and the newest RF line was skipped, every word
-    // behind the next line's base belongs to a finished or discarded line.
-    assign ring_idle = last_line_skipped && pending_windows == 2'd0;
+    // While no window is pending and the newest RF line has finished, no
+    // window can reach a word behind the next line's base.
+    assign ring_idle = line_finished && pending_windows == 2'd0;
 
     // Move the protection with each release, or to the next base when idle
     clock_gate u_ring_protect_gate (
