@@ -178,8 +178,13 @@ module buffer_ctrl #(
     logic [10:0] window_start;
     logic [11:0] window_reach;
     logic        hold_started;
+    logic        hold_next_started;
     logic        hold_lost;
+    logic [11:0] hold_table_base;
     logic [11:0] hold_line_base;
+    logic [11:0] release_limit;
+    logic [11:0] release_candidate;
+    logic [11:0] release_excess;
     logic [11:0] reach_address;
     logic [11:0] accepted_margin;
     logic [11:0] written_margin;
@@ -802,12 +807,15 @@ module buffer_ctrl #(
     // Count the reference lines started from the held window's line on. The
     // line table holds the bases of the last four, and 5 means lost. The count
     // starts at -64 for a longer lag, which no run of line starts can make up
-    // before the window is handed over.
+    // before the window is handed over. One read of the table serves both
+    // bases, the held line's until the check and the next line's after it.
     assign hold_lines_start = (!lines_behind[15] && |lines_behind[14:6] ? -7'sd64 : 7'sd1 - lines_behind[6:0])
                               + $signed({6'd0, ref_start});
     assign hold_lost = hold_lines >= 7'sd5;
     assign hold_started = hold_lines >= 7'sd1 && !hold_lost;
-    assign hold_line_base = hold_started ? ref_base[hold_sequence] : ref_next;
+    assign hold_next_started = hold_lines >= 7'sd2;
+    assign hold_table_base = ref_base[hold_sequence + 2'(hold_checked)];
+    assign hold_line_base = hold_started ? hold_table_base : ref_next;
 
     // Measure the reach against the accepted and the written words
     assign reach_address = hold_line_base + hold_reach;
@@ -891,6 +899,14 @@ module buffer_ctrl #(
         hold_reach_address <= reach_address;
     end
 
+    // Release the ring up to the window after this one, but never past the
+    // next reference line's base, which a short line would put below it, nor
+    // past the newest word while that line has not started. A window whose
+    // line has left the line table keeps the present limit.
+    assign release_candidate = release_start[12] ? hold_base : hold_base + release_start[11:0];
+    assign release_limit = hold_next_started ? hold_table_base : ref_next;
+    assign release_excess = release_candidate - release_limit;
+
     // Hand the window to the tracker. The gate opens for the whole checked
     // part of the hold, because hold_done itself comes out of two 12-bit
     // compares and would be late for the gate's latch.
@@ -906,7 +922,13 @@ module buffer_ctrl #(
             window_underrun <= hold_underrun;
             window_cur_start <= hold_cur_start;
             window_ref_start <= hold_base[8:0] + {hold_index[5:0], 3'd0};
-            window_release <= release_start[12] ? hold_base : hold_base + release_start[11:0];
+            if (hold_lost) begin
+                window_release <= ring_protect;
+            end else if ($signed(release_excess) > 0) begin
+                window_release <= release_limit;
+            end else begin
+                window_release <= release_candidate;
+            end
         end
     end
 
