@@ -94,7 +94,7 @@ RF front end           2      71      52     accepted sample (33%), line setting
 NCO mixer              6      122     59     sample (33%), line start
 Decimator              4      384     629    coefficients (once a line), held input (33%), output (8%)
 Center-frequency est.  15     529     218    baseband sample (8%), accumulations (33%), window (1%), CORDIC and divider (16%)
-Buffer controller      35     818     97     pass reads (11 to 19%), queue words (2 to 8%), window hold (1 to 37%)
+Buffer controller      36     840     96     pass reads (11 to 19%), queue words (2 to 8%), window hold (1 to 37%), line count (under 1%)
 Seed store             4      50      11     seed write and read (1 to 2%)
 Tracker lane           10     506     51     window pop and report (1%), pass start (3%), queue words (under 1%)
 Tracker, shared        9      307     1,352  phase steps of the pass (6 to 31%); the correlator is not gated
@@ -525,20 +525,30 @@ limit: ready also falls two words before the ring would overwrite a sample
 that a pending window can still reach (its clipped start minus 32). refL_ready
 is low during reset.
 
-The ring limit moves only when the tracker finishes a window. It then stands
-at the clipped start minus 32 of the window after it, which for the last
-window of a line still lies in that line. While the RF pauses between lines,
-the limit therefore stays in the previous line, so the reference of the next
+The ring limit moves when the tracker finishes a window. It then stands at
+the clipped start minus 32 of the window after it, but never beyond the first
+sample of the next reference line, nor beyond the ring's write position. A
+short reference line therefore cannot expose the first samples of the line
+after it. Once the newest RF line of the lane has ended, broken off or gone
+unprocessed and no window is pending, the limit moves to the first sample of
+the next line's reference, or follows the write position while that line has
+not started. While the RF pauses between lines, the reference of the next
 line fills the ring up to the limit but never overwrites its own first
-samples, however long the pause. When the newest RF line of the lane is not
-processed and no window is pending, the limit moves to the first sample of
-the next line's reference.
+samples, however long the pause.
+
+Reference words that no window can still reach are accepted and discarded at
+one word a cycle. These are the words of a line whose RF line is not
+processed, and the words of a processed line that arrive after its RF line has
+ended or broken off. The words within the reach of a window of that line that
+waits for its underrun check are kept.
 
 refL_ready also keeps the reference at most one line ahead of the RF. The
 reference line of the next RF line can be sent before that line starts, and
 ready falls as soon as the first word of the line after it arrives, until the
-next RF line starts. The integration notes rely on both limits when they ask
-the frame store to send as far ahead as refL_ready allows.
+next RF line starts. A reference that has fallen behind the RF is not held
+back and catches up at one word a cycle. The integration notes rely on both
+limits when they ask the frame store to send as far ahead as refL_ready
+allows.
 
 A_DLY is tied to 1, the BIST inputs are tied inactive, and the bit masks are
 tied to write whole words.
@@ -547,13 +557,16 @@ Line pairing
 ------------
 
 Lines are paired by count. The k-th reference line since rst_dsp_n belongs to
-the k-th RF line. A reference line starts with the word that carries
-refL_first and contains N words, where N is that of the paired RF line. A line
-that the lane does not process still consumes its reference line, which is
-accepted and discarded, so the pairing never slips. A reference line whose
-length is not N sets the lane's sticky REF_ERROR flag, and the results of that
-line are then not defined. After rst_dsp_n the beamformer and the frame store
-must restart at a line start.
+the k-th RF line. If the reference falls 32,767 lines behind the RF, the lane
+stops pairing, and every later window of the lane underruns until rst_dsp_n. A
+reference line starts with the word that carries refL_first and contains N
+words, where N is that of the paired RF line. A line that the lane does not
+process still consumes its reference line, which is accepted and discarded, so
+the pairing never slips. A reference line whose length is not N sets the
+lane's sticky REF_ERROR flag, and the results of that line are then not
+defined. The length is checked only if at most three later RF lines have
+started when the reference line ends. After rst_dsp_n the beamformer and the
+frame store must restart at a line start.
 
 Configuration and status
 ------------------------
