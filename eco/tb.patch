@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-26 01:07:41.431980395 +0000
-+++ b/model/gen_cases.py	2026-12-26 01:07:41.434327049 +0000
+--- a/model/gen_cases.py	2026-12-26 14:41:16.986798909 +0000
++++ b/model/gen_cases.py	2026-12-26 14:41:17.290756833 +0000
 @@ -11,7 +11,7 @@
  import numpy as np
  
@@ -10,7 +10,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  ROOT = Path(__file__).resolve().parent.parent
  CASES = ROOT / "tests" / "cases"
-@@ -229,7 +229,8 @@
+@@ -278,7 +278,8 @@
  
      # Model runs
  
@@ -20,7 +20,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          states = {LaneModel(revision, **faults).state(): LaneModel(revision, **faults)}
          resets = sorted(self.dsp_resets)
          for number, line in enumerate(self.lanes[lane_number]):
-@@ -300,8 +301,9 @@
+@@ -349,8 +350,9 @@
              shutil.rmtree(folder)
          folder.mkdir(parents=True)
  
@@ -31,7 +31,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          write_records(folder / "summary.hex", summary, len(summary))
  
          words = []
-@@ -515,6 +517,205 @@
+@@ -669,6 +671,208 @@
  }
  
  
@@ -231,13 +231,16 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    "alias": alias,
 +    "adjacent": adjacent,
 +    "boundary": boundary,
++    "broken_lead": broken_lead,
++    "far_behind": far_behind,
++    "short_reference": short_reference,
 +}
 +
 +
  # Cases
  
  def workload():
-@@ -791,6 +992,10 @@
+@@ -945,6 +1149,10 @@
          current, reference = echo(case, config, profile, extra=160)
          case.line(lane, ready + 120 + 29 * lane, current, reference, [index], ref_param=ready)
  
@@ -248,7 +251,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      # Some window must realign onto offset 32 while the ring already holds the word 512 above its reach
      for lane in (0, 1):
          results = case.simulate(lane)[-1][0].results
-@@ -1046,8 +1251,8 @@
+@@ -1205,8 +1413,8 @@
      changed = case.simulate(0)
      line.alternatives = saved
      case.simulate(0)
@@ -259,7 +262,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return a != b
  
  
-@@ -1273,15 +1478,21 @@
+@@ -1432,15 +1640,21 @@
      parser = argparse.ArgumentParser(description="Generate the bench cases into tests/cases")
      parser.add_argument("names", nargs="*", help="cases to generate, all by default")
      parser.add_argument("--extra", action="store_true", help="generate the further cases into tests/extra")
@@ -285,8 +288,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          print(f"case {name}: building", flush=True)
          case = builders[name]()
 diff -ruN a/tb/bench_control.sv b/tb/bench_control.sv
---- a/tb/bench_control.sv	2026-12-26 01:07:41.436574618 +0000
-+++ b/tb/bench_control.sv	2026-12-26 01:07:41.438803572 +0000
+--- a/tb/bench_control.sv	2026-12-26 14:41:17.017811237 +0000
++++ b/tb/bench_control.sv	2026-12-26 14:41:17.020785174 +0000
 @@ -84,7 +84,8 @@
          idle = 1'b0;
          bus_ready = 1'b0;
@@ -298,8 +301,8 @@ diff -ruN a/tb/bench_control.sv b/tb/bench_control.sv
          $readmemh({folder, "/configs.hex"}, configs);
          $readmemh({folder, "/events.hex"}, events);
 diff -ruN a/tb/dse_tb.sv b/tb/dse_tb.sv
---- a/tb/dse_tb.sv	2026-12-26 01:07:41.440974477 +0000
-+++ b/tb/dse_tb.sv	2026-12-26 01:07:41.443182452 +0000
+--- a/tb/dse_tb.sv	2026-12-26 14:41:17.033078294 +0000
++++ b/tb/dse_tb.sv	2026-12-26 14:41:17.036511881 +0000
 @@ -241,6 +241,7 @@
  
      logic [31:0] summary [0:7];
@@ -333,8 +336,8 @@ diff -ruN a/tb/dse_tb.sv b/tb/dse_tb.sv
              $finish;
          end
 diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
---- a/tb/output_checker.sv	2026-12-26 01:07:41.445443827 +0000
-+++ b/tb/output_checker.sv	2026-12-26 01:07:41.447643887 +0000
+--- a/tb/output_checker.sv	2026-12-26 14:41:17.047193544 +0000
++++ b/tb/output_checker.sv	2026-12-26 14:41:17.050014375 +0000
 @@ -53,6 +53,7 @@
      int last_window;
      int last_cycle;
@@ -394,8 +397,8 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
      end
  
 diff -ruN a/tb/reference_driver.sv b/tb/reference_driver.sv
---- a/tb/reference_driver.sv	2026-12-26 01:07:41.449784205 +0000
-+++ b/tb/reference_driver.sv	2026-12-26 01:07:41.451953798 +0000
+--- a/tb/reference_driver.sv	2026-12-26 14:41:17.060675820 +0000
++++ b/tb/reference_driver.sv	2026-12-26 14:41:17.063333826 +0000
 @@ -21,6 +21,8 @@
      localparam int FREE = 0;
      localparam int PACED = 1;
@@ -466,8 +469,8 @@ diff -ruN a/tb/reference_driver.sv b/tb/reference_driver.sv
      end
  
 diff -ruN a/tb/rf_driver.sv b/tb/rf_driver.sv
---- a/tb/rf_driver.sv	2026-12-26 01:07:41.454157364 +0000
-+++ b/tb/rf_driver.sv	2026-12-26 01:07:41.456303103 +0000
+--- a/tb/rf_driver.sv	2026-12-26 14:41:17.074438682 +0000
++++ b/tb/rf_driver.sv	2026-12-26 14:41:17.076744337 +0000
 @@ -50,7 +50,8 @@
          reset_cycle = -1;
          in_reset = 1'b1;
@@ -479,75 +482,181 @@ diff -ruN a/tb/rf_driver.sv b/tb/rf_driver.sv
          $readmemh({folder, $sformatf("/lane%0d_lines.hex", LANE)}, lines);
          $readmemh({folder, $sformatf("/lane%0d_rf.hex", LANE)}, samples);
 diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
---- a/tb/run_bench.sh	2026-12-26 01:07:41.458598040 +0000
-+++ b/tb/run_bench.sh	2026-12-26 01:07:41.460843155 +0000
+--- a/tb/run_bench.sh	2026-12-26 14:41:17.086402215 +0000
++++ b/tb/run_bench.sh	2026-12-26 14:41:17.291163564 +0000
 @@ -8,7 +8,8 @@
  rtl=${RTL_DIR:-rtl}
  sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
  cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 -tests=(workload lines pairing clipping reference apply settings resets ahb phases review disabled)
-+tests=(realign subsample clamp alias adjacent boundary workload lines pairing clipping reference apply settings resets
-+    ahb phases review disabled)
++tests=(realign subsample clamp alias adjacent boundary broken_lead far_behind short_reference workload lines pairing
++    clipping reference apply settings resets ahb phases review disabled)
  if [ $# -gt 0 ]; then
      tests=("$@")
  fi
 diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst	2026-12-26 01:07:41.462984625 +0000
-+++ b/tests/cases/README.rst	2026-12-26 01:07:41.465075891 +0000
-@@ -69,7 +69,8 @@
- ``summary.hex`` holds the line count of lane 0 and of lane 1, the event count,
- the configuration count, the last cycle of the run and flags. Flag bit 0 asks
- for the throughput figure, and bit 1 for the check that refL_ready is high in
--the first cycle after each rst_dsp_n.
-+the first cycle after each rst_dsp_n. Bit 2 is set in cases generated for
-+revision B, and the revision B testbench refuses a case without it.
+--- a/tests/cases/README.rst	2026-12-26 14:41:17.099016145 +0000
++++ b/tests/cases/README.rst	2026-12-26 14:41:29.556396737 +0000
+@@ -15,122 +15,52 @@
  
- ``configs.hex`` holds 32 words per configuration: ENABLE, NCO_FREQ,
- LINE_WINDOWS (W - 1), QUALITY_THRESHOLD, ALIAS_THRESHOLD, three unused words
-@@ -130,3 +131,55 @@
- 64-bit word per expected result: displacement in bits 15:0, strain in 31:16,
- quality in 39:32, spare in bit 40, first in bit 41 and the window's last RF
- sample index in 63:48.
-+
-+Revision B
-+----------
-+
-+Revision B's cases are generated into the revision B sources with the
-+tracker decision of revision B, together with every case above. The
-+``reference`` case then leaves out its check of a pass onto offset 32, which
-+revision B's clamp rules out::
-+
-+    python3 model/gen_cases.py --revision B
-+
-+Six cases exist only in revision B. Each checks its own content with the
-+model when it is generated, and fails if the content is missing.
-+
-+=========  ==================================================================
-+Case       Content
-+=========  ==================================================================
-+realign    shifts of 0.8 to 1.4 samples and a ramp to 3 samples at 1.25 MHz
-+           with ALIAS_THRESHOLD 0x3000 and QUALITY_THRESHOLD 0xF0, so that
-+           passes of low quality realign away from the alias limit and set
-+           resL_spare, and a silent window that realigns from its stored seed
-+           with Qd = 0
-+subsample  shifts below half a sample with QUALITY_THRESHOLD 0xFF, so that
-+           every window is of low quality with n = 0, takes one pass and
-+           leaves resL_spare at 0
-+clamp      a slow ramp to 16.8 samples at 5 MHz with QUALITY_THRESHOLD 0x20,
-+           positive on lane 0 and negative on lane 1, whose last windows are
-+           held at offset 16 by the clamp
-+alias      shifts of 0.6 to 1.05 samples at 5 MHz with QUALITY_THRESHOLD
-+           0xF0, then 0x80, so that every realignment is near the alias
-+           limit, with and without low quality, and resL_spare stays 0
-+adjacent   whole lines of 8 windows, each followed by the next rfL_first 1
-+           or 2 cycles after its last sample, so that the mixer still holds
-+           the last sample when the next line starts, and that sample
-+           reaches the last write-back word
-+boundary   one line of 8 windows on each lane whose first pass lies exactly
-+           at minus ALIAS_THRESHOLD, with bit 3 of the threshold clear, so
-+           that the first window realigns at the threshold and would not at
-+           one above it
-+=========  ==================================================================
+ Each folder is one bench run, selected with ``+test=NAME``.
+ 
+-=========  ==================================================================
+-Case       Content
+-=========  ==================================================================
+-workload   42 back-to-back lines of 48 windows on both lanes, one to three
+-           passes, RF levels from 10 to full scale, current frames attenuated
+-           against their reference down to 1/256, echoes at 4 and 8.5 MHz,
+-           a silent window
+-lines      back-to-back lines, long gaps, lines broken by late and early
+-           samples and by a mid-line ``rfL_first``
+-pairing    each reference line with its own shift, ENABLE low for four
+-           lines, rst_dsp_n in mid-line, ENABLE low for two lines of 64
+-           windows after a line of 64 windows
+-clipping   offsets of four samples at both line ends, short and long lines,
+-           the first line after reset
+-reference  reference words preloaded as far as refL_ready allows, sent at
+-           exactly the minimum lead, and one word at and after its deadline,
+-           then one line of 256 windows on each lane with the reference ring
+-           kept full, tracked from offset 0 onto offset 32 by a slow ramp, so
+-           that a second pass reads the lowest reference word that the ring
+-           still protects
+-apply      rst_dsp_n in each cycle from the CTRL write of an apply to the
+-           last one before it completes, each followed by a check that
+-           SHADOW_VALID reads 1 and by a line on each lane with the new
+-           settings, and in ten cycles after the completion, each followed
+-           by a dropped line; hresetn at every step of the apply handshake,
+-           then hresetn in the last cycle before the shadow move that the
+-           synchronizer misses, a line start in the one cycle that the moved
+-           shadow is valid, and another one cycle later that is dropped
+-settings   a threshold change with ENABLE cleared under a running line, an
+-           apply swept around a line start, a line length change while an
+-           older line is tracked, LINE_WINDOWS changed for eight lines in a
+-           row, stored seeds at a change of W and after silent windows
+-resets     each reset alone and both together at 8 cycles, transfers in the
+-           first cycle after each reset, an apply pending across rst_dsp_n,
+-           rst_dsp_n at each of a line's first 48 cycles and at every phase
+-           of its first results
+-phases     line starts swept over the 96 phases of the tracker frame
+-ahb        register test, then a broken line and its RATE_ERROR flag
+-review     a one-sample displacement at 5 MHz, seeds clipped at both line ends,
+-           windows with a single nonzero baseband sample
+-disabled   ENABLE low for 16 lines of 4 windows while the frame store leads by
+-           one line, more words than the ring holds, then two enabled lines
+-=========  ==================================================================
+-
+-File format
+------------
+-
+-All files are read with ``$readmemh``. The first line of each is a comment.
+-Records (summary, configurations, events and lines) take one line each, as
+-hexadecimal words separated by spaces. Data files hold one word per line.
+-Cycle numbers count rising edges of clk_dsp from the start of the
+-simulation. A value presented in cycle ``t`` is driven after the falling edge
+-in cycle ``t`` and taken at the next rising edge. rst_dsp_n is released in
+-cycle 16, so the first line can start in cycle 18.
+-
+-``summary.hex`` holds the line count of lane 0 and of lane 1, the event count,
+-the configuration count, the last cycle of the run and flags. Flag bit 0 asks
+-for the throughput figure, and bit 1 for the check that refL_ready is high in
+-the first cycle after each rst_dsp_n.
+-
+-``configs.hex`` holds 32 words per configuration: ENABLE, NCO_FREQ,
+-LINE_WINDOWS (W - 1), QUALITY_THRESHOLD, ALIAS_THRESHOLD, three unused words
+-and the 24 filter coefficients.
+-
+-``events.hex`` holds 4 words per event: the cycle, the kind and two arguments.
+-
+-====  ===========  ========================  ==================================
+-Kind  Event        First argument            Second argument
+-====  ===========  ========================  ==================================
+-1     configure    configuration index
+-2     apply        ENABLE                    bit 0: must complete, bit 1: check
+-                                             SHADOW_VALID afterwards
+-3     rst_dsp_n    length in clk_dsp cycles
+-4     hresetn      length in hclk cycles     1: probe the bus right after it
+-5     status       mask                      expected value under the mask
+-6     hresetn      length in hclk cycles
+-      timed to
+-      clk_dsp
+-====  ===========  ========================  ==================================
+-
+-A timed hresetn falls 1 ns after the falling edge of clk_dsp in its cycle, so
+-that it can hit one clk_dsp cycle of the apply handshake. Every hresetn is
+-released at a falling edge of hclk. The timed hresetn of the ``apply`` case was
+-placed on the clock phases of an apply in cycle 912. hclk and clk_dsp return
+-to the same phase every 1499 clk_dsp cycles (752 hclk cycles), so the
+-generator keeps that apply at cycle 912 plus a multiple of 1499 and stops with
+-an error otherwise.
+-
+-``laneL_lines.hex`` holds 24 words per line of lane L:
+-
+-======  ==================================================================
+-Word    Content
+-======  ==================================================================
+-0       cycle of RF sample 0
+-1       RF samples sent in the line
+-2       gap in cycles of an early sample after the last one (0 for none)
+-3       samples sent after the line ends, starting with the early one
+-4       index of the line's first sample in ``laneL_rf.hex``
+-5       index of its reference line in ``laneL_ref.hex``
+-6       reference words (N)
+-7       reference timing: 0 as soon as allowed, 1 at the minimum lead,
+-        2 at the minimum lead with one late word
+-8       first cycle for timing 0, cycle of the late word for timing 2
+-9       index of the late word
+-10      bit 0: junk samples with ``rfL_first`` in the two cycles before
+-        the start, bit 1: the line may be dropped, bit 2: no lead required
+-11      number of expected outcomes (0 to 2)
+-16-19   outcome 0: write-back index, word count, result index, result count
+-20-23   outcome 1, likewise
+-======  ==================================================================
+-
+-A line matches when its outputs equal one of its outcomes, or when it gives
+-no output and bit 1 of word 10 is set. Outcomes differ where an apply can
+-meet the line start.
+-
+-``laneL_wb.hex`` holds expected write-back words. ``laneL_res.hex`` holds one
+-64-bit word per expected result: displacement in bits 15:0, strain in 31:16,
+-quality in 39:32, spare in bit 40, first in bit 41 and the window's last RF
+-sample index in 63:48.
++===============  ============================================================
++Case             Content
++===============  ============================================================
++realign          shifts of 0.8 to 1.4 samples and a ramp to 3 samples at 1.25
++                 MHz with ALIAS_THRESHOLD 0x3000 and QUALITY_THRESHOLD 0xF0,
++                 so that passes of low quality realign away from the alias
++                 limit and set resL_spare, and a silent window that realigns
++                 from its stored seed with Qd = 0
++subsample        shifts below half a sample with QUALITY_THRESHOLD 0xFF, so
++                 that every window is of low quality with n = 0, takes one
++                 pass and leaves resL_spare at 0
++clamp            a slow ramp to 16.8 samples at 5 MHz with QUALITY_THRESHOLD
++                 0x20, positive on lane 0 and negative on lane 1, whose last
++                 windows are held at offset 16 by the clamp
++alias            shifts of 0.6 to 1.05 samples at 5 MHz with
++                 QUALITY_THRESHOLD 0xF0, then 0x80, so that every realignment
++                 is near the alias limit, with and without low quality, and
++                 resL_spare stays 0
++adjacent         whole lines of 8 windows, each followed by the next
++                 rfL_first 1 or 2 cycles after its last sample, so that the
++                 mixer still holds the last sample when the next line starts,
++                 and that sample reaches the last write-back word
++boundary         one line of 8 windows on each lane whose first pass lies
++                 exactly at minus ALIAS_THRESHOLD, with bit 3 of the
++                 threshold clear, so that the first window realigns at the
++                 threshold and would not at one above it
++broken_lead      a line of 256 windows broken early on each lane, a long
++                 pause and a whole line, with the reference sent as far ahead
++                 as refL_ready allows, so that the whole line must be led and
++                 exact
++far_behind       16 lines of 3 windows on each lane whose reference falls
++                 five or six lines behind the RF and then catches up, so that
++                 the windows without reference underrun and every later line
++                 is exact
++short_reference  a reference line 46 or 50 words short, followed by a line of
++                 another W whose results must all be exact
++===============  ============================================================
 +
 +The testbench reads the cases from the folder that ``+cases=FOLDER`` names,
 +or else from ``tests/cases``.

@@ -27,3 +27,16 @@ reason = "the ECO's new registers are added sinks on existing clock leaves that 
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 150
+
+# Further runs of revision B's bench, beyond the twelve that design.json may
+# list: the apply sweep with rst_dsp_n across the handshake, and the
+# reference ring after a broken line, far behind the RF and after a short
+# reference line, all generated for revision B into its own tests/cases
+[[extra_bench]]
+top = "dse_tb"
+files = ["build/revb/src/tb/ahb_master.sv", "build/revb/src/tb/bench_control.sv", "build/revb/src/tb/rf_driver.sv",
+         "build/revb/src/tb/reference_driver.sv", "build/revb/src/tb/output_checker.sv", "build/revb/src/tb/dse_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["FUNCTIONAL"]
+plusargs = ["+test=apply +cases=build/revb/src/tests/cases", "+test=broken_lead +cases=build/revb/src/tests/cases",
+            "+test=far_behind +cases=build/revb/src/tests/cases", "+test=short_reference +cases=build/revb/src/tests/cases"]
