@@ -45,12 +45,12 @@ First review
      - high
      - refL_valid held high through a read slot: with a registered ready, a two-entry queue loses two words, and the ring limit overwrites two reachable samples.
      - A reference queue of four entries. Ready falls when fewer than three are free, and two words before the ring limit.
-     - ``test=reference``: refL_valid high through every slot phase. Assertions in buffer_ctrl that no queue overflows.
+     - ``test=reference``: refL_valid high through every slot phase. Assertions in buffer_ctrl that no queue overflows. Further case ``short_reference``: a reference line 46 or 50 words short, then a line of another W, every result of which must be exact, with the ring assertions quiet.
    * - R6
      - high
      - A frame store in step with the RF has not delivered a window's reach when its passes run.
      - The frame store leads by at least 48 samples. A word counts when it is accepted by a fixed deadline after the window's last RF sample. The underrun rule covers the clipped reach.
-     - ``test=reference``: the minimum lead gives no underrun. A reference later than the deadline sets UNDERRUN and gives quality 0 at D.
+     - ``test=reference``: the minimum lead gives no underrun. A reference later than the deadline sets UNDERRUN and gives quality 0 at D. Further case ``far_behind``: a reference five or six lines behind the RF, whose windows all underrun with the flag until it has caught up, after which every line is exact and led.
    * - R7
      - high
      - rst_dsp_n during a pending apply, or hresetn during a capture, leaves the handshake stuck or loads a mix of old and new values.
@@ -170,8 +170,8 @@ the ECO runs.
    * - B9
      - high
      - W = 256 with a 5,000-cycle RF pause before line n + 1, and the frame store sending as refL_ready allows: the documents let samples 512 to 514 of line n + 1 overwrite its samples 0 to 2, and with W = 1 line 33 overwrite line 1. This applies to revision A as well.
-     - None in the RTL, which prevents it in both revisions. The ring limit moves only when a window finishes, so it stays in line n through the pause, and refL_ready keeps the reference at most one line ahead of the RF. The specification (Memories) and the integration notes now say so.
-     - ``test=lines``: pauses of 700 and 900 cycles between lines of 8 windows, with the reference sent as refL_ready allows. ``test=disabled``: 16 dropped lines with the frame store a line ahead. The ring assertions in buffer_ctrl run in every bench run. No bench run pauses the RF before a line longer than the ring.
+     - None in the RTL, which prevents it in both revisions. The ring limit never passes the first sample of the next reference line, so line n + 1 never overwrites its own first samples however long the pause, and refL_ready keeps the reference at most one line ahead of the RF. The specification (Memories) and the integration notes say so.
+     - ``test=lines``: pauses of 700 and 900 cycles between lines of 8 windows, with the reference sent as refL_ready allows. ``test=disabled``: 16 dropped lines with the frame store a line ahead. The ring assertions in buffer_ctrl run in every bench run. Further case ``broken_lead``: a line of 256 windows broken early, a pause of 20,000 or 6,000 cycles and a whole line of 256 windows, with the reference sent as refL_ready allows, whose every window must be exact and led.
    * - B10
      - medium
      - The schedule table summed to 27 and the changes in its paragraph to 31, not 32. A seven-cycle CORDIC seemed to leave out alpha(14) = 1. The one-term decision of revision B rested on a routed slack that was not stated.
