@@ -103,14 +103,12 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
 
 ## Open items and known weaknesses
 
-- Revision A's mutant check catches 26 of 30 (limit 26) and 18 of 20 with
-  the further cases `adjacent` and `boundary` in `tests/extra`, which its
-  sign-off configuration runs as a further bench (`[[extra_bench]]`). The
-  clock gates changed the draw, and the locked bench cannot take new cases;
-  by the locked bench alone, which is what a release counts, it catches 24
-  of 30, so `signoff run --release` on revision A fails on mutants.
-  Revision B's bench runs the same two cases and catches 26 of 30 and 18 of
-  20. The survivors of revision A's draw (by the locked bench):
+- Revision A's mutant check catches 27 of 30 (limit 26) and 18 of 20 with
+  the further cases in `tests/extra`, which its sign-off configuration runs
+  as a further bench (`[[extra_bench]]`). The locked bench cannot take new
+  cases; by the locked bench alone, which is what a release counts, it
+  catches 25 of 30, so `signoff run --release` on revision A fails on
+  mutants. The survivors of revision A's draw (by the locked bench):
   - 9, the mixer's sample gate also opening on a line's first sample: when
     a line starts 1 or 2 cycles after a whole line, the mixer is still
     working on that line's last sample, and the line's last write-back word
@@ -125,16 +123,11 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
     half a cycle early, and only a pop in its push cycle could see that.
     Pushes come at least 10 cycles apart and every word is popped within 9
     cycles, so the queue is empty at each push and no output changes.
-  - 26, a propagate term of the tracker angle's middle carry stuck at 1:
+  - 23, the request synchronizer's second stage without reset, as below.
+  - 27, a propagate term of the tracker angle's middle carry stuck at 1:
     the term matters only for y of 2^17 or more, which the vectoring never
     reaches (an ABC PDR proof of the unit settled it in 169 s; the sign-off
-    command's proof settled it in release 1.0 and now stops at its 20 s CPU
-    limit).
-  - 30, the select-step-4 term of bit 18 of the tracker CORDIC's x dropped:
-    x stays below 2^18 during the iterations, so the term is always 0 (a
-    bounded check of the unit from any state at phase 0 finds bits 18 and 19
-    of x clear in every iteration cycle).
-  - 22, the request synchronizer's second stage without reset, as below.
+    command's proof stops at its 20 s CPU limit).
 - The scan chains are stitched by location before the clock tree, so they
   step between the registers of different clock gates. Hold repair puts a
   few hundred buffers on those scan data inputs (run 22). Stitching by gate
@@ -181,9 +174,11 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
   difference, under two hash seeds.
 - Mutants that survive both revisions' benches and change no port in any
   cycle:
-  - the request synchronizer's second stage without reset: the synchronized
-    reset stays low for at least two clk_dsp edges, and the stage takes the
-    first stage's 0 at the first while the handshake is held in reset;
+  - the request synchronizer's second stage without reset: a clk_dsp reset
+    also resets the hclk side of the handshake, so the request is low from
+    the reset on; a stale 1 in the second stage after the reset starts a
+    check that fails as the request synchronizer falls, and the apply
+    starts again when the request rises;
   - the buffer's caught-up flag stuck at 1: the flag is read only after a
     window's 33-cycle reference check, by which time its last current sample
     is always written (at most 21 cycles after the window closed in every
