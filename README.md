@@ -186,6 +186,20 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
   - the head-ready seed-busy term stuck at 1: a seed read takes at most 4
     cycles from the head's request, and a head is taken at least 57 cycles
     after it.
+- The specification does not say when window 0 of a line takes its seed.
+  A directed simulation of 96 pairs of lines, one per frame phase, with W
+  alternating between 4 and 5, gave one window 0 computed with invalid
+  seeds when the next line started 1 cycle after the last RF sample of the
+  line before, which was the first whole line since its W changed; with
+  gaps of 2, 3 and 4 cycles every pair took the seeds that the line before
+  had made valid.
+- The seeds' line epoch has 4 bits, so sixteen processed lines in a row,
+  each with another W than the one before and none of them whole, would
+  make old seeds valid again. No bench case does this.
+- When five or more reference lines start while a window waits for its
+  underrun check, which takes reference lines of one or two words, the
+  window underruns and leaves the ring limit where it was, not at its
+  clipped start minus 32 as the specification (Memories) says.
 - Yosys maps some adders as ripple chains, so the tracker's arithmetic is
   written with explicit carry-save rows and prefix carries.
 
