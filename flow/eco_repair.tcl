@@ -175,9 +175,14 @@ global_route -start_incremental
 # pins as they were routed, so a swapped pin reads a wire that it no longer
 # has, and run 24's two rounds each lost about 0.3 ns of the repaired slack
 # once the swapped and resized nets were routed again
+#
+# Such a revision also removes no buffer. The buffers are revision A's cells,
+# which it keeps, and the resizer's buffer removal crashed in run 28's
+# revision B ECO (signal 11 in Resizer::stitchTrees, called from
+# UnbufferMove) after it had repaired the slack to +0.292 ns.
 set setup_options {}
 if {[info exists ::env(ECO_HOLD_PLACED)]} {
-  lappend setup_options -skip_pin_swap
+  lappend setup_options -skip_pin_swap -skip_buffer_removal
 }
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin $setup_margin {*}$setup_options -verbose
