@@ -176,13 +176,16 @@ global_route -start_incremental
 # has, and run 24's two rounds each lost about 0.3 ns of the repaired slack
 # once the swapped and resized nets were routed again
 #
-# Such a revision also removes no buffer. The buffers are revision A's cells,
-# which it keeps, and the resizer's buffer removal crashed in run 28's
-# revision B ECO (signal 11 in Resizer::stitchTrees, called from
-# UnbufferMove) after it had repaired the slack to +0.292 ns.
+# Such a revision also neither removes nor inserts buffers in the setup
+# repair, which then resizes only. Both moves build a buffer tree from the
+# incremental global route, which in run 28's revision B ECO held only part
+# of some nets: buffer removal crashed (signal 11 in Resizer::stitchTrees)
+# and rebuffering stopped on RSZ-0074 ("found route to 1 pins, expected 2"),
+# both after resizing alone had repaired the slack to +0.292 ns. The
+# removed buffers would also be revision A's cells, which the ECO keeps.
 set setup_options {}
 if {[info exists ::env(ECO_HOLD_PLACED)]} {
-  lappend setup_options -skip_pin_swap -skip_buffer_removal
+  lappend setup_options -skip_pin_swap -skip_buffer_removal -skip_buffering
 }
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin $setup_margin {*}$setup_options -verbose
