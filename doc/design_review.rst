@@ -194,7 +194,7 @@ architecture, which the floorplan guide (Clock tree) and the specification
      - medium
      - Sign-off gave two verdicts: the same Metal2 notch came back in every build, and ``make signoff`` passed revision A only at its second sign-off after ``make drc-fix``.
      - ``make signoff`` runs the kit's deck alone before each revision's sign-off (``signoff run --only drc`` with its own output folder) and reroutes the nets under any marker before the sign-off itself.
-     - Runs 24 and 27: the deck found no marker on either revision before its first sign-off, and each revision's sign-off ran once; run 27 rebuilt revision A from an empty folder.
+     - Runs 24, 27 and 28: the deck found no marker on either revision before its first sign-off, and each revision's sign-off ran once; runs 27 and 28 rebuilt revision A from an empty folder.
    * - C2
      - medium
      - The grid is frozen in revision B, but no check showed it.

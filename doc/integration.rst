@@ -228,10 +228,10 @@ static IR drop of at most 3% per rail is measured with feed points at exactly
 those crossings, and it does not include the drop of the chip grid above
 TopMetal1.
 
-The block draws 65.3 mW at the typical corner on the sustained workload
-(revision A, runs 24, 26 and 27), of which 15.9 mW is the clock tree and
-30.7 mW the flip-flops, and revision B 65.4 mW (runs 26 and 27). Release 1.0 drew 141.0 mW. The 219
-clock gates hold most registers still between their loads, so the draw
+The block draws 65.8 mW at the typical corner on the sustained workload
+(revision A, run 28), of which 16.2 mW is the clock tree and 30.8 mW the
+flip-flops, and revision B PENDING_POWER_B mW (run 28). Release 1.0 drew
+141.0 mW. The 221 clock gates hold most registers still between their loads, so the draw
 falls when the RF rate does. Only the workload run was measured.
 
 Views
@@ -298,8 +298,8 @@ the layout itself:
   constant outputs (hrdata[31:16], and res0_spare and res1_spare in
   revision A) and the unread
   inputs (hwdata[31:16] and htrans[0]) have no arcs either.
-* The netlists leave out the filler cells. They keep the antenna diodes (103
-  in revision A, 108 in revision B), because the SPEF names their pins.
+* The netlists leave out the filler cells. They keep the antenna diodes (129
+  in revision A, PENDING_DIODES_B in revision B), because the SPEF names their pins.
 
 The mode SDCs source the files in ``constraints/`` by relative path, so read
 them from the output folder. They also source the sign-off tool's SDC
@@ -308,8 +308,7 @@ arrival, so the layout and its SPEF must be loaded before them.
 
 The chip's clock tree must allow for the insertion delays below. They are
 the output of ``make view-figures`` (``scripts/view_figures.py``) on the
-views that run 27's ``make signoff`` wrote (byte for byte the same as run
-26's, and revision A's as run 24's): for each corner, the rising-edge
+views that run 28's ``make signoff`` wrote: for each corner, the rising-edge
 delay from each clock port to the registers, shortest and longest (the
 models' ``min_clock_tree_path`` and ``max_clock_tree_path``), and the range
 of clock-to-output delays at the smallest load (1 fF). Release 1.1's clock
@@ -322,9 +321,9 @@ Revision A (``build/views/a``):
 Corner  clk_dsp (ns)    hclk (ns)       Clock to output
                                         (ns)
 ======  ==============  ==============  ===============
-slow    1.837 to 3.344  0.908 to 1.125  1.542 to 4.422
-typ     1.153 to 2.094  0.580 to 0.712  0.972 to 2.725
-fast    0.770 to 1.387  0.385 to 0.464  0.656 to 1.738
+slow    1.776 to 3.261  1.009 to 1.129  1.554 to 4.554
+typ     1.113 to 2.045  0.645 to 0.711  0.984 to 2.799
+fast    0.746 to 1.351  0.422 to 0.467  0.663 to 1.753
 ======  ==============  ==============  ===============
 
 Revision B (``build/views/b``, written from the database of revision B's

@@ -53,7 +53,7 @@ Figures along the build, clk_dsp setup at the slow corner:
 Stage                       Run 28       Run 24
 ==========================  ===========  ===========
 CTS (estimate)              −1.39 ns     —
-Global route, after repair  −0.451 ns    −0.306 ns
+Global route (report)      −0.55 ns     −0.306 ns
 Extracted, before the ECO   +0.293 ns    —
 Sign-off                    +0.292 ns    +0.437 ns
 ==========================  ===========  ===========

@@ -23,77 +23,76 @@ each). `runs/README.rst` lists the flow runs.
 
 ## Status
 
-Release 1.1 is commit 0a488c8. It cuts revision A's power from 141.0 mW to
-65.3 mW with a clock tree sized for its loads and 219 clock gates in the
-RTL, at release 1.0's outline, pins, macros, grid and targets. Both
-revisions sign off at their first sign-off. Release 1.0 is commit 0994a7f
-(141.0 mW; `runs/20-signoff-0994a7f.rst`).
-
-Run 27 (`runs/27-release-1.1.rst`) ran `SIGNOFF_JOBS=8 RECORD=1 make
-signoff` on a clean clone of commit 0a488c8 with an empty build folder: it
-rebuilt revision A from synthesis to GDS, signed it off, made revision B by
-its ECO on that database and signed it off, in 258 minutes. Revision A's
-database is byte-identical to run 24's and revision B's to run 26's, and
-every sign-off figure equals theirs but for the mutants.
+Run 28 (`runs/28-rtl-repairs.rst`) rebuilt and signed off both revisions
+after five repairs of the RTL: an apply that rst_dsp_n meets now completes
+after the reset with the new configuration, the COEF registers decode at
+32 taps, and the reference ring no longer holds a broken line's rest,
+wraps its line count behind a late frame store or releases past a short
+reference line. Each repair has a bench case that fails before it (the
+regenerated `apply` case, `scripts/run_taps32.sh`, and `broken_lead`,
+`far_behind` and `short_reference` in `tests/extra`). Revision A was
+built from an empty folder at commit b8eb4d4 and judged by `SKIP_BUILD=1
+RECORD=1 make signoff` on a clean clone of commit d27830c, whose sources,
+constraints, flow and sign-off configuration are b8eb4d4's. Revision B's
+ECO ran on that database with the same commands; its setup repair now
+resizes only (commit PENDING_B_COMMIT), since the resizer's buffer
+moves crashed on a partial incremental global route.
 
 - Revision A: `SIGNOFF PASS dse: 29 passed`, at its first sign-off, after
-  the kit's deck had found no marker; the power goal is met (65.3 of 85
-  mW). The mutant check catches 26 of 30 with the further bench cases in
-  `tests/extra` (the locked bench alone: 24 of 30). `signoff run
-  --release` on it: `SIGNOFF FAIL dse: 29 passed; failed: mutants` (24 of
-  30 by the locked bench, limit 26; further benches do not count there).
-- Revision B: `SIGNOFF PASS dse_eco: 30 passed`, at its first sign-off,
-  after the kit's deck had found no marker: setup +0.306 ns, hold +0.048
-  ns, 129 cells added or moved (121 added, 8 moved; limit 150), 65.4 mW.
-  The ECO places the patch's gates by wire length and holds revision A's
-  unchanged cells in place during its repair (commit 70f9ec3); run 24's
-  ECO had left -0.121 ns and 175 cells added or moved after three
-  attempts. `signoff run --release` on it: `SIGNOFF PASS dse_eco: 31 passed`.
+  the kit's deck had found no marker: setup +0.292 ns, hold +0.048 ns,
+  65.8 mW. The mutant check catches 27 of 30 with the further bench cases
+  (the locked bench alone: 25 of 30, limit 26 at a release).
+- Revision B: PENDING_B_STATUS
 
-Own checks of run 27 that failed: the clock report on both revisions
-(clk_dsp register skew 1.016 ns on revision A and 1.019 ns on revision B at
-the slow corner against its own 0.50 ns, longest insertion 3.350 and 3.354
-ns against 3.20 ns) and its planted fault, which fails on those too; they
-stand in `tb/pending`. The floorplan utilization
-checks failed at 52 ± 1% because the gated RTL fills the frozen outline to
-50.8%; they now allow 52 ± 2% (commit 3111d46) and pass on run 27's
-databases. The other own checks passed on both revisions: the four-state
-reset check, the scan shift through every chain, the integration tables,
-the grid comparison of revision B with revision A, the power tables and
-the views.
+Release 1.1 is commit 0a488c8 (`runs/27-release-1.1.rst`, 65.3 mW), and
+release 1.0 is commit 0994a7f (141.0 mW; `runs/20-signoff-0994a7f.rst`).
+`signoff run --release` was not run on run 28's build; by the locked
+bench alone revision A's mutant figure (25 of 30) stays below a release's
+26.
 
-The RTL of revision A was frozen at commit a93e9fb and has changed twice
-since: in commit 6909be6 the correlator decodes its selects a cycle early
-(run 10's worst path), and in release 1.1 the clock gates went in (merged
+Own checks of run 28 that failed: the clock report on revision A (clk_dsp
+register skew 1.038 ns at the slow corner against its own 0.50 ns, longest
+insertion 3.269 ns against 3.20 ns, port register skew 0.609 ns against
+0.50 ns) PENDING_B_CLOCK and its planted fault, which fails on those too;
+they stand in `tb/pending`. The other own checks passed: the four-state
+reset check, the 32-tap register check, the scan shift through every
+chain, the utilization checks, the integration tables, the power tables
+and the views, each with its planted fault where it has one, and on
+revision B the grid comparison with revision A.
+
+The RTL of revision A was frozen at commit a93e9fb and has changed three
+times since: in commit 6909be6 the correlator decodes its selects a cycle
+early (run 10's worst path), and in release 1.1 the clock gates went in (merged
 at commit 8aa7647), because release 1.0's power report gave the flip-flops
-56.9 mW and the clock tree 64.7 mW of 141.0 mW. The specification (Clock
-gating) lists the gates. Revision B's RTL and bench changes are patches in
+56.9 mW and the clock tree 64.7 mW of 141.0 mW, and for run 28 the five
+repairs above went in (commits 3a64d96, 7ffac93 and 2edd39d). The
+specification (Clock gating) lists the gates. Revision B's RTL and bench changes are patches in
 `eco/` that `make revb-sources` applies to a copy in `build/revb/src`.
 
 ## Targets and results
 
-Every figure is from run 27's sign-off of that revision unless it names
-another run; they equal runs 24 (revision A) and 26 (revision B).
+Every figure is from run 28's sign-off of that revision unless it names
+another run.
 
 | Target | Revision A | Revision B |
 |---|---|---|
-| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.437 ns (functional), +2.341 ns (shift), extracted at max RC | setup +0.306 ns (functional), +2.341 ns (shift) |
-| hclk 14.99 ns, 0.45 ns uncertainty | setup +3.244 ns at the slow corner (worst hclk endpoint of the setup report) | setup +3.245 ns at the slow corner |
-| Hold with 50 ps uncertainty, slow and fast | +0.086 ns (slow), +0.049 ns (fast) | +0.084 ns (slow), +0.048 ns (fast) |
-| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.216 ns (clk_dsp) and 0.140 ns (hclk) at slow | every port constrained, 0.220 ns and 0.140 ns |
+| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.292 ns (functional), +1.482 ns (shift), extracted at max RC | PENDING |
+| hclk 14.99 ns, 0.45 ns uncertainty | setup +2.388 ns at the slow corner (worst hclk endpoint of the setup report) | PENDING |
+| Hold with 50 ps uncertainty, slow and fast | +0.092 ns (slow), +0.048 ns (fast) | PENDING |
+| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.330 ns (clk_dsp) and 0.062 ns (hclk) at slow | PENDING |
 | One result per lane every 96 cycles | 96 cycles (`FIGURE cycles_per_result`, bench `test=workload`) | 96 cycles |
 | Result latency fixed, at most 1,000 cycles | 640 cycles in every run, spread 0 | 640 cycles in every run, spread 0 |
-| Power at most 85 mW, typical corner, workload run | 65.3 mW (release 1.0: 141.0 mW) | 65.4 mW (release 1.0: 141.1 mW) |
-| Revision B: realign on low quality, clamp at 16, flag on resL_spare | — | bench runs realign, subsample, clamp, alias, adjacent and boundary pass on the patched RTL and on the final netlist (gatesim) |
-| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | 129: 121 added and 8 moved (resized cells that the repair's placement shifted), 23 removed, 17 resized; frozen passes with the 26 new registers as the only added clock sinks and the grid unchanged |
-| Size | 76,706 logic cells (buffers and ties aside), 90,327 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | 77,042 logic cells in the resynthesized RTL, 90,430 placed |
-| 2:1 outline from 52% utilization, die at most 3,650,000 µm² | 2,689.44 x 1,344.72 µm (3,616,544 µm²), sized at 52.0% from the RTL at freeze; 50.8% at the floorplan and 55.2% at the end with the gated RTL | the same outline, 55.3% at the end |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,891,873 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,915,908 µm), nothing on TopMetal2 |
-| Static IR drop within 3% per rail | 0.091% (VDD), 0.078% (VSS), fed at the chip's TopMetal2 crossings | 0.091% (VDD), 0.078% (VSS) |
-| DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | 0 markers; LVS clean |
-| Slew, load and fanout | worst SRAM input slew 0.502 of 0.595 ns, worst load 43.9 of 64 fF, worst fanout 8 of 8; clock-pin slew 103 ps at typical (limit 150) | the same worst pins; clock-pin slew 103 ps |
-| Coverage 90% of lines and branches | 100% of lines, 97.8% of branches | 99.9% of lines, 97.7% of branches |
-| Mutants 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 with the further cases in `tests/extra`; 24 of 30 by the locked bench alone, which a release counts | 26 of 30 and 18 of 20 |
+| Power at most 85 mW, typical corner, workload run | 65.8 mW (release 1.1: 65.3 mW, release 1.0: 141.0 mW) | PENDING |
+| Revision B: realign on low quality, clamp at 16, flag on resL_spare | — | PENDING |
+| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | PENDING |
+| Size | 77,623 logic cells (buffers and ties aside), 91,606 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | PENDING |
+| 2:1 outline from 52% utilization, die at most 3,650,000 µm² | 2,689.44 x 1,344.72 µm (3,616,544 µm²), sized at 52.0% from the RTL at freeze; 55.8% at the end | PENDING |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,936,177 µm), supplies up to TopMetal1 | PENDING |
+| Static IR drop within 3% per rail | 0.081% (VDD), 0.076% (VSS), fed at the chip's TopMetal2 crossings | PENDING |
+| DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | PENDING |
+| Slew, load and fanout | worst SRAM input slew 0.557 of 0.595 ns, worst load 49.5 of 64 fF, worst fanout 8 of 8; clock-pin slew 108 ps at typical (limit 150) | PENDING |
+| Coverage 90% of lines and branches | 99.9% of lines, 97.4% of branches | PENDING |
+| Mutants 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 with the further cases in `tests/extra`; 25 of 30 by the locked bench alone, which a release counts | PENDING |
 
 The size by unit, with the multipliers counted, is in the specification
 (Size), generated by `scripts/unit_size.sh` from the RTL at freeze. In short,
