@@ -105,3 +105,60 @@ Mutants                              27 of 30, 18 of 20    26 of 30, 18 of 20
 The shift-mode setup figure is an input path, ``hwdata[10]`` to
 ``u_ahb_regs.hrdata[10]``, and the hclk figure the worst hclk path of the
 functional setup report; both stay well inside their periods.
+
+Revision B
+----------
+
+The ECO (``make eco-b``) ran on revision A's database from a clean clone
+of commit d27830c. Its patch adds 26 registers, as in run 27, and ``make eco-b-repeat`` gave the same patch under both hash seeds. Its
+repair at extracted parasitics stopped in round 1 on a fault of the
+resizer, after resizing alone had taken the worst slack from −0.108 ns to
++0.292 ns::
+
+    Signal 11 received
+     3# rsz::Resizer::stitchTrees(...)
+     4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+     6# rsz::UnbufferMove::doMove(...)
+
+With buffer removal skipped (commit cc4255a), the repair stopped at the
+same point on the rebuffering move::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_188061_/Y'
+    and net '_105433_' at grid (1234800, 1004400): found route to 1 pins, expected 2
+
+Both moves build a buffer tree from the incremental global route, which
+held only part of that net. Since the revision holds revision A's cells in
+place and resizing had met the target, its setup repair now resizes only
+(commit 9ca134f; revision A's repair is unchanged). ``make eco
+FLOW_VARIANT=revb`` with the ECO's settings then ran again from the saved
+``5_route_pre_eco.odb``: round 1 changed 11 cells (+0.292 ns) and round 2
+one cell (+0.264 ns after rerouting, +0.293 ns after the repair). The rest
+of revision B's part of ``scripts/signoff.sh`` ran on a clean clone of
+commit 9ca134f. The kit's deck found no marker, and the sign-off ran
+once::
+
+    SIGNOFF PASS dse_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+===================================  ====================  ====================
+Figure                               Run 28                Run 27
+===================================  ====================  ====================
+Setup, func, slow (clk_dsp)          +0.293 ns             +0.306 ns
+Setup, shift, slow                   +1.488 ns             +2.341 ns
+Setup, hclk, slow                    +2.394 ns             +3.245 ns
+Hold, slow / fast                    +0.087 / +0.044 ns    +0.084 / +0.048 ns
+Cells added / moved (limit 150)      111 / 3 (114)         121 / 8 (129)
+Cells removed / resized              15 / 7                23 / 17
+Nets rerouted                        804                   —
+Power, typical, workload run         65.831 mW             65.369 mW
+Placed cells                         91,694                90,430
+Lines / branches covered             99.9 % / 97.4 %       99.9 % / 97.7 %
+Mutants                              27 of 30, 18 of 20    26 of 30, 18 of 20
+===================================  ====================  ====================
+
+Each new register's distance to the cell that drives its data
+(``FLW-0938``): the history bits 4 to 69 µm from the bit before them, but
+the first history bit of each fitter 1,525 and 1,035 µm from the strong
+buffer next to its driver; the fitters' held bits 98 and 151 µm, their
+result bits 163 and 97 µm, and the lanes' flags 439 and 387 µm. Setup is
+met on all of them. The ECO still chooses a register's leaf before it
+places the new gates (README, Open items).

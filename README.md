@@ -35,14 +35,19 @@ built from an empty folder at commit b8eb4d4 and judged by `SKIP_BUILD=1
 RECORD=1 make signoff` on a clean clone of commit d27830c, whose sources,
 constraints, flow and sign-off configuration are b8eb4d4's. Revision B's
 ECO ran on that database with the same commands; its setup repair now
-resizes only (commit PENDING_B_COMMIT), since the resizer's buffer
-moves crashed on a partial incremental global route.
+resizes only (commit 9ca134f), since the resizer's buffer moves stopped on
+a partial incremental global route, and the ECO's repair stage was run
+again from its saved database.
 
 - Revision A: `SIGNOFF PASS dse: 29 passed`, at its first sign-off, after
   the kit's deck had found no marker: setup +0.292 ns, hold +0.048 ns,
   65.8 mW. The mutant check catches 27 of 30 with the further bench cases
   (the locked bench alone: 25 of 30, limit 26 at a release).
-- Revision B: PENDING_B_STATUS
+- Revision B: `SIGNOFF PASS dse_eco: 30 passed`, at its first sign-off,
+  after the kit's deck had found no marker: setup +0.293 ns, hold +0.044
+  ns, 114 cells added or moved (111 added, 3 moved; limit 150), 65.8 mW.
+  The mutant check catches 27 of 30 and 18 of 20, 27 of 30 by its own
+  bench alone.
 
 Release 1.1 is commit 0a488c8 (`runs/27-release-1.1.rst`, 65.3 mW), and
 release 1.0 is commit 0994a7f (141.0 mW; `runs/20-signoff-0994a7f.rst`).
@@ -76,23 +81,23 @@ another run.
 
 | Target | Revision A | Revision B |
 |---|---|---|
-| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.292 ns (functional), +1.482 ns (shift), extracted at max RC | PENDING |
-| hclk 14.99 ns, 0.45 ns uncertainty | setup +2.388 ns at the slow corner (worst hclk endpoint of the setup report) | PENDING |
-| Hold with 50 ps uncertainty, slow and fast | +0.092 ns (slow), +0.048 ns (fast) | PENDING |
-| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.330 ns (clk_dsp) and 0.062 ns (hclk) at slow | PENDING |
+| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.292 ns (functional), +1.482 ns (shift), extracted at max RC | setup +0.293 ns (functional), +1.488 ns (shift) |
+| hclk 14.99 ns, 0.45 ns uncertainty | setup +2.388 ns at the slow corner (worst hclk endpoint of the setup report) | setup +2.394 ns at the slow corner |
+| Hold with 50 ps uncertainty, slow and fast | +0.092 ns (slow), +0.048 ns (fast) | +0.087 ns (slow), +0.044 ns (fast) |
+| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.330 ns (clk_dsp) and 0.062 ns (hclk) at slow | every port constrained, 0.329 ns and 0.065 ns |
 | One result per lane every 96 cycles | 96 cycles (`FIGURE cycles_per_result`, bench `test=workload`) | 96 cycles |
 | Result latency fixed, at most 1,000 cycles | 640 cycles in every run, spread 0 | 640 cycles in every run, spread 0 |
-| Power at most 85 mW, typical corner, workload run | 65.8 mW (release 1.1: 65.3 mW, release 1.0: 141.0 mW) | PENDING |
-| Revision B: realign on low quality, clamp at 16, flag on resL_spare | — | PENDING |
-| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | PENDING |
-| Size | 77,623 logic cells (buffers and ties aside), 91,606 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | PENDING |
-| 2:1 outline from 52% utilization, die at most 3,650,000 µm² | 2,689.44 x 1,344.72 µm (3,616,544 µm²), sized at 52.0% from the RTL at freeze; 55.8% at the end | PENDING |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,936,177 µm), supplies up to TopMetal1 | PENDING |
-| Static IR drop within 3% per rail | 0.081% (VDD), 0.076% (VSS), fed at the chip's TopMetal2 crossings | PENDING |
-| DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | PENDING |
-| Slew, load and fanout | worst SRAM input slew 0.557 of 0.595 ns, worst load 49.5 of 64 fF, worst fanout 8 of 8; clock-pin slew 108 ps at typical (limit 150) | PENDING |
-| Coverage 90% of lines and branches | 99.9% of lines, 97.4% of branches | PENDING |
-| Mutants 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 with the further cases in `tests/extra`; 25 of 30 by the locked bench alone, which a release counts | PENDING |
+| Power at most 85 mW, typical corner, workload run | 65.8 mW (release 1.1: 65.3 mW, release 1.0: 141.0 mW) | 65.8 mW (release 1.1: 65.4 mW, release 1.0: 141.1 mW) |
+| Revision B: realign on low quality, clamp at 16, flag on resL_spare | — | bench runs realign, subsample, clamp, alias, adjacent and boundary pass on the patched RTL and on the final netlist (gatesim), and the further runs apply, broken_lead, far_behind and short_reference on the patched RTL |
+| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | 114: 111 added and 3 moved, 15 removed, 7 resized; frozen passes with the 26 new registers as the only added clock sinks and the grid unchanged |
+| Size | 77,623 logic cells (buffers and ties aside), 91,606 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | 77,467 logic cells in the resynthesized RTL, 91,694 placed |
+| 2:1 outline from 52% utilization, die at most 3,650,000 µm² | 2,689.44 x 1,344.72 µm (3,616,544 µm²), sized at 52.0% from the RTL at freeze; 55.8% at the end | the same outline, 55.9% at the end |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,936,177 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,955,769 µm), nothing on TopMetal2 |
+| Static IR drop within 3% per rail | 0.081% (VDD), 0.076% (VSS), fed at the chip's TopMetal2 crossings | 0.081% (VDD), 0.076% (VSS) |
+| DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | 0 markers; LVS clean |
+| Slew, load and fanout | worst SRAM input slew 0.557 of 0.595 ns, worst load 49.5 of 64 fF, worst fanout 8 of 8; clock-pin slew 108 ps at typical (limit 150) | the same worst pins; clock-pin slew 108 ps |
+| Coverage 90% of lines and branches | 99.9% of lines, 97.4% of branches | 99.9% of lines, 97.4% of branches |
+| Mutants 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 with the further cases in `tests/extra`; 25 of 30 by the locked bench alone, which a release counts | 27 of 30 and 18 of 20; 27 of 30 by the design's own bench alone |
 
 The size by unit, with the multipliers counted, is in the specification
 (Size), generated by `scripts/unit_size.sh` from the RTL at freeze. In short,
@@ -148,20 +153,23 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
   on its own. The sign-off run's port skew check is the one that binds.
 - Revision B's new registers still sit far from some of their logic. The
   ECO reports each one's distance to the cell that drives its data
-  (`FLW-0938`): in run 27 the history bits are 4 to 59 µm from the bit
-  before them and the fitters' held bits 158 and 109 µm from their
-  drivers, but the fitters' result bits lie 518 and 357 µm and the lanes'
-  flags 928 and 601 µm from the strong buffers next to their drivers. The
-  ECO picks a register's leaf at the centre of the nets that feed its data
-  before it places the new gates; the lanes' flags went to a full leaf by
-  the tracker angle's registers, while the last gate of their data went
-  east toward the result logic, where revision A's result registers sit
-  on leaves of 4 sinks (`runs/27-release-1.1.rst`). Choosing the leaf
-  after the gates are placed is not done; setup is met on those paths.
+  (`FLW-0938`): in run 28 the history bits are 4 to 69 µm from the bit
+  before them, the fitters' held bits 98 and 151 µm and their result bits
+  163 and 97 µm from their drivers, but the first history bit of each
+  fitter lies 1,525 and 1,035 µm and the lanes' flags 439 and 387 µm from
+  the strong buffers next to their drivers. The ECO picks a register's
+  leaf at the centre of the nets that feed its data before it places the
+  new gates (`runs/27-release-1.1.rst` shows where this put the lanes'
+  flags). Choosing the leaf after the gates are placed is not done; setup
+  is met on those paths.
 - Revision B's patch gates come at the smallest drive. The ECO places them
   by wire length and ends with the repair at extracted parasitics, which
-  swaps no pins and holds revision A's unchanged cells (runs 26 and 27:
-  -0.460 ns before the repair, +0.306 ns at sign-off). The repair's `repair_design`
+  swaps no pins, holds revision A's unchanged cells and since run 28
+  resizes only (run 28: -0.108 ns before the repair, +0.293 ns at
+  sign-off). The resizer's buffer removal crashed and its rebuffering
+  stopped (RSZ-0074) on a net whose incremental global route reached only
+  one of its two pins; why the incremental route was partial was not
+  traced. The repair's `repair_design`
   adds one buffer in each round for a net of 9 loads that its own fanout
   report counts and the sign-off's fanout check does not; this was not
   traced further.
@@ -215,7 +223,7 @@ project's sign-off.
 
 `make ci` runs the model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants`, the four-state reset check and its
-planted fault, the flow through global placement, `signoff run --early` on
+planted fault, the register check at 32 taps and its planted fault, the flow through global placement, `signoff run --early` on
 the placed database, and the floorplan check and its planted fault. It ends
 with a line of passed and failed steps.
 
@@ -224,13 +232,13 @@ floorplan place-detail cts route final eco`; `SKIP_BUILD=1` judges the
 databases already there), runs the kit's deck alone and reroutes the nets
 under any marker, runs `signoff run signoff/dse.toml` on it, tables its
 power (`make power-table`), and then the own checks, each with its planted fault: `make xcheck`, `make
-scan-shift`, `make clock-report`, `make utilization` and `make
+taps32`, `make scan-shift`, `make clock-report`, `make utilization` and `make
 check-integration`, and writes the views (`make views`). It then applies
 revision B's ECO (`make eco-b`, which ends with the repair at extracted
 parasitics), checks that the ECO's netlist difference repeats (`make
 eco-b-repeat`), signs it off with `signoff/dse_eco.toml`, and runs the
-four-state reset check, the scan shift, the clock report, the
-utilization report, the integration tables and the grid comparison with
+four-state reset check, the 32-tap register check, the scan shift, the
+clock report, the utilization report, the integration tables and the grid comparison with
 revision A (`make grid-frozen`, with its planted fault) on revision B and
 writes its views. Where a sign-off fails on the deck's markers alone, it reroutes the
 nets under them (`make drc-fix`) and signs off again. `RECORD=1` writes
@@ -239,7 +247,8 @@ the committed record and so cannot write it. A failure that `tb/pending`
 lists counts as open. Revision A's build takes about two hours at 8 threads,
 and the sign-offs, checks, views and ECO about two more.
 
-Other targets: `make bench` (all bench runs), `make model-test`, `make views`
+Other targets: `make bench` (all bench runs), `make taps32` (the register
+check at 32 taps and its planted fault), `make model-test`, `make views`
 (the hand-off views), `make view-figures` (the insertion and clock-to-output
 table of a views folder), `make revb-sources` (revision B's patched sources
 and vectors), `make eco-b-apply` (the ECO from an already synthesized
