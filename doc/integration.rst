@@ -230,7 +230,7 @@ TopMetal1.
 
 The block draws 65.8 mW at the typical corner on the sustained workload
 (revision A, run 28), of which 16.2 mW is the clock tree and 30.8 mW the
-flip-flops, and revision B PENDING_POWER_B mW (run 28). Release 1.0 drew
+flip-flops, and revision B 65.8 mW (run 28). Release 1.0 drew
 141.0 mW. The 221 clock gates hold most registers still between their loads, so the draw
 falls when the RF rate does. Only the workload run was measured.
 
@@ -299,7 +299,7 @@ the layout itself:
   revision A) and the unread
   inputs (hwdata[31:16] and htrans[0]) have no arcs either.
 * The netlists leave out the filler cells. They keep the antenna diodes (129
-  in revision A, PENDING_DIODES_B in revision B), because the SPEF names their pins.
+  in revision A, 121 in revision B), because the SPEF names their pins.
 
 The mode SDCs source the files in ``constraints/`` by relative path, so read
 them from the output folder. They also source the sign-off tool's SDC
@@ -327,18 +327,18 @@ fast    0.746 to 1.351  0.422 to 0.467  0.663 to 1.753
 ======  ==============  ==============  ===============
 
 Revision B (``build/views/b``, written from the database of revision B's
-ECO in run 27, which signed off, the same as run 26's):
+ECO in run 28, which signed off):
 
 ======  ==============  ==============  ===============
 Corner  clk_dsp (ns)    hclk (ns)       Clock to output
                                         (ns)
 ======  ==============  ==============  ===============
-slow    1.839 to 3.348  0.907 to 1.126  1.542 to 4.425
-typ     1.154 to 2.096  0.580 to 0.713  0.972 to 2.727
-fast    0.771 to 1.388  0.384 to 0.465  0.656 to 1.739
+slow    1.776 to 3.263  1.009 to 1.132  1.554 to 4.556
+typ     1.113 to 2.047  0.645 to 0.713  0.984 to 2.800
+fast    0.746 to 1.352  0.422 to 0.467  0.663 to 1.754
 ======  ==============  ==============  ===============
 
-The two revisions differ by at most 4 ps, since the ECO left the clock tree
+The two revisions differ by at most 3 ps, since the ECO left the clock tree
 as it was and put its 26 registers on leaves that had room.
 
 Fill and density

@@ -162,3 +162,23 @@ buffer next to its driver; the fitters' held bits 98 and 151 µm, their
 result bits 163 and 97 µm, and the lanes' flags 439 and 387 µm. Setup is
 met on all of them. The ECO still chooses a register's leaf before it
 places the new gates (README, Open items).
+
+Own checks
+----------
+
+Passed on both revisions: the power tables, the four-state reset check,
+the register check at 32 taps (and its planted five-bit decode on
+revision A), the scan shift through every chain (and the planted chain
+fault), the utilization checks, the integration tables, the grid
+comparison of revision B with revision A (and its planted strap fault),
+and the views. Failed, as listed in ``tb/pending``: the clock report on
+revision A (clk_dsp insertion 2.231 / 2.847 / 3.269 ns, register skew
+1.038 ns at the slow corner against the report's own 0.50 ns, 0.410 ns at
+the fast corner against 0.40 ns, and now also the port registers' skew,
+0.609 ns against 0.50 ns, where the sign-off's own port skew check reads
+0.330 ns) and on revision B (1.040 ns, 3.271 ns, 0.609 ns), and the
+report's planted fault, which is caught but fails on those too.
+
+Not run on this build: ``signoff run --release`` on either revision. By
+the locked bench alone revision A's mutant check catches 25 of 30, below a
+release's 26, so its release would fail on that check as in run 27.

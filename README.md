@@ -58,7 +58,7 @@ bench alone revision A's mutant figure (25 of 30) stays below a release's
 Own checks of run 28 that failed: the clock report on revision A (clk_dsp
 register skew 1.038 ns at the slow corner against its own 0.50 ns, longest
 insertion 3.269 ns against 3.20 ns, port register skew 0.609 ns against
-0.50 ns) PENDING_B_CLOCK and its planted fault, which fails on those too;
+0.50 ns) and on revision B (1.040 ns, 3.271 ns and 0.609 ns), and its planted fault, which fails on those too;
 they stand in `tb/pending`. The other own checks passed: the four-state
 reset check, the 32-tap register check, the scan shift through every
 chain, the utilization checks, the integration tables, the power tables
