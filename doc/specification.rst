@@ -436,7 +436,9 @@ The seed SRAM entry k holds the final offset and quality of window k of the
 lane's most recent processed line that reached window k. It is written after
 each window's final pass. The seed for window k is read during window k - 1's
 frame, so at the start of window k the tracker only selects between the SRAM
-value and window k - 1's final offset. Seeds become valid when a line has
+value and window k - 1's final offset. Window 0 of a line takes its seed
+after the last window of the lane's previous processed line, and sees the
+seeds that its last entry makes valid. Seeds become valid when a line has
 written all its W entries, unless a line of another W has started since that
 line started, and invalid at rst_dsp_n and whenever a processed line starts
 with another W than the lane's previous processed line. While seeds are

@@ -660,12 +660,57 @@ def short_reference():
     return case
 
 
+def seed_gap():
+    case = Case("seed_gap", 40)
+    configs = [low_frequency(4, alias_threshold=0x7000), low_frequency(5, alias_threshold=0x7000)]
+    indexes = [case.config(c) for c in configs]
+
+    # Apply another W, run a whole line and start the next line one cycle after its last RF sample, so that
+    # the second line's window 0 takes its seed right after the first line's last window. Each pair moves
+    # the lines by one cycle against the tracker's frame, through all 96 phases; lane 1 runs 48 cycles later.
+    # Each pair's displacement is chosen so that window 0 of the second line differs with and without the
+    # first line's seeds.
+    cycle = 60
+    earliest = [None, None]
+    last = 0
+    for pair in range(96):
+        config = configs[pair % 2]
+        index = indexes[pair % 2]
+        ready = case.setup(cycle, index)
+        for lane in (0, 1):
+            start = ready + 130 + pair + 48 * lane
+            for attempt in range(40):
+                shift = -1.0 - 0.02 * (attempt % 5)
+                current_a, reference_a = echo(case, config, lambda z, s=shift: s + 0 * z)
+                current_b, reference_b = echo(case, config, lambda z, s=shift: s + 0 * z)
+                lane_model = model.LaneModel(case.revision)
+                lane_model.run_line(config, current_a[:config.rf_samples], reference_a)
+                warm = lane_model.copy().run_line(config, current_b[:config.rf_samples], reference_b)
+                cold = lane_model.copy()
+                cold.seeds_valid = False
+                cold = cold.run_line(config, current_b[:config.rf_samples], reference_b)
+                if (warm.results[0].displacement, warm.results[0].quality) != \
+                        (cold.results[0].displacement, cold.results[0].quality):
+                    break
+            else:
+                raise ValueError(f"seed_gap: pair {pair} lane {lane} finds no line whose window 0 needs its seed")
+            first = case.line(lane, start, current_a, reference_a, [index],
+                              ref_param=earliest[lane] if earliest[lane] is not None else ready)
+            second = case.line(lane, first.last_cycle() + 1, current_b, reference_b, [index],
+                               ref_param=first.start)
+            earliest[lane] = second.start
+            last = max(last, second.last_cycle())
+        cycle = last + D + 200
+    return case
+
+
 EXTRA_BUILDERS = {
     "adjacent": adjacent,
     "boundary": boundary,
     "broken_lead": broken_lead,
     "far_behind": far_behind,
     "short_reference": short_reference,
+    "seed_gap": seed_gap,
 }
 
 

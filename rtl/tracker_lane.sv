@@ -148,8 +148,6 @@ module tracker_lane #(
 
     // Window of the reported result
     logic [7:0]  report_index;
-    logic [3:0]  report_epoch;
-    logic        report_last;
     logic [11:0] report_release;
 
     // Decision of one pass
@@ -378,8 +376,6 @@ module tracker_lane #(
     // from those of the window that the pop takes.
     always_ff @(posedge report_clk) begin
         report_index <= window_index;
-        report_epoch <= window_epoch;
-        report_last <= window_last;
         report_release <= release_address;
     end
 
@@ -398,12 +394,15 @@ module tracker_lane #(
     assign result_first = report_index == 8'd0;
     assign result_window = report_index;
 
-    assign seed_write = result_valid;
-    assign seed_write_index = report_index;
-    assign seed_write_offset = final_offset;
-    assign seed_write_quality = quality;
-    assign seed_write_epoch = report_epoch;
-    assign seed_write_completes = report_last;
+    // Write the window's seed entry in the last cycle of its frame, which is
+    // the cycle of the next window's pop, so that the seed store shows that
+    // window the entry and the line's completion
+    assign seed_write = activate_step && active;
+    assign seed_write_index = window_index;
+    assign seed_write_offset = previous_offset;
+    assign seed_write_quality = live ? pass_quality : quality;
+    assign seed_write_epoch = window_epoch;
+    assign seed_write_completes = window_last;
 
     assign release_valid = result_valid;
     assign release_pointer = report_release;
