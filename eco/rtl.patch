@@ -1,7 +1,7 @@
 diff -ru a/rtl/tracker_lane.sv b/rtl/tracker_lane.sv
---- a/rtl/tracker_lane.sv	2026-12-25 13:22:16.972938920 +0000
-+++ b/rtl/tracker_lane.sv	2026-12-25 13:22:16.979235812 +0000
-@@ -158,14 +158,19 @@
+--- a/rtl/tracker_lane.sv	2026-12-26 20:38:32.711713395 +0000
++++ b/rtl/tracker_lane.sv	2026-12-26 20:38:32.715285321 +0000
+@@ -156,14 +156,19 @@
      logic        moved;
      logic        realign_trigger;
      logic        realign;
@@ -26,7 +26,7 @@ diff -ru a/rtl/tracker_lane.sv b/rtl/tracker_lane.sv
          end
          return value[6:0];
      endfunction
-@@ -242,7 +247,7 @@
+@@ -240,7 +245,7 @@
      assign previous_usable = head_index != 8'd0 && !previous_low;
      assign stored_usable = seed_valid && seed_quality >= head_quality_threshold;
      assign seed_choice = previous_usable ? previous_offset : (stored_usable ? seed_offset : 7'd0);
@@ -35,7 +35,7 @@ diff -ru a/rtl/tracker_lane.sv b/rtl/tracker_lane.sv
  
      // Limit offsets so that the reference start stays inside its line
      assign span_after = head_windows_m1 - head_index;
-@@ -319,12 +324,12 @@
+@@ -317,12 +322,12 @@
  
      // Move by the whole-sample shift within the clamp
      assign shifted_sum = {offset_effective[6], offset_effective} + {pass_whole_shift[6], pass_whole_shift};
@@ -51,7 +51,7 @@ diff -ru a/rtl/tracker_lane.sv b/rtl/tracker_lane.sv
      assign realign = realign_trigger && moved && pass_index != 2'd2;
  
      // Decide in the last step of the pass loop
-@@ -373,6 +378,17 @@
+@@ -371,6 +376,17 @@
          end
      end
  
@@ -69,7 +69,7 @@ diff -ru a/rtl/tracker_lane.sv b/rtl/tracker_lane.sv
      // Report the window in the first cycle of the next frame. The last pass
      // decides in the cycle of the pop, so the window's tags are kept apart
      // from those of the window that the pop takes.
-@@ -393,8 +409,7 @@
+@@ -389,8 +405,7 @@
  
      assign result_displacement = displacement;
      assign result_quality = quality;
@@ -79,4 +79,3 @@ diff -ru a/rtl/tracker_lane.sv b/rtl/tracker_lane.sv
      assign result_first = report_index == 8'd0;
      assign result_window = report_index;
  
-Only in b/rtl: tracker_lane.sv.orig

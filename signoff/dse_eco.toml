@@ -31,7 +31,9 @@ max = 150
 # Further runs of revision B's bench, beyond the twelve that design.json may
 # list: the apply sweep with rst_dsp_n across the handshake, and the
 # reference ring after a broken line, far behind the RF and after a short
-# reference line, all generated for revision B into its own tests/cases
+# reference line, and window 0's seed one cycle after a whole line of a new
+# W at each frame phase, all generated for revision B into its own
+# tests/cases
 [[extra_bench]]
 top = "dse_tb"
 files = ["build/revb/src/tb/ahb_master.sv", "build/revb/src/tb/bench_control.sv", "build/revb/src/tb/rf_driver.sv",
@@ -39,4 +41,5 @@ files = ["build/revb/src/tb/ahb_master.sv", "build/revb/src/tb/bench_control.sv"
 timescale = "1ns/1ps"
 defines = ["FUNCTIONAL"]
 plusargs = ["+test=apply +cases=build/revb/src/tests/cases", "+test=broken_lead +cases=build/revb/src/tests/cases",
-            "+test=far_behind +cases=build/revb/src/tests/cases", "+test=short_reference +cases=build/revb/src/tests/cases"]
+            "+test=far_behind +cases=build/revb/src/tests/cases", "+test=short_reference +cases=build/revb/src/tests/cases",
+            "+test=seed_gap +cases=build/revb/src/tests/cases"]
