@@ -159,7 +159,10 @@ eco-b-apply:
 	cp $(RESULTS)/5_route.sdc $(REVB_RESULTS)/5_route.sdc
 	ECO_START_DB=$(CURDIR)/$(RESULTS)/6_final.odb ECO_PATCH=$(CURDIR)/$(REVB_WORK)/patch.json ECO_OUT_DB=$(CURDIR)/$(REVB_RESULTS)/5_route.odb \
 		$(ORFS) FLOW_VARIANT=revb run RUN_SCRIPT=$(CURDIR)/eco/apply_patch.tcl RUN_LOG_NAME_STEM=5_5_eco_b
-	grep -q FLW-0973 $(ECO_LOG)/5_5_eco_b.log
+	grep -q FLW-0940 $(ECO_LOG)/5_5_eco_b.log
+	ECO_OUT_DB=$(CURDIR)/$(REVB_RESULTS)/5_route.odb \
+		$(ORFS) FLOW_VARIANT=revb run RUN_SCRIPT=$(CURDIR)/eco/patch_antennas.tcl RUN_LOG_NAME_STEM=5_5_eco_b_antennas
+	grep -q FLW-0973 $(ECO_LOG)/5_5_eco_b_antennas.log
 	$(ORFS) FLOW_VARIANT=revb do-finish do-gds
 
 # Take the difference again under two string hash seeds, from the dumps of

@@ -759,16 +759,7 @@ if {[info exists ::env(ECO_ROUTE_TRIAL)]} {
   exit 0
 }
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
-# Mend antenna violations on the rerouted nets with diodes. Layer jumpers
-# (repair_antennas -jumper_only) inserted none on the routed database in
-# runs 15 and 18 and cost a routing pass, so they are not tried.
-if {[check_antennas -verbose]} {
-  repair_antennas
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
-}
-check_antennas
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# Antenna repair and fill follow in a session of their own
+# (eco/patch_antennas.tcl)
 write_db $::env(ECO_OUT_DB)
-utl::info FLW 973 "Wrote the database of revision B ([elapsed])."
+utl::info FLW 940 "Wrote the rerouted database of revision B ([elapsed])."
