@@ -66,6 +66,16 @@ eco:
 		if grep -q "FLW-0980.* changed 0 cells" $(ECO_LOGS)/5_4_eco_$$round.log; then break; fi; \
 	done
 
+# Lift the clock gates that CLOCK_LIFT_GATES names one level up the routed
+# tree, then finish again. The database before stays as
+# 5_route_pre_clock_lift.odb.
+.PHONY: clock-lift
+clock-lift:
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_clock_lift.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_lift.tcl RUN_LOG_NAME_STEM=5_4_clock_lift
+	grep -q FLW-0997 $(ECO_LOGS)/5_4_clock_lift.log
+	$(ORFS) do-finish do-gds
+
 # Hand-off views of one revision, from its results folder
 VIEW_RESULTS ?= $(RESULTS)
 VIEW_OUT ?= build/views/a
