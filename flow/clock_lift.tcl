@@ -13,6 +13,7 @@
 # whose leaf buffer adds about 0.2 ns after the delay chain above it.
 set ::start [clock seconds]
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/antenna_repair.tcl
 set results $::env(RESULTS_DIR)
 proc elapsed {} {
   return "[expr {[clock seconds] - $::start}] s"
@@ -62,7 +63,7 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_clock_lift_drc.rpt
 if {[check_antennas]} {
-  repair_antennas
+  repair_antennas_filling_names
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_clock_lift_drc.rpt
 }
 check_antennas

@@ -12,6 +12,7 @@
 # over 5_route.odb for a second finish.
 set ::start [clock seconds]
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/antenna_repair.tcl
 set results $::env(RESULTS_DIR)
 proc elapsed {} {
   return "[expr {[clock seconds] - $::start}] s"
@@ -255,7 +256,7 @@ detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_
 
 # Repair antennas that the new wires break
 if {[check_antennas]} {
-  repair_antennas
+  repair_antennas_filling_names
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 }
 check_antennas
