@@ -23,13 +23,19 @@ foreach chain {2 5} {
   }
 }
 
-# Feed the chain 2 flip-flop's scan input from its own D net
-# This cuts the scan path, which the chain tracing must report.
+# Feed the chain 2 flip-flop's scan input from a tie cell of its own
+# This cuts the scan path, which the chain tracing must report. (Its own D
+# net, which run 29's fault took, can be another chain's scan link: there
+# the D net of u_config_sync.shadow[192] was u_ahb_regs.reg_coef[197]'s
+# output, and chain 7 forked.)
 set inst [dict get $found 2]
+set cut_tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] scan_fault_cut_tie]
+set cut [odb::dbNet_create $block scan_fault_cut]
+[$cut_tie findITerm L_LO] connect $cut
 set scan_input [$inst findITerm SCD]
 $scan_input disconnect
-$scan_input connect [[$inst findITerm D] getNet]
-puts "scan fault: chain 2 position 700, [$inst getName], takes SCD from its D net"
+$scan_input connect $cut
+puts "scan fault: chain 2 position 700, [$inst getName], takes SCD from a tie cell"
 
 # Tie the chain 5 flip-flop's scan enable low through a cell of its own
 # The path stays whole, so only the simulation can catch this one.
