@@ -2,35 +2,35 @@ name,figure,value
 dse,bench_cycles,198864
 dse,bench_cycles_per_result,96
 dse,bench_result_latency_cycles,640
-dse,cell_area_um2,1.50557e+06
+dse,cell_area_um2,1.50294e+06
 dse,core_area_um2,3.58595e+06
 dse,die_area_um2,3.61654e+06
-dse,excepted_endpoints,5698
+dse,excepted_endpoints,5680
 dse,exceptions,14
-dse,hold_slack_ns,0.048169
+dse,hold_slack_ns,0.042892
 dse,max_delays_ns,7.52
 dse,period_ns,7.52
-dse,power_mw,65.7908
+dse,power_mw,65.3468
 dse,result_latency_spread_cycles,0
-dse,setup_slack_ns,0.2919
-dse,synth_cells,159644
-dse,timed_endpoints,48613
-dse,wire_length_um,3.93618e+06
+dse,setup_slack_ns,0.137118
+dse,synth_cells,160203
+dse,timed_endpoints,48554
+dse,wire_length_um,3.92308e+06
 dse_eco,bench_cycles,198864
 dse_eco,bench_cycles_per_result,96
 dse_eco,bench_result_latency_cycles,640
-dse_eco,cell_area_um2,1.50793e+06
+dse_eco,cell_area_um2,1.50552e+06
 dse_eco,core_area_um2,3.58595e+06
 dse_eco,die_area_um2,3.61654e+06
-dse_eco,eco_cells_added_or_moved,114
-dse_eco,excepted_endpoints,5706
+dse_eco,eco_cells_added_or_moved,115
+dse_eco,excepted_endpoints,5696
 dse_eco,exceptions,14
-dse_eco,hold_slack_ns,0.044333
+dse_eco,hold_slack_ns,0.04773
 dse_eco,max_delays_ns,7.52
 dse_eco,period_ns,7.52
-dse_eco,power_mw,65.8312
+dse_eco,power_mw,65.3853
 dse_eco,result_latency_spread_cycles,0
-dse_eco,setup_slack_ns,0.293454
-dse_eco,synth_cells,159330
-dse_eco,timed_endpoints,48725
-dse_eco,wire_length_um,3.95577e+06
+dse_eco,setup_slack_ns,0.133432
+dse_eco,synth_cells,159281
+dse_eco,timed_endpoints,48670
+dse_eco,wire_length_um,3.93987e+06

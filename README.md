@@ -23,79 +23,85 @@ each). `runs/README.rst` lists the flow runs.
 
 ## Status
 
-Run 28 (`runs/28-rtl-repairs.rst`) rebuilt and signed off both revisions
-after five repairs of the RTL: an apply that rst_dsp_n meets now completes
-after the reset with the new configuration, the COEF registers decode at
-32 taps, and the reference ring no longer holds a broken line's rest,
-wraps its line count behind a late frame store or releases past a short
-reference line. Each repair has a bench case that fails before it (the
-regenerated `apply` case, `scripts/run_taps32.sh`, and `broken_lead`,
-`far_behind` and `short_reference` in `tests/extra`). Revision A was
-built from an empty folder at commit b8eb4d4 and judged by `SKIP_BUILD=1
-RECORD=1 make signoff` on a clean clone of commit d27830c, whose sources,
-constraints, flow and sign-off configuration are b8eb4d4's. Revision B's
-ECO ran on that database with the same commands; its setup repair now
-resizes only (commit 9ca134f), since the resizer's buffer moves stopped on
-a partial incremental global route, and the ECO's repair stage was run
-again from its saved database.
+Run 29 (`runs/29-seed-write.rst`) rebuilt and signed off both revisions
+after a repair of the seed write: each window now writes its seed entry
+in the last cycle of its frame, so that window 0 of a line that follows a
+whole line at once sees the seeds that line's last window makes valid
+(specification, Seeds). The further case `seed_gap` fails before the
+repair on both revisions' RTL and passes after it. Revision A was built
+from an empty folder at commit 039421c and judged by `SKIP_BUILD=1
+RECORD=1 SKIP_REVB=1 make signoff`. Its first sign-off failed the port
+skew check by 23 ps, on the scan chain's first and last registers; the
+new stage `make clock-lift` (commit 5904714) moved their clock gate one
+level up the routed tree, and the sign-off then passed. Revision B's ECO
+ran on that database with the commands of `scripts/signoff.sh`, beside
+revision A's checks, and its own checks beside its sign-off; its antenna repair now keeps clear of the diode names
+that the ECO frees (commits ee7ca91 and db801b5), since `repair_antennas`
+crashed on a name still in use.
 
-- Revision A: `SIGNOFF PASS dse: 29 passed`, at its first sign-off, after
-  the kit's deck had found no marker: setup +0.292 ns, hold +0.048 ns,
-  65.8 mW. The mutant check catches 27 of 30 with the further bench cases
-  (the locked bench alone: 25 of 30, limit 26 at a release).
+- Revision A: `SIGNOFF PASS dse: 29 passed`, at the first sign-off after
+  the clock lift, after the kit's deck had found no marker: setup
+  +0.137 ns, hold +0.043 ns, port register skew 0.350 ns, 65.3 mW. The
+  mutant check catches 27 of 30 with the further bench cases (the locked
+  bench alone: 25 of 30, limit 26 at a release).
 - Revision B: `SIGNOFF PASS dse_eco: 30 passed`, at its first sign-off,
-  after the kit's deck had found no marker: setup +0.293 ns, hold +0.044
-  ns, 114 cells added or moved (111 added, 3 moved; limit 150), 65.8 mW.
+  after the kit's deck had found no marker: setup +0.133 ns, hold +0.048
+  ns, 115 cells added or moved (108 added, 7 moved; limit 150), 65.4 mW.
   The mutant check catches 27 of 30 and 18 of 20, 27 of 30 by its own
   bench alone.
 
 Release 1.1 is commit 0a488c8 (`runs/27-release-1.1.rst`, 65.3 mW), and
 release 1.0 is commit 0994a7f (141.0 mW; `runs/20-signoff-0994a7f.rst`).
-`signoff run --release` was not run on run 28's build; by the locked
+`signoff run --release` was not run on run 29's build; by the locked
 bench alone revision A's mutant figure (25 of 30) stays below a release's
 26.
 
-Own checks of run 28 that failed: the clock report on revision A (clk_dsp
-register skew 1.038 ns at the slow corner against its own 0.50 ns, longest
-insertion 3.269 ns against 3.20 ns, port register skew 0.609 ns against
-0.50 ns) and on revision B (1.040 ns, 3.271 ns and 0.609 ns), and its planted fault, which fails on those too;
-they stand in `tb/pending`. The other own checks passed: the four-state
+Own checks of run 29 that failed: the clock report on revision A (clk_dsp
+register skew 1.111 ns at the slow corner against its own 0.50 ns, longest
+insertion 3.255 ns against 3.20 ns, port register skew 0.647 ns against
+0.50 ns) and on revision B (1.111 ns, 3.255 ns and 0.647 ns), and its planted fault, which
+fails on those too; they stand in `tb/pending`. The scan shift's planted
+fault first failed on run 29's layout, because the cut of chain 2 also
+forked chain 7; the cut now comes from a tie cell (commit 2f18d7e) and the
+fault run passes as planted. The other own checks passed: the four-state
 reset check, the 32-tap register check, the scan shift through every
 chain, the utilization checks, the integration tables, the power tables
 and the views, each with its planted fault where it has one, and on
 revision B the grid comparison with revision A.
 
-The RTL of revision A was frozen at commit a93e9fb and has changed three
+The RTL of revision A was frozen at commit a93e9fb and has changed four
 times since: in commit 6909be6 the correlator decodes its selects a cycle
 early (run 10's worst path), and in release 1.1 the clock gates went in (merged
 at commit 8aa7647), because release 1.0's power report gave the flip-flops
-56.9 mW and the clock tree 64.7 mW of 141.0 mW, and for run 28 the five
-repairs above went in (commits 3a64d96, 7ffac93 and 2edd39d). The
+56.9 mW and the clock tree 64.7 mW of 141.0 mW, for run 28 five
+repairs went in (commits 3a64d96, 7ffac93 and 2edd39d: apply across
+rst_dsp_n, COEF decode at 32 taps, and three of the reference ring), and
+for run 29 the seed write repair (commit 039421c). The
 specification (Clock gating) lists the gates. Revision B's RTL and bench changes are patches in
 `eco/` that `make revb-sources` applies to a copy in `build/revb/src`.
 
 ## Targets and results
 
-Every figure is from run 28's sign-off of that revision unless it names
+Every figure is from run 29's sign-off of that revision unless it names
 another run.
 
 | Target | Revision A | Revision B |
 |---|---|---|
-| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.292 ns (functional), +1.482 ns (shift), extracted at max RC | setup +0.293 ns (functional), +1.488 ns (shift) |
-| hclk 14.99 ns, 0.45 ns uncertainty | setup +2.388 ns at the slow corner (worst hclk endpoint of the setup report) | setup +2.394 ns at the slow corner |
-| Hold with 50 ps uncertainty, slow and fast | +0.092 ns (slow), +0.048 ns (fast) | +0.087 ns (slow), +0.044 ns (fast) |
-| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.330 ns (clk_dsp) and 0.062 ns (hclk) at slow | every port constrained, 0.329 ns and 0.065 ns |
+| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.137 ns (functional), +1.559 ns (shift), extracted at max RC | setup +0.133 ns (functional), +1.559 ns (shift) |
+| hclk 14.99 ns, 0.45 ns uncertainty | setup +2.510 ns at the slow corner (worst hclk endpoint of the setup report) | setup +2.510 ns at the slow corner |
+| Hold with 50 ps uncertainty, slow and fast | +0.123 ns (slow), +0.043 ns (fast) | +0.123 ns (slow), +0.048 ns (fast) |
+| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.350 ns (clk_dsp) and 0.068 ns (hclk) at slow | every port constrained, 0.350 ns and 0.068 ns |
 | One result per lane every 96 cycles | 96 cycles (`FIGURE cycles_per_result`, bench `test=workload`) | 96 cycles |
 | Result latency fixed, at most 1,000 cycles | 640 cycles in every run, spread 0 | 640 cycles in every run, spread 0 |
-| Power at most 85 mW, typical corner, workload run | 65.8 mW (release 1.1: 65.3 mW, release 1.0: 141.0 mW) | 65.8 mW (release 1.1: 65.4 mW, release 1.0: 141.1 mW) |
-| Revision B: realign on low quality, clamp at 16, flag on resL_spare | — | bench runs realign, subsample, clamp, alias, adjacent and boundary pass on the patched RTL and on the final netlist (gatesim), and the further runs apply, broken_lead, far_behind and short_reference on the patched RTL |
-| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | 114: 111 added and 3 moved, 15 removed, 7 resized; frozen passes with the 26 new registers as the only added clock sinks and the grid unchanged |
-| Size | 77,623 logic cells (buffers and ties aside), 91,606 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | 77,467 logic cells in the resynthesized RTL, 91,694 placed |
-| 2:1 outline from 52% utilization, die at most 3,650,000 µm² | 2,689.44 x 1,344.72 µm (3,616,544 µm²), sized at 52.0% from the RTL at freeze; 55.8% at the end | the same outline, 55.9% at the end |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,936,177 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,955,769 µm), nothing on TopMetal2 |
-| Static IR drop within 3% per rail | 0.081% (VDD), 0.076% (VSS), fed at the chip's TopMetal2 crossings | 0.081% (VDD), 0.076% (VSS) |
+| Power at most 85 mW, typical corner, workload run | 65.3 mW (release 1.1: 65.3 mW, release 1.0: 141.0 mW) | 65.4 mW (release 1.1: 65.4 mW, release 1.0: 141.1 mW) |
+| Revision B: realign on low quality, clamp at 16, flag on resL_spare | — | bench runs realign, subsample, clamp, alias, adjacent and boundary pass on the patched RTL and on the final netlist (gatesim), and the further runs apply, broken_lead, far_behind, short_reference and seed_gap on the patched RTL |
+| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | 115: 108 added and 7 moved, 6 removed, 10 resized; frozen passes with the 26 new registers as the only added clock sinks and the grid unchanged |
+| Size | 77,851 logic cells (buffers and ties aside), 91,730 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | 77,414 logic cells in the resynthesized RTL, 91,815 placed |
+| 2:1 outline from 52% utilization, die at most 3,650,000 µm² | 2,689.44 x 1,344.72 µm (3,616,544 µm²), sized at 52.0% from the RTL at freeze; 55.7% at the end | the same outline, 55.8% at the end |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,923,078 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,939,865 µm), nothing on TopMetal2 |
+| Static IR drop within 3% per rail | 0.084% (VDD), 0.074% (VSS), fed at the chip's TopMetal2 crossings | 0.084% (VDD), 0.074% (VSS) |
 | DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | 0 markers; LVS clean |
-| Slew, load and fanout | worst SRAM input slew 0.557 of 0.595 ns, worst load 49.5 of 64 fF, worst fanout 8 of 8; clock-pin slew 108 ps at typical (limit 150) | the same worst pins; clock-pin slew 108 ps |
+| Slew, load and fanout | worst SRAM input slew 0.569 of 0.595 ns, worst load 51.0 of 64 fF, worst fanout 8 of 8; clock-pin slew 101 ps at typical (limit 150) | the same worst pins; clock-pin slew 101 ps |
 | Coverage 90% of lines and branches | 99.9% of lines, 97.4% of branches | 99.9% of lines, 97.4% of branches |
 | Mutants 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 with the further cases in `tests/extra`; 25 of 30 by the locked bench alone, which a release counts | 27 of 30 and 18 of 20; 27 of 30 by the design's own bench alone |
 
@@ -132,6 +138,13 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
     the term matters only for y of 2^17 or more, which the vectoring never
     reaches (an ABC PDR proof of the unit settled it in 169 s; the sign-off
     command's proof stops at its 20 s CPU limit).
+- The clock-lift stage names its clock gate (`CLOCK_LIFT_GATES` in
+  `flow/config.mk`), chosen from run 29's port skew report, and lifts it
+  by one buffer of the tree that this flow built. It stops when the gate
+  is missing or not driven by a buffer, but a tree built otherwise could
+  need another gate or none; the sign-off's port skew check is what
+  judges it. The scan chain's end registers are chosen by location, not
+  by their clock arrival, which is why they could lie late in the tree.
 - The scan chains are stitched by location before the clock tree, so they
   step between the registers of different clock gates. Hold repair puts a
   few hundred buffers on those scan data inputs (run 22). Stitching by gate
@@ -153,11 +166,11 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
   on its own. The sign-off run's port skew check is the one that binds.
 - Revision B's new registers still sit far from some of their logic. The
   ECO reports each one's distance to the cell that drives its data
-  (`FLW-0938`): in run 28 the history bits are 4 to 69 µm from the bit
-  before them, the fitters' held bits 98 and 151 µm and their result bits
-  163 and 97 µm from their drivers, but the first history bit of each
-  fitter lies 1,525 and 1,035 µm and the lanes' flags 439 and 387 µm from
-  the strong buffers next to their drivers. The ECO picks a register's
+  (`FLW-0938`): in run 29 the history bits are 4 to 48 µm from the bit
+  before them and the fitters' held bits 113 and 78 µm from their drivers,
+  but the first history bit of each fitter lies 1,375 and 749 µm, the
+  fitters' result bits 455 and 333 µm and the lanes' flags 526 and 308 µm
+  from the strong buffers next to their drivers. The ECO picks a register's
   leaf at the centre of the nets that feed its data before it places the
   new gates (`runs/27-release-1.1.rst` shows where this put the lanes'
   flags). Choosing the leaf after the gates are placed is not done; setup
@@ -165,7 +178,7 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
 - Revision B's patch gates come at the smallest drive. The ECO places them
   by wire length and ends with the repair at extracted parasitics, which
   swaps no pins, holds revision A's unchanged cells and since run 28
-  resizes only (run 28: -0.108 ns before the repair, +0.293 ns at
+  resizes only (run 29: -0.080 ns before the repair, +0.133 ns at
   sign-off). The resizer's buffer removal crashed and its rebuffering
   stopped (RSZ-0074) on a net whose incremental global route reached only
   one of its two pins; why the incremental route was partial was not
@@ -193,16 +206,10 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
   - the head-ready seed-busy term stuck at 1: a seed read takes at most 4
     cycles from the head's request, and a head is taken at least 57 cycles
     after it.
-- The specification does not say when window 0 of a line takes its seed.
-  A directed simulation of 96 pairs of lines, one per frame phase, with W
-  alternating between 4 and 5, gave one window 0 computed with invalid
-  seeds when the next line started 1 cycle after the last RF sample of the
-  line before, which was the first whole line since its W changed; with
-  gaps of 2, 3 and 4 cycles every pair took the seeds that the line before
-  had made valid.
 - The seeds' line epoch has 4 bits, so sixteen processed lines in a row,
-  each with another W than the one before and none of them whole, would
-  make old seeds valid again. No bench case does this.
+  each with another W than the one before and each broken before its
+  first window closes (a line that writes an entry makes the seeds
+  invalid), would make old seeds valid again. No bench case does this.
 - When five or more reference lines start while a window waits for its
   underrun check, which takes reference lines of one or two words, the
   window underruns and leaves the ring limit where it was, not at its
