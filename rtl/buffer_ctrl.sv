@@ -166,7 +166,6 @@ module buffer_ctrl #(
     logic [5:0]  hold_timer;
     logic        hold_checked;
     logic        hold_underrun;
-    logic [1:0]  hold_sequence;
     logic signed [6:0]  hold_lines;
     logic signed [6:0]  hold_lines_start;
     logic [7:0]  hold_index;
@@ -179,8 +178,10 @@ module buffer_ctrl #(
     logic [11:0] window_reach;
     logic        hold_started;
     logic        hold_next_started;
-    logic        hold_lost;
-    logic [11:0] hold_table_base;
+    logic        hold_own_now;
+    logic        hold_next_now;
+    logic [11:0] hold_own_base;
+    logic [11:0] hold_next_base;
     logic [11:0] hold_line_base;
     logic [11:0] release_limit;
     logic [11:0] release_candidate;
@@ -212,6 +213,7 @@ module buffer_ctrl #(
     logic        window_index_clk;
     logic        hold_state_clk;
     logic        hold_window_clk;
+    logic        hold_bases_clk;
     logic        hold_check_clk;
     logic        window_output_clk;
 
@@ -691,6 +693,7 @@ module buffer_ctrl #(
     always_ff @(posedge clk) begin
         if (window_close) begin
             single_window_held: assert (!hold_busy);
+            held_line_in_table: assert (hold_lines_start <= 7'sd4);
         end
         if (cur_push && !cur_pop) begin
             cur_queue_room: assert (!cur_queue_full);
@@ -804,18 +807,41 @@ module buffer_ctrl #(
     assign window_last = {1'b0, line_windows_m1, 3'd0} + 12'd15;
     assign window_reach = window_far < window_last ? window_far : window_last;
 
-    // Count the reference lines started from the held window's line on. The
-    // line table holds the bases of the last four, and 5 means lost. The count
-    // starts at -64 for a longer lag, which no run of line starts can make up
-    // before the window is handed over. One read of the table serves both
-    // bases, the held line's until the check and the next line's after it.
+    // Count the reference lines started from the held window's line on, up to
+    // the next line. The count starts at -64 for a longer lag, which no run of
+    // line starts can make up before the window is handed over.
     assign hold_lines_start = (!lines_behind[15] && |lines_behind[14:6] ? -7'sd64 : 7'sd1 - lines_behind[6:0])
                               + $signed({6'd0, ref_start});
-    assign hold_lost = hold_lines >= 7'sd5;
-    assign hold_started = hold_lines >= 7'sd1 && !hold_lost;
+    assign hold_started = hold_lines >= 7'sd1;
     assign hold_next_started = hold_lines >= 7'sd2;
-    assign hold_table_base = ref_base[hold_sequence + 2'(hold_checked)];
-    assign hold_line_base = hold_started ? hold_table_base : ref_next;
+    assign hold_line_base = hold_started ? hold_own_base : ref_next;
+
+    // Copy the bases of the held line and the next one out of the line table
+    // at the close, or take each as its line starts. Short reference lines can
+    // refill the four table entries long before the check.
+    assign hold_own_now = ref_start && hold_lines_start == 7'sd1;
+    assign hold_next_now = ref_start && hold_lines_start == 7'sd2;
+
+    clock_gate u_hold_bases_gate (
+        .clk      (clk),
+        .enable   (window_close || (hold_busy && ref_start)),
+        .test_mode(test_mode),
+        .gated_clk(hold_bases_clk)
+    );
+
+    always_ff @(posedge hold_bases_clk) begin
+        if (window_close) begin
+            hold_own_base <= hold_own_now ? ref_next : ref_base[rf_sequence - 2'd1];
+            hold_next_base <= hold_next_now ? ref_next : ref_base[rf_sequence];
+        end else begin
+            if (hold_lines == 7'sd0) begin
+                hold_own_base <= ref_next;
+            end
+            if (hold_lines == 7'sd1) begin
+                hold_next_base <= ref_next;
+            end
+        end
+    end
 
     // Measure the reach against the accepted and the written words
     assign reach_address = hold_line_base + hold_reach;
@@ -852,7 +878,7 @@ module buffer_ctrl #(
             window_ready <= hold_done;
             if (window_close) begin
                 hold_lines <= hold_lines_start;
-            end else if (hold_busy && ref_start && !hold_lost) begin
+            end else if (hold_busy && ref_start && !hold_next_started) begin
                 hold_lines <= hold_lines + 7'sd1;
             end
             if (window_close) begin
@@ -887,7 +913,6 @@ module buffer_ctrl #(
     );
 
     always_ff @(posedge hold_window_clk) begin
-        hold_sequence <= rf_sequence - 2'd1;
         hold_index <= window_index;
         hold_reach <= window_reach;
         hold_cur_target <= cur_line_base + {1'b0, window_start} + 12'd16;
@@ -901,10 +926,9 @@ module buffer_ctrl #(
 
     // Release the ring up to the window after this one, but never past the
     // next reference line's base, which a short line would put below it, nor
-    // past the newest word while that line has not started. A window whose
-    // line has left the line table keeps the present limit.
+    // past the newest word while that line has not started
     assign release_candidate = release_start[12] ? hold_base : hold_base + release_start[11:0];
-    assign release_limit = hold_next_started ? hold_table_base : ref_next;
+    assign release_limit = hold_next_started ? hold_next_base : ref_next;
     assign release_excess = release_candidate - release_limit;
 
     // Hand the window to the tracker. The gate opens for the whole checked
@@ -922,9 +946,7 @@ module buffer_ctrl #(
             window_underrun <= hold_underrun;
             window_cur_start <= hold_cur_start;
             window_ref_start <= hold_base[8:0] + {hold_index[5:0], 3'd0};
-            if (hold_lost) begin
-                window_release <= ring_protect;
-            end else if ($signed(release_excess) > 0) begin
+            if ($signed(release_excess) > 0) begin
                 window_release <= release_limit;
             end else begin
                 window_release <= release_candidate;

@@ -46,6 +46,7 @@ module tracker_window_queue (
     logic [7:0] window_count;
     logic [7:0] previous_windows_m1;
     logic [3:0] epoch;
+    logic       epoch_used;
 
     logic [1:0] close_pointer;
     logic [1:0] recip_pointer;
@@ -72,7 +73,11 @@ module tracker_window_queue (
     logic full;
     logic count_clk;
 
-    // Number the windows of a line and start a new seed epoch on a change of W
+    // Number the windows of a line and start a new seed epoch on a change of W.
+    // A change after no closed window keeps the new epoch that an earlier one
+    // began. Epochs then step by at most one from window to window, and every
+    // window writes its seed entry, so the 4-bit number cannot come round to
+    // the epoch of the stored seeds.
     clock_gate u_count_gate (
         .clk      (clk),
         .enable   (line_start || window_close),
@@ -85,14 +90,17 @@ module tracker_window_queue (
             window_count <= 8'd0;
             previous_windows_m1 <= 8'd0;
             epoch <= 4'd0;
+            epoch_used <= 1'b0;
         end else if (line_start) begin
             window_count <= 8'd0;
             previous_windows_m1 <= line_windows_m1;
-            if (line_windows_m1 != previous_windows_m1) begin
+            if (line_windows_m1 != previous_windows_m1 && epoch_used) begin
                 epoch <= epoch + 4'd1;
+                epoch_used <= 1'b0;
             end
         end else if (window_close) begin
             window_count <= window_count + 8'd1;
+            epoch_used <= 1'b1;
         end
     end
 
