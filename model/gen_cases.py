@@ -704,6 +704,159 @@ def seed_gap():
     return case
 
 
+# Estimate the port cycle of every reference word of a lane, for a frame store that offers each line's words from
+# its ref_param on and sends one word a cycle while refL_ready allows. Ready keeps the reference at most one line
+# ahead of the RF: the first word of the line after the next RF line lowers it in the next cycle, so that one more
+# word follows, and it rises READY_DELAY cycles after the next RF line starts. Read stalls and the ring limit are
+# left out, so the builders that use it keep their own margins.
+def port_cycles(case, lane):
+    lines = case.lanes[lane]
+    if case.dsp_resets or any(line.ref_mode != REF_FREE for line in lines):
+        raise ValueError(f"{case.name}: no port estimate for a lane with resets or paced references")
+    opens = [line.start + READY_DELAY for line in lines]
+    arrivals = []
+    cycle = FIRST_ACCEPT - 1
+    slack = None
+    for number, line in enumerate(lines):
+        row = []
+        for s in range(len(line.reference)):
+            cycle = max(cycle + 1, line.ref_param)
+            if cycle != slack:
+                # RF lines that must have started: all before this one, or all but one for a first word
+                needed = number - 1 if s == 0 else number
+                if needed > 0:
+                    cycle = max(cycle, opens[needed - 1])
+            started = sum(1 for o in opens if o <= cycle)
+            slack = cycle + 1 if s == 0 and number == started + 1 else None
+            row.append(cycle)
+        arrivals.append(row)
+    return arrivals
+
+
+# Cycles from a window's last RF sample to the end of its passes, from the schedule of the result timing: the
+# front end, the buffer write and about 50 cycles for the reciprocal, then up to 96 cycles for the lane's frame and
+# 96 cycles for the passes, each end widened by 30 cycles
+FINISH_EARLIEST = 10 + 9 + 50 + 96 - 30
+FINISH_LATEST = 10 + 9 + 50 + 96 + 96 + 30
+
+
+def short_lines():
+    case = Case("short_lines", 41)
+    profile = lambda z: 0.4 + 0.5 * np.sin(z / 7.0)
+    time = 60
+
+    def one_word_line(lane, start, config, index, words, ref_param):
+        current, reference = echo(case, config, profile)
+        return case.line(lane, start, current, reference[:words], [index], count=1, ref_param=ref_param)
+
+    # A whole line of W windows, then three lines of one RF sample each 3 cycles apart, whose reference lines have
+    # one word, then a whole line after a pause. The frame store offers every word from the apply on, so that the
+    # first word of the fourth line after the whole line starts before the whole line's last window is checked.
+    groups = []
+    for windows, pauses in ((1, (3000, 300)), (2, (3000, 700)), (3, (3000, 1100))):
+        config = standard(windows)
+        index = case.config(config)
+        ready = case.setup(time, index)
+        last = ready
+        for lane in (0, 1):
+            first = len(case.lanes[lane])
+            current, reference = echo(case, config, profile)
+            whole = case.line(lane, ready + 120 + 37 * lane, current, reference, [index], ref_param=ready)
+            start = whole.last_cycle()
+            for _ in range(3):
+                start += 3
+                one_word_line(lane, start, config, index, 1, ready)
+            current, reference = echo(case, config, profile)
+            line = case.line(lane, start + pauses[lane], current, reference, [index], ref_param=ready)
+            last = max(last, line.last_cycle())
+            groups.append((lane, first, config))
+        time = last + D + 100
+
+    # A line of 61 windows that breaks after window 4, as a rfL_first comes on time, its reference line sent whole
+    # before it starts; three lines of one RF sample whose reference lines have 2, 1 and 1 words, with W = 1
+    # applied during the long line; and a whole line of one window that starts 100 cycles after the missing
+    # sample of the third short line, without a lead. Its reference follows the short ones in the ring, which
+    # holds it up to word 11 while the limit stands at the long line's base, and up to word 19 once window 4's
+    # release has moved the limit to the base plus 8. Its window's reach is word 15.
+    long_config = standard(61)
+    short_config = standard(1)
+    long_index = case.config(long_config)
+    short_index = case.config(short_config)
+    ready = case.setup(time, long_index)
+    starts = [ready + 650, ready + 650 + 41]
+    case.configure(ready + 10, short_index)
+    case.apply(starts[0] + 300)
+    broken_window = 4
+    holds = []
+    last = ready
+    for lane in (0, 1):
+        first = len(case.lanes[lane])
+        current, reference = echo(case, long_config, profile)
+        long = case.line(lane, starts[lane], current, reference, [long_index], count=32 * broken_window + 64,
+                         ref_param=ready)
+        start = long.last_cycle()
+        for words in (2, 1, 1):
+            start += 3
+            one_word_line(lane, start, short_config, short_index, words, ready)
+        current, reference = echo(case, short_config, profile)
+        line = case.line(lane, start + 3 + 100, current, reference, [short_index], ref_param=ready, lead=False)
+        last = max(last, line.last_cycle())
+        groups.append((lane, first, long_config))
+        holds.append((lane, first))
+    done = case.apply(last + D + 100)
+    case.status(done, STATUS_RATE | STATUS_UNDERRUN | STATUS_REF, STATUS_RATE | STATUS_REF)
+
+    # Each whole line must give all its windows and the short lines none; the last window of the first line of
+    # each group is within its reach long before its check, by which four later reference lines have started
+    for lane in (0, 1):
+        outputs = case.simulate(lane)
+        arrivals = port_cycles(case, lane)
+        lines = case.lanes[lane]
+        for number, line in enumerate(lines):
+            output = outputs[number][0]
+            config = case.configs[line.alternatives[0]]
+            expected = min(config.windows, max(0, (line.count - 64) // 32 + 1))
+            if len(output.results) != expected or any(r.underrun for r in output.results):
+                raise ValueError(f"short_lines: lane {lane} line {number} gives {len(output.results)} windows")
+        for _, first, config in (g for g in groups if g[0] == lane):
+            line = lines[first]
+            k = len(outputs[first][0].results) - 1
+            check = line.start + model.RF_INTERVAL * (32 * k + 63) + 32
+            reach = model.reach(config, k)
+            if arrivals[first][reach] > check - ESTIMATE_MARGIN:
+                raise ValueError(f"short_lines: lane {lane} line {first} takes its reach too late")
+            if arrivals[first + 4][0] > check - 8:
+                raise ValueError(f"short_lines: lane {lane} reference line {first + 4} starts after the check of"
+                                 f" line {first}")
+            for number in range(first + 1, first + 4):
+                short = lines[number]
+                if any(arrivals[number][s] > short.start + model.lead_deadline(config, s) - 4
+                       for s in range(len(short.reference))):
+                    raise ValueError(f"short_lines: lane {lane} line {number} misses its lead")
+
+    # The ring limit: the long line's reference and the three short reference lines fill the ring before the
+    # short lines end, and the last line's window needs window 4's release before its check, which comes after it
+    for lane, first in holds:
+        lines = case.lanes[lane]
+        arrivals = port_cycles(case, lane)
+        long, last = lines[first], lines[first + 4]
+        if any(max(arrivals[n]) >= lines[n + 1].start for n in range(first, first + 4)):
+            raise ValueError(f"short_lines: lane {lane} takes a reference word after its RF line has broken")
+        filled = sum(len(lines[n].reference) for n in range(first, first + 4))
+        base_limit = max(0, 8 * broken_window - 32)
+        release = 8 * (broken_window + 1) - 32
+        room = [limit + 512 - filled for limit in (base_limit, release)]
+        reach = model.reach(short_config, 0)
+        if not room[0] + 3 <= reach < room[1] - 3:
+            raise ValueError(f"short_lines: lane {lane} ring room {room} does not bracket the reach {reach}")
+        closed = long.last_cycle()
+        check = last.start + model.RF_INTERVAL * 63 + 32
+        if last.start > closed + FINISH_EARLIEST or check < closed + FINISH_LATEST + 10:
+            raise ValueError(f"short_lines: lane {lane} does not start its last line between window 4's close"
+                             " and release")
+    return case
+
+
 EXTRA_BUILDERS = {
     "adjacent": adjacent,
     "boundary": boundary,
@@ -711,6 +864,7 @@ EXTRA_BUILDERS = {
     "far_behind": far_behind,
     "short_reference": short_reference,
     "seed_gap": seed_gap,
+    "short_lines": short_lines,
 }
 
 

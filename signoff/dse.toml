@@ -22,9 +22,11 @@ reason = "the result spare bit is reserved for revision B's realignment flag and
 # that start one to three cycles after the last sample of the line before,
 # a first pass exactly at the alias threshold, a whole line after a broken
 # one, a reference five or six lines behind the RF, a line after a short
-# reference line, and a line that starts one cycle after a whole line of a
-# new W, at each of the 96 frame phases (model/gen_cases.py --extra, vectors
-# in tests/extra). The bench reads a case's folder under tests/cases, hence
+# reference line, a line that starts one cycle after a whole line of a
+# new W, at each of the 96 frame phases, and lines whose last window is
+# checked after four later reference lines have started, with the ring limit
+# that such a window's release leaves (model/gen_cases.py --extra, vectors in
+# tests/extra). The bench reads a case's folder under tests/cases, hence
 # the relative name. Revision B's bench runs these from its own tests/cases.
 [[extra_bench]]
 top = "dse_tb"
@@ -33,4 +35,5 @@ files = ["tb/ahb_master.sv", "tb/bench_control.sv", "tb/rf_driver.sv", "tb/refer
 timescale = "1ns/1ps"
 defines = ["FUNCTIONAL"]
 plusargs = ["+test=../extra/adjacent", "+test=../extra/boundary", "+test=../extra/broken_lead",
-            "+test=../extra/far_behind", "+test=../extra/short_reference", "+test=../extra/seed_gap"]
+            "+test=../extra/far_behind", "+test=../extra/short_reference", "+test=../extra/seed_gap",
+            "+test=../extra/short_lines"]

@@ -213,7 +213,15 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
 - When five or more reference lines start while a window waits for its
   underrun check, which takes reference lines of one or two words, the
   window underruns and leaves the ring limit where it was, not at its
-  clipped start minus 32 as the specification (Memories) says.
+  clipped start minus 32 as the specification (Memories) says. The further
+  case `short_lines` does this, and on the present RTL the last window of
+  each whole line before such short lines underruns on both lanes, and so
+  does the window of the line after them whose reach needs the limit that
+  the lost window's release sets.
+- `short_lines` fails on the present RTL and stays in the further bench
+  as a miss until the RTL follows the specification there. The sign-off
+  command's mutant check needs every run to pass with no mutant on, so it
+  fails while it does.
 - Yosys maps some adders as ripple chains, so the tracker's arithmetic is
   written with explicit carry-save rows and prefix carries.
 
