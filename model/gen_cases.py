@@ -857,6 +857,113 @@ def short_lines():
     return case
 
 
+def seed_wrap():
+    case = Case("seed_wrap", 42)
+    threshold = 0x20
+    profile = lambda z: -9.6 + 0 * z
+
+    # A whole line at a shift of about -9.6 samples, then lines of 20 RF samples that break without a window,
+    # changing W 16 or 32 times, and a whole line of the same W as the first. Seeds are invalid from the first
+    # change on, so the last line's windows take no seed entry. At 5 MHz the shift lies beyond the alias limit, and
+    # the result of the last line's window 0 depends on the offset that its first pass starts from.
+    mixed = [3, 1, 3, 3, 2, 1, 1, 3, 2, 3, 3, 1, 2, 2, 3, 1, 2, 3, 3, 2, 1, 3]
+    plans = [
+        # W of the first and the last line, W of the broken lines
+        (2, [1, 2] * 8),
+        (2, [1, 2] * 16),
+        (3, mixed),
+    ]
+    configs = {w: standard(w, quality_threshold=threshold) for w in (1, 2, 3)}
+    indexes = {w: case.config(c) for w, c in configs.items()}
+    time = 60
+    lasts = []
+    for windows, widths in plans:
+        changes = sum(1 for a, b in zip([windows] + widths, widths) if a != b)
+        if changes % 16 != 0 or widths[-1] != windows:
+            raise ValueError(f"seed_wrap: {changes} changes of W from {windows} to {widths[-1]}")
+        config = configs[windows]
+        index = indexes[windows]
+        ready = case.setup(time, index)
+        cycle = ready + 120
+        starts = [cycle, cycle + 41]
+        earliest = [ready, ready]
+        chosen = []
+        for lane in (0, 1):
+            # Draw pairs of lines at shifts around -9.6 samples until window 0 of the last line differs with and
+            # without the first line's seeds, and take the first pair in which another window differs as well
+            before = lane_state(case, lane)
+            best = None
+            for attempt in range(200):
+                shift = -9.6 + 0.02 * ((7 * attempt) % 41 - 20)
+                current_a, reference_a = echo(case, config, lambda z, s=shift: s + 0 * z)
+                current_z, reference_z = echo(case, config, lambda z, s=shift: s + 0 * z)
+                lane_model = before.copy()
+                lane_model.run_line(config, current_a[:config.rf_samples], reference_a)
+                warm = lane_model.copy().run_line(config, current_z[:config.rf_samples], reference_z)
+                cold = lane_model.copy()
+                cold.seeds_valid = False
+                cold = cold.run_line(config, current_z[:config.rf_samples], reference_z)
+                differ = [(w.displacement, w.quality) != (c.displacement, c.quality)
+                          for w, c in zip(warm.results, cold.results)]
+                if differ[0] and (best is None or sum(differ) > best[0]):
+                    best = (sum(differ), current_a, reference_a, current_z, reference_z, cold.results, warm.results)
+                    if sum(differ) > 1:
+                        break
+            if best is None:
+                raise ValueError(f"seed_wrap: lane {lane} finds no last line whose window 0 needs a stored seed")
+            chosen.append(best)
+            _, current_a, reference_a = best[:3]
+            case.line(lane, starts[lane], current_a, reference_a, [index], ref_param=earliest[lane])
+            earliest[lane] = starts[lane]
+        time = max(line.last_cycle() for lane in case.lanes for line in lane) + D + 100
+
+        # The broken lines, each W applied before its line starts on both lanes
+        for width in widths:
+            ready = case.setup(time, indexes[width])
+            for lane in (0, 1):
+                current, reference = echo(case, configs[width], profile)
+                start = ready + 20 + 23 * lane
+                case.line(lane, start, current, reference, [indexes[width]], count=20, ref_param=earliest[lane])
+                earliest[lane] = start
+            time = ready
+
+        # The last line, with nothing applied since the last broken line
+        for lane in (0, 1):
+            count, _, _, current_z, reference_z, results, seeded = chosen[lane]
+            case.line(lane, time + 300 + 29 * lane, current_z, reference_z, [index], ref_param=earliest[lane])
+            lasts.append((lane, len(case.lanes[lane]) - 1, results))
+            shown = [[(r.displacement, r.quality) for r in outcome] for outcome in (results, seeded)]
+            print(f"seed_wrap: lane {lane} line {len(case.lanes[lane]) - 1} after {changes} changes of W: {shown[0]},"
+                  f" with the seeds of line {lasts[-1][1] - len(widths) - 1} {shown[1]} ({count} of {windows} windows"
+                  " differ)", flush=True)
+        time = max(line.last_cycle() for lane in case.lanes for line in lane) + D + 100
+
+    done = case.apply(time)
+    case.status(done, STATUS_RATE | STATUS_UNDERRUN | STATUS_REF, STATUS_RATE)
+
+    # The broken lines have no window, and the last line of each group gives the results of invalid seeds
+    for lane in (0, 1):
+        outputs = case.simulate(lane)
+        for number, line in enumerate(case.lanes[lane]):
+            if line.count < 64 and outputs[number][0].results:
+                raise ValueError(f"seed_wrap: lane {lane} line {number} has windows")
+        for _, number, results in (entry for entry in lasts if entry[0] == lane):
+            seen = [(r.displacement, r.strain, r.quality) for r in outputs[number][0].results]
+            if seen != [(r.displacement, r.strain, r.quality) for r in results]:
+                raise ValueError(f"seed_wrap: lane {lane} line {number} does not take invalid seeds")
+    return case
+
+
+def lane_state(case, lane):
+    # The lane's model after its lines so far, for a lane without resets, drops and underruns
+    state = LaneModel(case.revision)
+    for line in case.lanes[lane]:
+        config = case.configs[line.alternatives[0]]
+        reference = (line.reference + [0] * config.samples)[:config.samples]
+        state.run_line(config, line.rf[:line.count], reference)
+    return state
+
+
 EXTRA_BUILDERS = {
     "adjacent": adjacent,
     "boundary": boundary,
@@ -865,6 +972,7 @@ EXTRA_BUILDERS = {
     "short_reference": short_reference,
     "seed_gap": seed_gap,
     "short_lines": short_lines,
+    "seed_wrap": seed_wrap,
 }
 
 

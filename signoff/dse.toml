@@ -23,9 +23,10 @@ reason = "the result spare bit is reserved for revision B's realignment flag and
 # a first pass exactly at the alias threshold, a whole line after a broken
 # one, a reference five or six lines behind the RF, a line after a short
 # reference line, a line that starts one cycle after a whole line of a
-# new W, at each of the 96 frame phases, and lines whose last window is
-# checked after four later reference lines have started, with the ring limit
-# that such a window's release leaves (model/gen_cases.py --extra, vectors in
+# new W, at each of the 96 frame phases, lines whose last window is checked
+# after four later reference lines have started, with the ring limit that
+# such a window's release leaves, and a line after 16 or 32 changes of W
+# in lines without a window (model/gen_cases.py --extra, vectors in
 # tests/extra). The bench reads a case's folder under tests/cases, hence
 # the relative name. Revision B's bench runs these from its own tests/cases.
 [[extra_bench]]
@@ -36,4 +37,4 @@ timescale = "1ns/1ps"
 defines = ["FUNCTIONAL"]
 plusargs = ["+test=../extra/adjacent", "+test=../extra/boundary", "+test=../extra/broken_lead",
             "+test=../extra/far_behind", "+test=../extra/short_reference", "+test=../extra/seed_gap",
-            "+test=../extra/short_lines"]
+            "+test=../extra/short_lines", "+test=../extra/seed_wrap"]

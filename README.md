@@ -209,7 +209,10 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
 - The seeds' line epoch has 4 bits, so sixteen processed lines in a row,
   each with another W than the one before and each broken before its
   first window closes (a line that writes an entry makes the seeds
-  invalid), would make old seeds valid again. No bench case does this.
+  invalid), make old seeds valid again. The further case `seed_wrap` does
+  this after 16 and 32 changes of W, and on the present RTL the last line
+  of each of its groups takes the first line's seeds on both lanes (2 of
+  its 2 or 3 windows differ).
 - When five or more reference lines start while a window waits for its
   underrun check, which takes reference lines of one or two words, the
   window underruns and leaves the ring limit where it was, not at its
@@ -218,10 +221,10 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
   each whole line before such short lines underruns on both lanes, and so
   does the window of the line after them whose reach needs the limit that
   the lost window's release sets.
-- `short_lines` fails on the present RTL and stays in the further bench
-  as a miss until the RTL follows the specification there. The sign-off
-  command's mutant check needs every run to pass with no mutant on, so it
-  fails while it does.
+- `seed_wrap` and `short_lines` fail on the present RTL and stay in the
+  further bench as misses until the RTL follows the specification there.
+  The sign-off command's mutant check needs every run to pass with no
+  mutant on, so it fails while they do.
 - Yosys maps some adders as ripple chains, so the tracker's arithmetic is
   written with explicit carry-save rows and prefix carries.
 
