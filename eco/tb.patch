@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-26 20:38:32.699030455 +0000
-+++ b/model/gen_cases.py	2026-12-26 20:38:32.702475072 +0000
+--- a/model/gen_cases.py	2026-12-27 05:03:29.000000000 +0000
++++ b/model/gen_cases.py	2026-12-27 05:03:52.658071646 +0000
 @@ -11,7 +11,7 @@
  import numpy as np
  
@@ -31,7 +31,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          write_records(folder / "summary.hex", summary, len(summary))
  
          words = []
-@@ -714,6 +716,209 @@
+@@ -976,6 +978,211 @@
  }
  
  
@@ -235,13 +235,15 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    "far_behind": far_behind,
 +    "short_reference": short_reference,
 +    "seed_gap": seed_gap,
++    "short_lines": short_lines,
++    "seed_wrap": seed_wrap,
 +}
 +
 +
  # Cases
  
  def workload():
-@@ -990,6 +1195,10 @@
+@@ -1252,6 +1459,10 @@
          current, reference = echo(case, config, profile, extra=160)
          case.line(lane, ready + 120 + 29 * lane, current, reference, [index], ref_param=ready)
  
@@ -252,7 +254,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      # Some window must realign onto offset 32 while the ring already holds the word 512 above its reach
      for lane in (0, 1):
          results = case.simulate(lane)[-1][0].results
-@@ -1250,8 +1459,8 @@
+@@ -1512,8 +1723,8 @@
      changed = case.simulate(0)
      line.alternatives = saved
      case.simulate(0)
@@ -263,7 +265,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return a != b
  
  
-@@ -1477,15 +1686,21 @@
+@@ -1739,15 +1950,21 @@
      parser = argparse.ArgumentParser(description="Generate the bench cases into tests/cases")
      parser.add_argument("names", nargs="*", help="cases to generate, all by default")
      parser.add_argument("--extra", action="store_true", help="generate the further cases into tests/extra")
@@ -289,8 +291,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          print(f"case {name}: building", flush=True)
          case = builders[name]()
 diff -ruN a/tb/bench_control.sv b/tb/bench_control.sv
---- a/tb/bench_control.sv	2026-12-26 20:38:32.690561373 +0000
-+++ b/tb/bench_control.sv	2026-12-26 20:38:32.695189736 +0000
+--- a/tb/bench_control.sv	2026-12-27 05:03:29.000000000 +0000
++++ b/tb/bench_control.sv	2026-12-27 05:03:46.204305757 +0000
 @@ -84,7 +84,8 @@
          idle = 1'b0;
          bus_ready = 1'b0;
@@ -302,8 +304,8 @@ diff -ruN a/tb/bench_control.sv b/tb/bench_control.sv
          $readmemh({folder, "/configs.hex"}, configs);
          $readmemh({folder, "/events.hex"}, events);
 diff -ruN a/tb/dse_tb.sv b/tb/dse_tb.sv
---- a/tb/dse_tb.sv	2026-12-26 20:38:32.690635231 +0000
-+++ b/tb/dse_tb.sv	2026-12-26 20:38:32.694862093 +0000
+--- a/tb/dse_tb.sv	2026-12-27 05:03:29.000000000 +0000
++++ b/tb/dse_tb.sv	2026-12-27 05:03:46.204553270 +0000
 @@ -241,6 +241,7 @@
  
      logic [31:0] summary [0:7];
@@ -337,8 +339,8 @@ diff -ruN a/tb/dse_tb.sv b/tb/dse_tb.sv
              $finish;
          end
 diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
---- a/tb/output_checker.sv	2026-12-26 20:38:32.690712055 +0000
-+++ b/tb/output_checker.sv	2026-12-26 20:38:32.694934618 +0000
+--- a/tb/output_checker.sv	2026-12-27 05:03:29.000000000 +0000
++++ b/tb/output_checker.sv	2026-12-27 05:03:46.204853642 +0000
 @@ -53,6 +53,7 @@
      int last_window;
      int last_cycle;
@@ -398,8 +400,8 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
      end
  
 diff -ruN a/tb/reference_driver.sv b/tb/reference_driver.sv
---- a/tb/reference_driver.sv	2026-12-26 20:38:32.690780192 +0000
-+++ b/tb/reference_driver.sv	2026-12-26 20:38:32.695016081 +0000
+--- a/tb/reference_driver.sv	2026-12-27 05:03:29.000000000 +0000
++++ b/tb/reference_driver.sv	2026-12-27 05:03:46.205124719 +0000
 @@ -21,6 +21,8 @@
      localparam int FREE = 0;
      localparam int PACED = 1;
@@ -470,8 +472,8 @@ diff -ruN a/tb/reference_driver.sv b/tb/reference_driver.sv
      end
  
 diff -ruN a/tb/rf_driver.sv b/tb/rf_driver.sv
---- a/tb/rf_driver.sv	2026-12-26 20:38:32.690838311 +0000
-+++ b/tb/rf_driver.sv	2026-12-26 20:38:32.695082385 +0000
+--- a/tb/rf_driver.sv	2026-12-27 05:03:29.000000000 +0000
++++ b/tb/rf_driver.sv	2026-12-27 05:03:46.205319735 +0000
 @@ -50,7 +50,8 @@
          reset_cycle = -1;
          in_reset = 1'b1;
@@ -483,22 +485,22 @@ diff -ruN a/tb/rf_driver.sv b/tb/rf_driver.sv
          $readmemh({folder, $sformatf("/lane%0d_lines.hex", LANE)}, lines);
          $readmemh({folder, $sformatf("/lane%0d_rf.hex", LANE)}, samples);
 diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
---- a/tb/run_bench.sh	2026-12-26 20:38:32.690889497 +0000
-+++ b/tb/run_bench.sh	2026-12-26 20:38:32.695137258 +0000
+--- a/tb/run_bench.sh	2026-12-27 05:03:29.000000000 +0000
++++ b/tb/run_bench.sh	2026-12-27 05:03:52.658617007 +0000
 @@ -8,7 +8,8 @@
  rtl=${RTL_DIR:-rtl}
  sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
  cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 -tests=(workload lines pairing clipping reference apply settings resets ahb phases review disabled)
-+tests=(realign subsample clamp alias adjacent boundary broken_lead far_behind short_reference seed_gap workload lines
-+    pairing clipping reference apply settings resets ahb phases review disabled)
++tests=(realign subsample clamp alias adjacent boundary broken_lead far_behind short_reference seed_gap short_lines
++    seed_wrap workload lines pairing clipping reference apply settings resets ahb phases review disabled)
  if [ $# -gt 0 ]; then
      tests=("$@")
  fi
 diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst	2026-12-26 20:38:32.705630839 +0000
-+++ b/tests/cases/README.rst	2026-12-26 20:38:32.708621217 +0000
-@@ -15,122 +15,56 @@
+--- a/tests/cases/README.rst	2026-12-27 05:03:29.000000000 +0000
++++ b/tests/cases/README.rst	2026-12-27 05:03:52.663770923 +0000
+@@ -15,122 +15,64 @@
  
  Each folder is one bench run, selected with ``+test=NAME``.
  
@@ -661,6 +663,14 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +                 after the whole first, at each of the 96 frame phases, so
 +                 that window 0 of the second line needs the first line's
 +                 seeds
++short_lines      whole lines followed by three lines of one RF sample with
++                 one-word reference lines, so that four later reference lines
++                 start before the whole line's last window is checked, and a
++                 line whose reach the ring takes only once the release of
++                 such a window has moved the limit
++seed_wrap        16 or 32 changes of W in lines that break without a window,
++                 between two whole lines of one W, so that the second line
++                 must take no seed entry of the first
 +===============  ============================================================
 +
 +The testbench reads the cases from the folder that ``+cases=FOLDER`` names,

@@ -29,11 +29,13 @@ value = "cells_added + cells_moved"
 max = 150
 
 # Further runs of revision B's bench, beyond the twelve that design.json may
-# list: the apply sweep with rst_dsp_n across the handshake, and the
-# reference ring after a broken line, far behind the RF and after a short
-# reference line, and window 0's seed one cycle after a whole line of a new
-# W at each frame phase, all generated for revision B into its own
-# tests/cases
+# list: the apply sweep with rst_dsp_n across the handshake, the reference
+# ring after a broken line, far behind the RF and after a short reference
+# line, window 0's seed one cycle after a whole line of a new W at each
+# frame phase, lines whose last window is checked after four later
+# reference lines have started, with the ring limit that such a window's
+# release leaves, and a line after 16 or 32 changes of W in lines without
+# a window, all generated for revision B into its own tests/cases
 [[extra_bench]]
 top = "dse_tb"
 files = ["build/revb/src/tb/ahb_master.sv", "build/revb/src/tb/bench_control.sv", "build/revb/src/tb/rf_driver.sv",
@@ -42,4 +44,5 @@ timescale = "1ns/1ps"
 defines = ["FUNCTIONAL"]
 plusargs = ["+test=apply +cases=build/revb/src/tests/cases", "+test=broken_lead +cases=build/revb/src/tests/cases",
             "+test=far_behind +cases=build/revb/src/tests/cases", "+test=short_reference +cases=build/revb/src/tests/cases",
-            "+test=seed_gap +cases=build/revb/src/tests/cases"]
+            "+test=seed_gap +cases=build/revb/src/tests/cases", "+test=short_lines +cases=build/revb/src/tests/cases",
+            "+test=seed_wrap +cases=build/revb/src/tests/cases"]

@@ -221,10 +221,10 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
   each whole line before such short lines underruns on both lanes, and so
   does the window of the line after them whose reach needs the limit that
   the lost window's release sets.
-- `seed_wrap` and `short_lines` fail on the present RTL and stay in the
-  further bench as misses until the RTL follows the specification there.
-  The sign-off command's mutant check needs every run to pass with no
-  mutant on, so it fails while they do.
+- `seed_wrap` and `short_lines` fail on the present RTL of both revisions
+  and stay in both revisions' further bench as misses until the RTL
+  follows the specification there. The sign-off command's mutant check
+  needs every run to pass with no mutant on, so it fails while they do.
 - Yosys maps some adders as ripple chains, so the tracker's arithmetic is
   written with explicit carry-save rows and prefix carries.
 
