@@ -40,7 +40,7 @@ First review
      - high
      - A uniform +4-sample motion makes the last window read beyond its line, or unwritten SRAM on the first line after reset.
      - Every pass clips its reference start to 0 to N - 16 of its own line. Seeds stay 0 until a whole line has been written.
-     - ``test=clipping``: +-4-sample shifts on short and long lines and the first line after reset, with no underrun. The four-state simulation shows no unknown output.
+     - ``test=clipping``: +-4-sample shifts on short and long lines and the first line after reset, with no underrun. The four-state simulation shows no unknown output. Further case ``seed_wrap``: a whole line followed by 16 or 32 changes of W in lines without a window, after which a whole line of the first line's W must take no seed entry.
    * - R5
      - high
      - refL_valid held high through a read slot: with a registered ready, a two-entry queue loses two words, and the ring limit overwrites two reachable samples.
@@ -50,7 +50,7 @@ First review
      - high
      - A frame store in step with the RF has not delivered a window's reach when its passes run.
      - The frame store leads by at least 48 samples. A word counts when it is accepted by a fixed deadline after the window's last RF sample. The underrun rule covers the clipped reach.
-     - ``test=reference``: the minimum lead gives no underrun. A reference later than the deadline sets UNDERRUN and gives quality 0 at D. Further case ``far_behind``: a reference five or six lines behind the RF, whose windows all underrun with the flag until it has caught up, after which every line is exact and led.
+     - ``test=reference``: the minimum lead gives no underrun. A reference later than the deadline sets UNDERRUN and gives quality 0 at D. Further case ``far_behind``: a reference five or six lines behind the RF, whose windows all underrun with the flag until it has caught up, after which every line is exact and led. Further case ``short_lines``: whole lines of 1 to 3 windows followed by three lines of one sample with one-word reference lines, whose last window is checked after four later reference lines have started and must not underrun, and a line whose reach the ring holds only with the release of such a window.
    * - R7
      - high
      - rst_dsp_n during a pending apply, or hresetn during a capture, leaves the handshake stuck or loads a mix of old and new values.

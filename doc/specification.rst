@@ -97,9 +97,9 @@ RF front end           2      71      52     accepted sample (33%), line setting
 NCO mixer              6      122     59     sample (33%), line start
 Decimator              4      384     629    coefficients (once a line), held input (33%), output (8%)
 Center-frequency est.  15     529     218    baseband sample (8%), accumulations (33%), window (1%), CORDIC and divider (16%)
-Buffer controller      36     840     96     pass reads (11 to 19%), queue words (2 to 8%), window hold (1 to 37%), line count (under 1%)
+Buffer controller      37     862     96     pass reads (11 to 19%), queue words (2 to 8%), window hold (1 to 37%), line count (under 1%)
 Seed store             4      50      11     seed write and read (1 to 2%)
-Tracker lane           10     506     51     window pop and report (1%), pass start (3%), queue words (under 1%)
+Tracker lane           10     507     51     window pop and report (1%), pass start (3%), queue words (under 1%)
 Tracker, shared        9      307     1,352  phase steps of the pass (6 to 31%); the correlator is not gated
 Strain fitter          18     514     128    history and fit steps (1 to 17%), per-word release and line counts
 Configuration sync     2      610     27     staging and shadow (on a configuration request)

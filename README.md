@@ -206,25 +206,6 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
   - the head-ready seed-busy term stuck at 1: a seed read takes at most 4
     cycles from the head's request, and a head is taken at least 57 cycles
     after it.
-- The seeds' line epoch has 4 bits, so sixteen processed lines in a row,
-  each with another W than the one before and each broken before its
-  first window closes (a line that writes an entry makes the seeds
-  invalid), make old seeds valid again. The further case `seed_wrap` does
-  this after 16 and 32 changes of W, and on the present RTL the last line
-  of each of its groups takes the first line's seeds on both lanes (2 of
-  its 2 or 3 windows differ).
-- When five or more reference lines start while a window waits for its
-  underrun check, which takes reference lines of one or two words, the
-  window underruns and leaves the ring limit where it was, not at its
-  clipped start minus 32 as the specification (Memories) says. The further
-  case `short_lines` does this, and on the present RTL the last window of
-  each whole line before such short lines underruns on both lanes, and so
-  does the window of the line after them whose reach needs the limit that
-  the lost window's release sets.
-- `seed_wrap` and `short_lines` fail on the present RTL of both revisions
-  and stay in both revisions' further bench as misses until the RTL
-  follows the specification there. The sign-off command's mutant check
-  needs every run to pass with no mutant on, so it fails while they do.
 - Yosys maps some adders as ripple chains, so the tracker's arithmetic is
   written with explicit carry-save rows and prefix carries.
 
