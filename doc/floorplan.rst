@@ -336,14 +336,14 @@ the nets whose pins were added, moved or resized, repairs antennas, fills,
 and finishes again; the database before it stays as
 ``5_route_pre_eco.odb``.
 
-Then ``make clock-lift`` (``flow/clock_lift.tcl``) moves each clock gate
-that ``CLOCK_LIFT_GATES`` in ``flow/config.mk`` names from its driving
-buffer's output net to that buffer's input net, one level up the routed
-tree, reroutes the two nets and finishes again; the database before it
-stays as ``5_route_pre_clock_lift.odb``. In run 29 the scan chain's first
-and last registers, below ``u_cf_estimator1.u_block_energy_gate``, clocked
-0.52 ns after the mean of the clk_dsp port registers at the slow corner,
-over the sign-off's 0.5 ns; after the lift the check read 0.35 ns.
+A separate stage, ``make clock-lift`` (``flow/clock_lift.tcl``), moves each
+clock gate that ``CLOCK_LIFT_GATES`` in ``flow/config.mk`` names from its
+driving buffer's output net to that buffer's input net, one level up the
+routed tree, reroutes the two nets and finishes again. The database before
+it stays as ``5_route_pre_clock_lift.odb``. It serves a tree whose port
+registers clock late below one gate, and ``make signoff`` does not run it.
+The gate that ``flow/config.mk`` names was chosen from the tree of commit
+9a0b948, whose build ran the stage after the repair.
 
 Sign-off
 --------

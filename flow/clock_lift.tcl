@@ -6,11 +6,12 @@
 # rerouted with the router in incremental mode. A gate that is missing, or
 # whose driver is not a buffer, stops the stage.
 #
-# Run 29 (revision A): the scan chain's first and last registers,
-# u_cf_estimator1.block_energy[22] (scan_in[1]) and [21] (scan_out[0]),
-# clocked 0.52 ns after the mean of the clk_dsp port registers at the slow
-# corner (sign-off limit 0.5 ns). They hang below the block energy gate,
-# whose leaf buffer adds about 0.2 ns after the delay chain above it.
+# On the tree built at commit 9a0b948 (revision A), the scan chain's first
+# and last registers, u_cf_estimator1.block_energy[22] (scan_in[1]) and [21]
+# (scan_out[0]), clocked 0.52 ns after the mean of the clk_dsp port registers
+# at the slow corner (sign-off limit 0.5 ns). They hang below the block
+# energy gate, whose leaf buffer adds about 0.2 ns after the delay chain
+# above it.
 set ::start [clock seconds]
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/antenna_repair.tcl

@@ -125,6 +125,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(DSE_ROOT)/flow/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_FINAL_REPORT_TCL = $(DSE_ROOT)/flow/pre_final.tcl
 
-# Clock gates lifted one level up the routed tree by make clock-lift, after
-# the repair at extracted parasitics (flow/clock_lift.tcl gives the reason)
+# Clock gates that make clock-lift lifts one level up the routed tree. The
+# stage is not part of make signoff's build, and this gate comes from the
+# tree of commit 9a0b948 (flow/clock_lift.tcl gives the reason)
 export CLOCK_LIFT_GATES ?= u_cf_estimator1.u_block_energy_gate.u_cell
