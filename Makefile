@@ -66,6 +66,18 @@ eco:
 		if grep -q "FLW-0980.* changed 0 cells" $(ECO_LOGS)/5_4_eco_$$round.log; then break; fi; \
 	done
 
+# Upsize the leaf buffer of each SRAM clock pin whose slew is over 90% of its
+# limit at the slow corner's extracted parasitics, then finish again. The
+# database before stays as 5_route_pre_clock_slew.odb.
+.PHONY: clock-slew
+clock-slew:
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_clock_slew.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_clock_slew_extract
+	grep -q FLW-0974 $(ECO_LOGS)/5_4_clock_slew_extract.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_4_clock_slew
+	grep -q FLW-0929 $(ECO_LOGS)/5_4_clock_slew.log
+	$(ORFS) do-finish do-gds
+
 # Lift the clock gates that CLOCK_LIFT_GATES names one level up the routed
 # tree, then finish again. The database before stays as
 # 5_route_pre_clock_lift.odb.
