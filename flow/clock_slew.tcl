@@ -43,7 +43,8 @@ proc pin_slew_limit {master pin} {
     if {![regexp {time_unit\s*:\s*"?1ns"?} $text]} {
       utl::error FLW 923 "The Liberty of $master does not count time in ns."
     }
-    if {[regexp "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)\\s*\\{\[^{}\]*max_transition\\s*:\\s*\"?(\[0-9.eE+-\]+)" $text -> value]} {
+    set pattern [string map [list PIN $pin] {pin\s*\(\s*"?PIN"?\s*\)\s*\{[^{}]*max_transition\s*:\s*"?([0-9.eE+-]+)}]
+    if {[regexp $pattern $text -> value]} {
       return $value
     }
   }
