@@ -336,6 +336,15 @@ the nets whose pins were added, moved or resized, repairs antennas, fills,
 and finishes again; the database before it stays as
 ``5_route_pre_eco.odb``.
 
+The last stage of the build, ``make clock-slew`` (``flow/clock_slew.tcl``),
+checks each SRAM clock pin at the slow corner's extracted parasitics. The
+tree builder can leave a distant sink on a small leaf buffer, and the
+design repair leaves clock nets alone, so a pin whose slew is over 90% of
+its Liberty limit (0.595 ns) gets its leaf buffer upsized along the tree's
+buffer list. Only the upsized buffers move, to the nearest legal site, and
+only their nets are routed again; the database before the stage stays as
+``5_route_pre_clock_slew.odb``.
+
 A separate stage, ``make clock-lift`` (``flow/clock_lift.tcl``), moves each
 clock gate that ``CLOCK_LIFT_GATES`` in ``flow/config.mk`` names from its
 driving buffer's output net to that buffer's input net, one level up the

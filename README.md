@@ -227,7 +227,7 @@ the placed database, and the floorplan check and its planted fault. It ends
 with a line of passed and failed steps.
 
 `make signoff` rebuilds revision A from synthesis to GDS (`make synth
-floorplan place-detail cts route final eco`; `SKIP_BUILD=1` judges the
+floorplan place-detail cts route final eco clock-slew`; `SKIP_BUILD=1` judges the
 databases already there), runs the kit's deck alone and reroutes the nets
 under any marker, runs `signoff run signoff/dse.toml` on it, tables its
 power (`make power-table`), and then the own checks, each with its planted fault: `make xcheck`, `make
