@@ -23,86 +23,83 @@ each). `runs/README.rst` lists the flow runs.
 
 ## Status
 
-Run 29 (`runs/29-seed-write.rst`) rebuilt and signed off both revisions
-after a repair of the seed write: each window now writes its seed entry
-in the last cycle of its frame, so that window 0 of a line that follows a
-whole line at once sees the seeds that line's last window makes valid
-(specification, Seeds). The further case `seed_gap` fails before the
-repair on both revisions' RTL and passes after it. Revision A was built
-from an empty folder at commit 039421c and judged by `SKIP_BUILD=1
-RECORD=1 SKIP_REVB=1 make signoff`. Its first sign-off failed the port
-skew check by 23 ps, on the scan chain's first and last registers; the
-new stage `make clock-lift` (commit 5904714) moved their clock gate one
-level up the routed tree, and the sign-off then passed. Revision B's ECO
-ran on that database with the commands of `scripts/signoff.sh`, beside
-revision A's checks, and its own checks beside its sign-off; its antenna repair now keeps clear of the diode names
-that the ECO frees (commits ee7ca91 and db801b5), since `repair_antennas`
-crashed on a name still in use.
+Both revisions are signed off on run 30 (`runs/30-line-bases.rst`), built
+from an empty folder at commit 9334d60, whose RTL keeps each held window's
+reference line bases and steps the seed epoch at most once between windows.
+Revision A's build ran `make synth floorplan place-detail cts route final
+eco` and then the new stage `make clock-slew` (commit 7785897), and was
+judged by `SKIP_BUILD=1 RECORD=1 SKIP_REVB=1 make signoff`. Revision B's
+ECO ran on revision A's database before the clock-slew stage, and the same
+stage then went into revision B's database, beside revision A's checks; it
+was not one `make signoff`.
 
-- Revision A: `SIGNOFF PASS dse: 29 passed`, at the first sign-off after
-  the clock lift, after the kit's deck had found no marker: setup
-  +0.137 ns, hold +0.043 ns, port register skew 0.350 ns, 65.3 mW. The
-  mutant check catches 27 of 30 with the further bench cases (the locked
-  bench alone: 25 of 30, limit 26 at a release).
-- Revision B: `SIGNOFF PASS dse_eco: 30 passed`, at its first sign-off,
-  after the kit's deck had found no marker: setup +0.133 ns, hold +0.048
-  ns, 115 cells added or moved (108 added, 7 moved; limit 150), 65.4 mW.
-  The mutant check catches 27 of 30 and 18 of 20, 27 of 30 by its own
-  bench alone.
+- Revision A: `SIGNOFF PASS dse: 29 passed`, after the kit's deck had
+  found no marker: setup +0.402 ns, hold +0.002 ns (fast corner),
+  port register skew 0.381 ns, 65.6 mW. The mutant check catches 27 of 30
+  with the further bench cases (the locked bench alone: 25 of 30, limit 26
+  at a release).
+- Revision B: `SIGNOFF PASS dse_eco: 30 passed`, after the kit's deck had
+  found no marker: setup +0.333 ns, hold +0.002 ns, 115 cells added or
+  moved (114 added, 1 moved; limit 150), 65.6 mW. The mutant check
+  catches 27 of 30 and 18 of 20, 27 of 30 by its own bench alone.
 
 Release 1.1 is commit 0a488c8 (`runs/27-release-1.1.rst`, 65.3 mW), and
 release 1.0 is commit 0994a7f (141.0 mW; `runs/20-signoff-0994a7f.rst`).
-`signoff run --release` was not run on run 29's build; by the locked
+`signoff run --release` was not run on run 30's build; by the locked
 bench alone revision A's mutant figure (25 of 30) stays below a release's
 26.
 
-Own checks of run 29 that failed: the clock report on revision A (clk_dsp
-register skew 1.111 ns at the slow corner against its own 0.50 ns, longest
-insertion 3.255 ns against 3.20 ns, port register skew 0.647 ns against
-0.50 ns) and on revision B (1.111 ns, 3.255 ns and 0.647 ns), and its planted fault, which
-fails on those too; they stand in `tb/pending`. The scan shift's planted
-fault first failed on run 29's layout, because the cut of chain 2 also
-forked chain 7; the cut now comes from a tie cell (commit 2f18d7e) and the
-fault run passes as planted. The other own checks passed: the four-state
-reset check, the 32-tap register check, the scan shift through every
-chain, the utilization checks, the integration tables, the power tables
-and the views, each with its planted fault where it has one, and on
-revision B the grid comparison with revision A.
+Own checks of run 30 that failed: the clock report on revision A (clk_dsp
+register skew 1.200 ns at the slow corner against its own 0.50 ns, longest
+insertion 3.390 ns against 3.20 ns, port register skew 0.524 ns against
+0.50 ns, and a current bank's clock lead of 0.739 ns against its window
+of 0.35 to 0.65 ns) and on revision B (the same figures), and its planted
+fault, which fails on those too; they stand in `tb/pending`. The other own
+checks passed: the four-state reset check, the 32-tap register check, the
+scan shift through every chain, the utilization checks, the integration
+tables, the power tables and the views, each with its planted fault where
+it has one, and on revision B the grid comparison with revision A.
 
-The RTL of revision A was frozen at commit a93e9fb and has changed four
+The RTL of revision A was frozen at commit a93e9fb and has changed five
 times since: in commit 6909be6 the correlator decodes its selects a cycle
 early (run 10's worst path), and in release 1.1 the clock gates went in (merged
 at commit 8aa7647), because release 1.0's power report gave the flip-flops
 56.9 mW and the clock tree 64.7 mW of 141.0 mW, for run 28 five
 repairs went in (commits 3a64d96, 7ffac93 and 2edd39d: apply across
-rst_dsp_n, COEF decode at 32 taps, and three of the reference ring), and
-for run 29 the seed write repair (commit 039421c). The
+rst_dsp_n, COEF decode at 32 taps, and three of the reference ring), for
+run 29 the seed write repair (commit 039421c), and for run 30 the
+reference hold's line bases and the seed epoch (commit 9334d60). The
 specification (Clock gating) lists the gates. Revision B's RTL and bench changes are patches in
 `eco/` that `make revb-sources` applies to a copy in `build/revb/src`.
 
+The clock-lift stage (`make clock-lift`, `flow/clock_lift.tcl`) is not
+part of the build since run 30, whose tree needs no lift. It ran in the
+build of commit 9a0b948 (run 29), on the gate that `flow/config.mk`
+names.
+
 ## Targets and results
 
-Every figure is from run 29's sign-off of that revision unless it names
+Every figure is from run 30's sign-off of that revision unless it names
 another run.
 
 | Target | Revision A | Revision B |
 |---|---|---|
-| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.137 ns (functional), +1.559 ns (shift), extracted at max RC | setup +0.133 ns (functional), +1.559 ns (shift) |
-| hclk 14.99 ns, 0.45 ns uncertainty | setup +2.510 ns at the slow corner (worst hclk endpoint of the setup report) | setup +2.510 ns at the slow corner |
-| Hold with 50 ps uncertainty, slow and fast | +0.123 ns (slow), +0.043 ns (fast) | +0.123 ns (slow), +0.048 ns (fast) |
-| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.350 ns (clk_dsp) and 0.068 ns (hclk) at slow | every port constrained, 0.350 ns and 0.068 ns |
+| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.402 ns (functional), +2.607 ns (shift), extracted at max RC | setup +0.333 ns (functional), +2.185 ns (shift) |
+| hclk 14.99 ns, 0.45 ns uncertainty | setup +3.485 ns at the slow corner (worst hclk endpoint of the setup report) | setup +3.485 ns at the slow corner |
+| Hold with 50 ps uncertainty, slow and fast | +0.049 ns (slow), +0.002 ns (fast) | +0.049 ns (slow), +0.002 ns (fast) |
+| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.381 ns (clk_dsp) and 0.091 ns (hclk) at slow | every port constrained, 0.380 ns and 0.091 ns |
 | One result per lane every 96 cycles | 96 cycles (`FIGURE cycles_per_result`, bench `test=workload`) | 96 cycles |
 | Result latency fixed, at most 1,000 cycles | 640 cycles in every run, spread 0 | 640 cycles in every run, spread 0 |
-| Power at most 85 mW, typical corner, workload run | 65.3 mW (release 1.1: 65.3 mW, release 1.0: 141.0 mW) | 65.4 mW (release 1.1: 65.4 mW, release 1.0: 141.1 mW) |
-| Revision B: realign on low quality, clamp at 16, flag on resL_spare | — | bench runs realign, subsample, clamp, alias, adjacent and boundary pass on the patched RTL and on the final netlist (gatesim), and the further runs apply, broken_lead, far_behind, short_reference and seed_gap on the patched RTL |
-| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | 115: 108 added and 7 moved, 6 removed, 10 resized; frozen passes with the 26 new registers as the only added clock sinks and the grid unchanged |
-| Size | 77,851 logic cells (buffers and ties aside), 91,730 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | 77,414 logic cells in the resynthesized RTL, 91,815 placed |
+| Power at most 85 mW, typical corner, workload run | 65.6 mW (release 1.1: 65.3 mW, release 1.0: 141.0 mW) | 65.6 mW (release 1.1: 65.4 mW, release 1.0: 141.1 mW) |
+| Revision B: realign on low quality, clamp at 16, flag on resL_spare | — | bench runs realign, subsample, clamp, alias, adjacent and boundary pass on the patched RTL and on the final netlist (gatesim), and the further runs apply, broken_lead, far_behind, short_reference, seed_gap, short_lines and seed_wrap on the patched RTL |
+| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | 115: 114 added and 1 moved, 12 removed, 1 resized; frozen passes with the 26 new registers as the only added clock sinks and the grid unchanged |
+| Size | 77,584 logic cells (buffers and ties aside), 91,485 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | 77,608 logic cells in the resynthesized RTL, 91,590 placed |
 | 2:1 outline from 52% utilization, die at most 3,650,000 µm² | 2,689.44 x 1,344.72 µm (3,616,544 µm²), sized at 52.0% from the RTL at freeze; 55.7% at the end | the same outline, 55.8% at the end |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,923,078 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,939,865 µm), nothing on TopMetal2 |
-| Static IR drop within 3% per rail | 0.084% (VDD), 0.074% (VSS), fed at the chip's TopMetal2 crossings | 0.084% (VDD), 0.074% (VSS) |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,937,386 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,961,709 µm), nothing on TopMetal2 |
+| Static IR drop within 3% per rail | 0.088% (VDD), 0.081% (VSS), fed at the chip's TopMetal2 crossings | 0.088% (VDD), 0.081% (VSS) |
 | DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | 0 markers; LVS clean |
-| Slew, load and fanout | worst SRAM input slew 0.569 of 0.595 ns, worst load 51.0 of 64 fF, worst fanout 8 of 8; clock-pin slew 101 ps at typical (limit 150) | the same worst pins; clock-pin slew 101 ps |
-| Coverage 90% of lines and branches | 99.9% of lines, 97.4% of branches | 99.9% of lines, 97.4% of branches |
+| Slew, load and fanout | worst SRAM input slew 0.545 of 0.595 ns, worst load 50.0 of 64 fF, worst fanout 8 of 8; clock-pin slew 122 ps at typical (limit 150) | the same worst pins; clock-pin slew 122 ps |
+| Coverage 90% of lines and branches | 99.9% of lines, 97.2% of branches | 99.9% of lines, 97.2% of branches |
 | Mutants 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 with the further cases in `tests/extra`; 25 of 30 by the locked bench alone, which a release counts | 27 of 30 and 18 of 20; 27 of 30 by the design's own bench alone |
 
 The size by unit, with the multipliers counted, is in the specification
@@ -138,13 +135,30 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
     the term matters only for y of 2^17 or more, which the vectoring never
     reaches (an ABC PDR proof of the unit settled it in 169 s; the sign-off
     command's proof stops at its 20 s CPU limit).
-- The clock-lift stage names its clock gate (`CLOCK_LIFT_GATES` in
-  `flow/config.mk`), chosen from run 29's port skew report, and lifts it
-  by one buffer of the tree that this flow built. It stops when the gate
-  is missing or not driven by a buffer, but a tree built otherwise could
-  need another gate or none; the sign-off's port skew check is what
-  judges it. The scan chain's end registers are chosen by location, not
-  by their clock arrival, which is why they could lie late in the tree.
+- The clock-slew stage upsizes leaf buffers after the repair at
+  extracted parasitics and repairs no timing after them. In run 30 it
+  upsized the leaf of a current bank's clock pin and of lane 1's current
+  queue words, which then clock earlier, and the fast corner's hold slack
+  from those words to the bank write data fell from +0.046 to +0.002 ns
+  (met), and that bank's clock lead over its capture registers rose from
+  0.616 to 0.739 ns, outside the clock report's window of 0.35 to
+  0.65 ns (`tb/pending`). The stage checks SRAM clock pins only, where the
+  sign-off's slew check covers every pin. Why the tree builder gave that leaf four sinks
+  up to 450 µm apart was not traced.
+- The port register skew has no stage of its own in the build. The scan
+  chain's end registers are chosen by location, not by their clock
+  arrival, so a tree can put them late: run 29's tree needed the clock
+  lift (0.5225 ns before it), and run 30's reads 0.381 ns without it.
+- Three branches of the buffer controller's copy of the held line bases
+  are reached by no bench case (sign-off coverage of run 30): a held
+  line's or next line's reference that starts in the cycle of the
+  window's close, and a held line's reference that starts only after the
+  close. They take the base as the line starts, as the line table does.
+- Run 30's revision B took its ECO on revision A's database before the
+  clock-slew stage, and the same stage then ran on revision B's database
+  and upsized the same leaf buffer, so that the frozen clock trees match
+  (the sign-off's frozen check: 0 clock tree changes). `make signoff` runs
+  the stage before the ECO; that order was not run on this build.
 - The scan chains are stitched by location before the clock tree, so they
   step between the registers of different clock gates. Hold repair puts a
   few hundred buffers on those scan data inputs (run 22). Stitching by gate
@@ -166,10 +180,10 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
   on its own. The sign-off run's port skew check is the one that binds.
 - Revision B's new registers still sit far from some of their logic. The
   ECO reports each one's distance to the cell that drives its data
-  (`FLW-0938`): in run 29 the history bits are 4 to 48 µm from the bit
-  before them and the fitters' held bits 113 and 78 µm from their drivers,
-  but the first history bit of each fitter lies 1,375 and 749 µm, the
-  fitters' result bits 455 and 333 µm and the lanes' flags 526 and 308 µm
+  (`FLW-0938`): in run 30 the history bits are 4 to 65 µm from the bit
+  before them and the fitters' held bits 130 and 112 µm from their drivers,
+  but the first history bit of each fitter lies 1,585 and 1,086 µm, the
+  fitters' result bits 655 and 466 µm and the lanes' flags 553 and 489 µm
   from the strong buffers next to their drivers. The ECO picks a register's
   leaf at the centre of the nets that feed its data before it places the
   new gates (`runs/27-release-1.1.rst` shows where this put the lanes'
@@ -178,7 +192,7 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
 - Revision B's patch gates come at the smallest drive. The ECO places them
   by wire length and ends with the repair at extracted parasitics, which
   swaps no pins, holds revision A's unchanged cells and since run 28
-  resizes only (run 29: -0.080 ns before the repair, +0.133 ns at
+  resizes only (run 30: +0.292 ns before the repair, +0.333 ns at
   sign-off). The resizer's buffer removal crashed and its rebuffering
   stopped (RSZ-0074) on a net whose incremental global route reached only
   one of its two pins; why the incremental route was partial was not
