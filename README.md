@@ -27,11 +27,13 @@ Both revisions are signed off on run 30 (`runs/30-line-bases.rst`), built
 from an empty folder at commit 9334d60, whose RTL keeps each held window's
 reference line bases and steps the seed epoch at most once between windows.
 Revision A's build ran `make synth floorplan place-detail cts route final
-eco` and then the new stage `make clock-slew` (commit 7785897), and was
+eco`. Its first sign-off failed on one SRAM clock pin's slew (0.689 ns
+against 0.595 ns), and the new stage `make clock-slew` (commit 7785897),
+now the last of the build, upsized that pin's leaf buffer. It was then
 judged by `SKIP_BUILD=1 RECORD=1 SKIP_REVB=1 make signoff`. Revision B's
-ECO ran on revision A's database before the clock-slew stage, and the same
-stage then went into revision B's database, beside revision A's checks; it
-was not one `make signoff`.
+ECO ran on revision A's database before the clock-slew stage, beside
+revision A's first sign-off, and the same stage then went into revision
+B's database; it was not one `make signoff`.
 
 - Revision A: `SIGNOFF PASS dse: 29 passed`, after the kit's deck had
   found no marker: setup +0.402 ns, hold +0.002 ns (fast corner),
