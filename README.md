@@ -23,61 +23,60 @@ each). `runs/README.rst` lists the flow runs.
 
 ## Status
 
-Both revisions are signed off on run 30 (`runs/30-line-bases.rst`), built
-from an empty folder at commit 9334d60, whose RTL keeps each held window's
-reference line bases and steps the seed epoch at most once between windows.
-Revision A's build ran `make synth floorplan place-detail cts route final
-eco`. Its first sign-off failed on one SRAM clock pin's slew (0.689 ns
-against 0.595 ns), and the new stage `make clock-slew` (commit 7785897),
-now the last of the build, upsized that pin's leaf buffer. It was then
-judged by `SKIP_BUILD=1 RECORD=1 SKIP_REVB=1 make signoff`. Revision B's
-ECO ran on revision A's database before the clock-slew stage, beside
-revision A's first sign-off, and the same stage then went into revision
-B's database; it was not one `make signoff`.
+The design is not signed off. The build of run 30 (`runs/30-line-bases.rst`,
+commit 9334d60 from an empty folder) passes the sign-off command on both
+revisions, but the project's own clock report fails on both, and `make
+signoff` has not run in one piece on this build.
 
-- Revision A: `SIGNOFF PASS dse: 29 passed`, after the kit's deck had
-  found no marker: setup +0.402 ns, hold +0.002 ns (fast corner),
-  port register skew 0.381 ns, 65.6 mW. The mutant check catches 27 of 30
-  with the further bench cases (the locked bench alone: 25 of 30, limit 26
-  at a release).
-- Revision B: `SIGNOFF PASS dse_eco: 30 passed`, after the kit's deck had
-  found no marker: setup +0.333 ns, hold +0.002 ns, 115 cells added or
-  moved (114 added, 1 moved; limit 150), 65.6 mW. The mutant check
-  catches 27 of 30 and 18 of 20, 27 of 30 by its own bench alone.
+- Revision A: `SIGNOFF PASS dse: 29 passed`: setup +0.402 ns, hold +0.002 ns
+  (fast corner), port register skew 0.381 ns by the sign-off command's
+  check, 65.6 mW. The mutant check catches 27 of 30 with the further bench
+  cases (the locked bench alone: 25 of 30, limit 26 at a release).
+- Revision B: `SIGNOFF PASS dse_eco: 30 passed`: setup +0.333 ns, hold
+  +0.002 ns, 115 cells added or moved (114 added, 1 moved; limit 150),
+  65.6 mW. The mutant check catches 27 of 30 and 18 of 20, 27 of 30 by its
+  own bench alone.
+- The own clock report (`make clock-report`, listed in `tb/pending`) fails
+  on both revisions, whose clk_dsp trees are the same, at the slow corner:
+  register skew 1.200 ns (own limit 0.50 ns; release 1.1: 1.016 ns),
+  longest insertion 3.390 ns (3.20 ns; release 1.1: 3.350 ns), port
+  register skew 0.524 ns (0.50 ns; passed at release 1.1), and the clock
+  lead of `u_buffer_ctrl1.u_cur_bank1` over its capture registers
+  0.739 ns (0.35 to 0.65 ns; passed at release 1.1). At the fast corner the
+  register skew is 0.517 ns (0.40 ns). The report's planted fault is caught
+  but fails on the same figures. Cause: the clock-slew stage upsized the
+  leaf buffer of that bank's clock pin after routing and repairs no timing
+  after it, so the bank and lane 1's current queue words on that leaf clock
+  earlier (before the stage: skew 1.060 ns, lead 0.616 ns, fast hold
+  +0.046 ns instead of +0.002 ns); the leaf needed it because the tree's
+  leaf spans up to 450 µm with an `sg13g2_buf_2`. The skew, insertion and
+  port register skew before the stage (1.060, 3.389 and 0.522 ns) come
+  from the tree built on this netlist.
+- `make signoff` has not run in one piece on run 30's build: revision A's
+  build, its judging and revision B's steps were started by hand with the
+  script's commands, and revision B's ECO ran on revision A's database
+  before the clock-slew stage, where `make signoff` runs that stage first.
+- `signoff run --release` was not run on this build.
+
+The other own checks of run 30 passed on both revisions: the four-state
+reset check, the 32-tap register check, the scan shift through every
+chain, the utilization checks, the integration tables, the power tables
+and the views, each with its planted fault where it has one, and on
+revision B the grid comparison with revision A.
 
 Release 1.1 is commit 0a488c8 (`runs/27-release-1.1.rst`, 65.3 mW), and
 release 1.0 is commit 0994a7f (141.0 mW; `runs/20-signoff-0994a7f.rst`).
-`signoff run --release` was not run on run 30's build; by the locked
-bench alone revision A's mutant figure (25 of 30) stays below a release's
-26.
 
-Own checks of run 30 that failed: the clock report on revision A (clk_dsp
-register skew 1.200 ns at the slow corner against its own 0.50 ns, longest
-insertion 3.390 ns against 3.20 ns, port register skew 0.524 ns against
-0.50 ns, and a current bank's clock lead of 0.739 ns against its window
-of 0.35 to 0.65 ns) and on revision B (the same figures), and its planted
-fault, which fails on those too; they stand in `tb/pending`. The other own
-checks passed: the four-state reset check, the 32-tap register check, the
-scan shift through every chain, the utilization checks, the integration
-tables, the power tables and the views, each with its planted fault where
-it has one, and on revision B the grid comparison with revision A.
-
-The RTL of revision A was frozen at commit a93e9fb and has changed five
-times since: in commit 6909be6 the correlator decodes its selects a cycle
-early (run 10's worst path), and in release 1.1 the clock gates went in (merged
-at commit 8aa7647), because release 1.0's power report gave the flip-flops
-56.9 mW and the clock tree 64.7 mW of 141.0 mW, for run 28 five
-repairs went in (commits 3a64d96, 7ffac93 and 2edd39d: apply across
-rst_dsp_n, COEF decode at 32 taps, and three of the reference ring), for
-run 29 the seed write repair (commit 039421c), and for run 30 the
-reference hold's line bases and the seed epoch (commit 9334d60). The
-specification (Clock gating) lists the gates. Revision B's RTL and bench changes are patches in
-`eco/` that `make revb-sources` applies to a copy in `build/revb/src`.
+The RTL of revision A has changed five times since its freeze at commit
+a93e9fb (commits 6909be6, 8aa7647, 3a64d96 to 2edd39d, 039421c and
+9334d60; the run records give the reason for each). The specification
+(Clock gating) lists the clock gates. Revision B's RTL and bench changes
+are patches in `eco/` that `make revb-sources` applies to a copy in
+`build/revb/src`.
 
 The clock-lift stage (`make clock-lift`, `flow/clock_lift.tcl`) is not
-part of the build since run 30, whose tree needs no lift. It ran in the
-build of commit 9a0b948 (run 29), on the gate that `flow/config.mk`
-names.
+part of the build. It ran in the build of commit 9a0b948 (run 29), on the
+gate that `flow/config.mk` names.
 
 ## Targets and results
 
@@ -100,6 +99,7 @@ another run.
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,937,386 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,961,709 µm), nothing on TopMetal2 |
 | Static IR drop within 3% per rail | 0.088% (VDD), 0.081% (VSS), fed at the chip's TopMetal2 crossings | 0.088% (VDD), 0.081% (VSS) |
 | DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | 0 markers; LVS clean |
+| Clock tree (plan, Clock tree and power): SRAM clock lead 0.35 to 0.65 ns, port register skew 0.50 ns, register skew 0.50 ns, insertion 3.20 ns, by the own clock report at the slow corner | not met: lead of `u_buffer_ctrl1.u_cur_bank1` 0.739 ns (the other nine 0.353 to 0.578 ns), port register skew 0.524 ns, register skew 1.200 ns, insertion 3.390 ns | not met: the same tree and figures |
 | Slew, load and fanout | worst SRAM input slew 0.545 of 0.595 ns, worst load 50.0 of 64 fF, worst fanout 8 of 8; clock-pin slew 122 ps at typical (limit 150) | the same worst pins; clock-pin slew 122 ps |
 | Coverage 90% of lines and branches | 99.9% of lines, 97.2% of branches | 99.9% of lines, 97.2% of branches |
 | Mutants 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 with the further cases in `tests/extra`; 25 of 30 by the locked bench alone, which a release counts | 27 of 30 and 18 of 20; 27 of 30 by the design's own bench alone |
@@ -137,30 +137,20 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
     the term matters only for y of 2^17 or more, which the vectoring never
     reaches (an ABC PDR proof of the unit settled it in 169 s; the sign-off
     command's proof stops at its 20 s CPU limit).
-- The clock-slew stage upsizes leaf buffers after the repair at
-  extracted parasitics and repairs no timing after them. In run 30 it
-  upsized the leaf of a current bank's clock pin and of lane 1's current
-  queue words, which then clock earlier, and the fast corner's hold slack
-  from those words to the bank write data fell from +0.046 to +0.002 ns
-  (met), and that bank's clock lead over its capture registers rose from
-  0.616 to 0.739 ns, outside the clock report's window of 0.35 to
-  0.65 ns (`tb/pending`). The stage checks SRAM clock pins only, where the
-  sign-off's slew check covers every pin. Why the tree builder gave that leaf four sinks
-  up to 450 µm apart was not traced.
+- The clock-slew stage upsizes the leaf buffer of an SRAM clock pin after
+  the repair at extracted parasitics and repairs no timing, lead or skew
+  after it (Status gives what this did to run 30's tree). It checks SRAM
+  clock pins only, where the sign-off's slew check covers every pin.
 - The port register skew has no stage of its own in the build. The scan
   chain's end registers are chosen by location, not by their clock
   arrival, so a tree can put them late: run 29's tree needed the clock
-  lift (0.5225 ns before it), and run 30's reads 0.381 ns without it.
+  lift, and run 30's reads 0.381 ns by the sign-off command's check and
+  0.524 ns by the own clock report.
 - Three branches of the buffer controller's copy of the held line bases
   are reached by no bench case (sign-off coverage of run 30): a held
   line's or next line's reference that starts in the cycle of the
   window's close, and a held line's reference that starts only after the
   close. They take the base as the line starts, as the line table does.
-- Run 30's revision B took its ECO on revision A's database before the
-  clock-slew stage, and the same stage then ran on revision B's database
-  and upsized the same leaf buffer, so that the frozen clock trees match
-  (the sign-off's frozen check: 0 clock tree changes). `make signoff` runs
-  the stage before the ECO; that order was not run on this build.
 - The scan chains are stitched by location before the clock tree, so they
   step between the registers of different clock gates. Hold repair puts a
   few hundred buffers on those scan data inputs (run 22). Stitching by gate
