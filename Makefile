@@ -68,7 +68,9 @@ eco:
 
 # Upsize the leaf buffer of each SRAM clock pin whose slew is over 90% of its
 # limit at the slow corner's extracted parasitics, then finish again. The
-# database before stays as 5_route_pre_clock_slew.odb.
+# database before stays as 5_route_pre_clock_slew.odb. Not part of make
+# signoff's build: it ran in the build of commit 9334d60 (run 30), before
+# each SRAM clock pin got a buffer of its own at the clock tree stage.
 .PHONY: clock-slew
 clock-slew:
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_clock_slew.odb

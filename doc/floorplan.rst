@@ -272,15 +272,30 @@ registers on a macro tree of their own.
 
 ``flow/post_cts.tcl`` then does the following, in order:
 
+#. It lifts the late clock gates. A gate whose registers' mean clock
+   arrival at the slow corner is more than 0.40 ns after the mean of the
+   free registers (those below no gate) takes its clock from the input net
+   of the buffer that drives it, one tree level earlier, in up to two
+   rounds; a buffer left without sinks is removed. The tree builder hangs
+   each gate by its own estimate of the subtree below, and on the netlist
+   of commit 9334d60 four gates of 12 to 16 registers came out about
+   0.15 ns later than any other group, which set the longest insertion and
+   the register skew.
 #. It finds the registers that capture each SRAM's read data (the
    registers on the paths from ``A_DOUT``) and their mean clock arrival at
    the slow corner, midway between early and late.
-#. It hangs each SRAM clock pin on the buffered clk_dsp net that arrives
-   latest while still leaving 0.5 ns of lead, counting the wire to the SRAM
-   and charging 0.1 ns for every 100 µm of distance. A net takes an SRAM
+#. It gives each SRAM clock pin an ``sg13g2_buf_2`` of its own next to the
+   pin, so that the pin's slew does not depend on the tree net it hangs on
+   (in run 30 a leaf ``sg13g2_buf_2`` with sinks 450 µm apart gave a pin
+   0.689 ns against its 0.595 ns limit).
+#. It hangs each of those buffers on the buffered clk_dsp net that arrives
+   latest while still leaving 0.5 ns of lead at the SRAM pin, counting the
+   buffer and the wire as last measured and charging 0.1 ns for every
+   100 µm of distance, in up to five rounds, and then keeps for each SRAM
+   the net whose measured lead came nearest to 0.5 ns. A net takes an SRAM
    only while it has fewer than 8 sinks. An SRAM that still leads by more
-   than 0.6 ns gets one ``sg13g2_buf_2`` next to its clock pin, kept only if
-   that brings the lead nearer to 0.5 ns.
+   than 0.6 ns gets one more ``sg13g2_buf_2`` next to its clock pin, kept
+   only if that brings the lead nearer to 0.5 ns.
 #. It splits every leaf that clocks a tracker lane's registers
    (``u_tracker.u_lane*``) or a strain fitter's history, held target
    (``hold_*``) or result (``res_*``) registers and has more than 6 sinks.
@@ -288,6 +303,13 @@ registers on a macro tree of their own.
    parent net is split first, so no clock net exceeds 8 sinks. A later
    revision can then add flip-flops to these leaves, next to the logic
    that drives their spare bits.
+#. It delays the early port registers: the clk_dsp registers on paths
+   from the data inputs (resets, scan enable and test mode aside) or to
+   the outputs, as the clock report counts them. Each that arrives more
+   than 0.40 ns before the latest of them gets an ``sg13g2_buf_2`` next to
+   its clock pin, in up to two rounds. On the netlist of commit 9334d60
+   their spread was 0.52 ns after routing, set by single registers below
+   early gates, against the plan's 0.50 ns.
 #. It reads the constraints again with ``clock_tree_built`` set, so the port
    budgets count from the registers' mean clock arrival, and repairs setup
    and hold at the slow and fast corners with a hold margin of 0.05 ns
@@ -336,14 +358,15 @@ the nets whose pins were added, moved or resized, repairs antennas, fills,
 and finishes again; the database before it stays as
 ``5_route_pre_eco.odb``.
 
-The last stage of the build, ``make clock-slew`` (``flow/clock_slew.tcl``),
-checks each SRAM clock pin at the slow corner's extracted parasitics. The
-tree builder can leave a distant sink on a small leaf buffer, and the
-design repair leaves clock nets alone, so a pin whose slew is over 90% of
-its Liberty limit (0.595 ns) gets its leaf buffer upsized along the tree's
-buffer list. Only the upsized buffers move, to the nearest legal site, and
+A separate stage, ``make clock-slew`` (``flow/clock_slew.tcl``), checks
+each SRAM clock pin at the slow corner's extracted parasitics and upsizes
+the leaf buffer of a pin whose slew is over 90% of its Liberty limit
+(0.595 ns). Only the upsized buffers move, to the nearest legal site, and
 only their nets are routed again; the database before the stage stays as
-``5_route_pre_clock_slew.odb``.
+``5_route_pre_clock_slew.odb``. It repairs no timing after the resize, and
+``make signoff`` does not run it: since each SRAM clock pin has a buffer of
+its own from the clock tree stage on, its slew no longer depends on the
+tree net it hangs on. It ran in the build of commit 9334d60 (run 30).
 
 A separate stage, ``make clock-lift`` (``flow/clock_lift.tcl``), moves each
 clock gate that ``CLOCK_LIFT_GATES`` in ``flow/config.mk`` names from its

@@ -12,7 +12,7 @@ source scripts/steps.sh
 
 # Build every stage unless told to judge the databases already there
 if [ "${SKIP_BUILD:-0}" != 1 ]; then
-    step build make synth floorplan place-detail cts route final eco clock-slew NUM_CORES=$jobs
+    step build make synth floorplan place-detail cts route final eco NUM_CORES=$jobs
 fi
 
 # Run the sign-off command on the whole design, as a release when asked
