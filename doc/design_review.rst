@@ -176,7 +176,7 @@ the ECO runs.
      - medium
      - The schedule table summed to 27 and the changes in its paragraph to 31, not 32. A seven-cycle CORDIC seemed to leave out alpha(14) = 1. The one-term decision of revision B rested on a routed slack that was not stated.
      - The table lists the RTL's stages, which sum to 32. The CORDIC runs iterations 0 to 13 in seven cycles, and the angle sum adds alpha(14) a cycle later from the sign of y. The slack of the path into the offset register is recorded in the ECO run.
-     - Schedule read from the RTL, with the tracker's pass-loop assertion in every bench run. Slack: revision B's worst setup slack over every endpoint is +0.082 ns at the slow corner (ECO runs 19 and 20), so the paths into the offset registers have at least that; revision A's is +0.170 ns. In release 1.1 (run 26) the two are +0.306 ns and +0.437 ns, in run 28 +0.293 ns and +0.292 ns, in run 29 +0.133 ns and +0.137 ns, and in run 30 +0.333 ns and +0.402 ns.
+     - Schedule read from the RTL, with the tracker's pass-loop assertion in every bench run. Slack: revision B's worst setup slack over every endpoint is +0.313 ns at the slow corner in run 31, so the paths into the offset registers have at least that; revision A's is +0.315 ns. The ECO runs 19 and 20, where the finding arose, gave +0.082 ns and +0.170 ns.
 
 Release 1.0 review
 ------------------

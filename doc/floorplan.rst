@@ -273,7 +273,7 @@ registers on a macro tree of their own.
 ``flow/post_cts.tcl`` then does the following, in order:
 
 #. It lifts the late clock gates. A gate whose registers' mean clock
-   arrival at the slow corner is more than 0.40 ns after the mean of the
+   arrival at the slow corner is more than 0.30 ns after the mean of the
    free registers (those below no gate) takes its clock from the input net
    of the buffer that drives it, one tree level earlier, in up to two
    rounds; a buffer left without sinks is removed. The tree builder hangs
@@ -290,12 +290,18 @@ registers on a macro tree of their own.
    0.689 ns against its 0.595 ns limit).
 #. It hangs each of those buffers on the buffered clk_dsp net that arrives
    latest while still leaving 0.5 ns of lead at the SRAM pin, counting the
-   buffer and the wire as last measured and charging 0.1 ns for every
-   100 µm of distance, in up to five rounds, and then keeps for each SRAM
-   the net whose measured lead came nearest to 0.5 ns. A net takes an SRAM
-   only while it has fewer than 8 sinks. An SRAM that still leads by more
-   than 0.6 ns gets one more ``sg13g2_buf_2`` next to its clock pin, kept
-   only if that brings the lead nearer to 0.5 ns.
+   buffer and the wire as last measured, each net's arrival as it stands
+   after the last round, and 0.1 ns for every 100 µm to the net's nearest
+   cell (0.5 ns more beyond 200 µm), in up to five rounds. Each SRAM then
+   keeps the net whose measured lead came nearest to 0.5 ns, a lead under
+   0.45 ns counting as worse than any longer one. A net takes an SRAM only
+   while it has fewer than 8 sinks.
+#. An SRAM whose lead is still under 0.45 ns tries up to four nets within
+   300 µm that arrive before its target, each timed in place, and keeps
+   the best.
+#. A lead over 0.58 ns is trimmed by up to six ``sg13g2_buf_2`` in series
+   before the SRAM's own buffer, one per pass, each kept only where it
+   brings the lead nearer to 0.5 ns.
 #. It splits every leaf that clocks a tracker lane's registers
    (``u_tracker.u_lane*``) or a strain fitter's history, held target
    (``hold_*``) or result (``res_*``) registers and has more than 6 sinks.
@@ -319,7 +325,9 @@ registers on a macro tree of their own.
 
 The lead gains read-path setup and cuts the SRAMs' input hold (up to 1.02 ns
 at the slow corner) at the same time. The hook prints each SRAM's lead at the
-slow and fast corners after repair (``FLW-0959``).
+slow and fast corners after repair (``FLW-0959``). All of these steps judge
+the tree at placement parasitics, and routing moves each SRAM lead: in run
+31 by −0.12 to +0.14 ns, which took one SRAM's lead to 0.681 ns.
 
 Checks
 ------

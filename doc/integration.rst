@@ -229,8 +229,8 @@ those crossings, and it does not include the drop of the chip grid above
 TopMetal1.
 
 The block draws 65.6 mW at the typical corner on the sustained workload
-(revision A, run 30), of which 15.5 mW is the clock trees' buffers and
-30.8 mW the flip-flops, and revision B 65.6 mW (run 30). Release 1.0 drew
+(revision A, run 31), of which 16.0 mW is the clock trees' buffers and
+30.8 mW the flip-flops, and revision B 65.6 mW (run 31). Release 1.0 drew
 141.0 mW. The 223 clock gates hold most registers still between their loads, so the draw
 falls when the RF rate does. Only the workload run was measured.
 
@@ -298,8 +298,8 @@ the layout itself:
   constant outputs (hrdata[31:16], and res0_spare and res1_spare in
   revision A) and the unread
   inputs (hwdata[31:16] and htrans[0]) have no arcs either.
-* The netlists leave out the filler cells. They keep the antenna diodes (116
-  in revision A, 119 in revision B), because the SPEF names their pins.
+* The netlists leave out the filler cells. They keep the antenna diodes (133
+  in revision A, 125 in revision B), because the SPEF names their pins.
 
 The mode SDCs source the files in ``constraints/`` by relative path, so read
 them from the output folder. They also source the sign-off tool's SDC
@@ -308,7 +308,7 @@ arrival, so the layout and its SPEF must be loaded before them.
 
 The chip's clock tree must allow for the insertion delays below. They are
 the output of ``make view-figures`` (``scripts/view_figures.py``) on the
-views written from run 30's final databases: for each corner, the rising-edge
+views written from run 31's final databases: for each corner, the rising-edge
 delay from each clock port to the registers, shortest and longest (the
 models' ``min_clock_tree_path`` and ``max_clock_tree_path``), and the range
 of clock-to-output delays at the smallest load (1 fF). Release 1.1's clock
@@ -321,26 +321,26 @@ Revision A (``build/views/a``):
 Corner  clk_dsp (ns)    hclk (ns)       Clock to output
                                         (ns)
 ======  ==============  ==============  ===============
-slow    1.603 to 3.414  0.941 to 1.076  1.498 to 4.716
-typ     1.008 to 2.127  0.595 to 0.675  0.945 to 2.921
-fast    0.655 to 1.378  0.389 to 0.441  0.637 to 1.869
+slow    1.708 to 3.198  0.950 to 1.120  1.494 to 4.710
+typ     1.081 to 1.996  0.602 to 0.701  0.943 to 2.919
+fast    0.707 to 1.310  0.394 to 0.448  0.636 to 1.871
 ======  ==============  ==============  ===============
 
 Revision B (``build/views/b``, written from the database of revision B's
-ECO in run 30):
+ECO in run 31):
 
 ======  ==============  ==============  ===============
 Corner  clk_dsp (ns)    hclk (ns)       Clock to output
                                         (ns)
 ======  ==============  ==============  ===============
-slow    1.603 to 3.415  0.941 to 1.076  1.498 to 4.726
-typ     1.008 to 2.127  0.595 to 0.675  0.945 to 2.927
-fast    0.655 to 1.378  0.389 to 0.441  0.637 to 1.873
+slow    1.708 to 3.205  0.950 to 1.120  1.493 to 4.714
+typ     1.081 to 2.000  0.602 to 0.701  0.941 to 2.921
+fast    0.707 to 1.312  0.394 to 0.448  0.635 to 1.872
 ======  ==============  ==============  ===============
 
-The two revisions' insertion delays differ by at most 1 ps, since the ECO
-left the clock tree as it was and put its 26 registers on leaves that had
-room; the longest clock to output differs by 10 ps.
+The two revisions' longest insertion delays differ by at most 7 ps, since
+the ECO left the clock tree as it was and put its 26 registers on leaves
+that had room; the longest clock to output differs by 4 ps.
 
 Fill and density
 ----------------

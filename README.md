@@ -23,42 +23,40 @@ each). `runs/README.rst` lists the flow runs.
 
 ## Status
 
-The design is not signed off. The build of run 30 (`runs/30-line-bases.rst`,
-commit 9334d60 from an empty folder) passes the sign-off command on both
-revisions, but the project's own clock report fails on both, and `make
-signoff` has not run in one piece on this build.
+The design is not signed off. Run 31 (`runs/31-clock-tree.rst`) is one
+`SIGNOFF_JOBS=8 RECORD=1 make signoff` on a clean clone of commit 95e44d9
+with an empty build folder, ECO included. It passes the sign-off command on
+both revisions, but the project's own clock report fails on both.
 
-- Revision A: `SIGNOFF PASS dse: 29 passed`: setup +0.402 ns, hold +0.002 ns
-  (fast corner), port register skew 0.381 ns by the sign-off command's
-  check, 65.6 mW. The mutant check catches 27 of 30 with the further bench
-  cases (the locked bench alone: 25 of 30, limit 26 at a release).
-- Revision B: `SIGNOFF PASS dse_eco: 30 passed`: setup +0.333 ns, hold
-  +0.002 ns, 115 cells added or moved (114 added, 1 moved; limit 150),
-  65.6 mW. The mutant check catches 27 of 30 and 18 of 20, 27 of 30 by its
-  own bench alone.
-- The own clock report (`make clock-report`, listed in `tb/pending`) fails
-  on both revisions, whose clk_dsp trees are the same, at the slow corner:
-  register skew 1.200 ns (own limit 0.50 ns; release 1.1: 1.016 ns),
-  longest insertion 3.390 ns (3.20 ns; release 1.1: 3.350 ns), port
-  register skew 0.524 ns (0.50 ns; passed at release 1.1), and the clock
-  lead of `u_buffer_ctrl1.u_cur_bank1` over its capture registers
-  0.739 ns (0.35 to 0.65 ns; passed at release 1.1). At the fast corner the
-  register skew is 0.517 ns (0.40 ns). The report's planted fault is caught
-  but fails on the same figures. Cause: the clock-slew stage upsized the
-  leaf buffer of that bank's clock pin after routing and repairs no timing
-  after it, so the bank and lane 1's current queue words on that leaf clock
-  earlier (before the stage: skew 1.060 ns, lead 0.616 ns, fast hold
-  +0.046 ns instead of +0.002 ns); the leaf needed it because the tree's
-  leaf spans up to 450 µm with an `sg13g2_buf_2`. The skew, insertion and
-  port register skew before the stage (1.060, 3.389 and 0.522 ns) come
-  from the tree built on this netlist.
-- `make signoff` has not run in one piece on run 30's build: revision A's
-  build, its judging and revision B's steps were started by hand with the
-  script's commands, and revision B's ECO ran on revision A's database
-  before the clock-slew stage, where `make signoff` runs that stage first.
+- Revision A: `SIGNOFF PASS dse: 29 passed` at the first run: setup
+  +0.315 ns, hold +0.045 ns (fast corner), port register skew 0.279 ns by
+  the sign-off command's check, 65.6 mW. The mutant check catches 27 of 30
+  with the further bench cases (the locked bench alone: 25 of 30, limit 26
+  at a release).
+- Revision B: `SIGNOFF PASS dse_eco: 30 passed` at the first run: setup
+  +0.313 ns, hold +0.044 ns (fast corner), 114 cells added (none moved;
+  limit 150), 65.6 mW. The mutant check catches 27 of 30 and 18 of 20,
+  27 of 30 by its own bench alone.
+- The own clock report (`make clock-report`, listed in `tb/pending`) at
+  the slow corner, on revision A (revision B keeps its tree and reads
+  0.876 ns, 3.210 ns and 0.671 ns for the three misses):
+  register skew 0.885 ns (own limit 0.50 ns; release 1.1: 1.016 ns),
+  longest insertion 3.204 ns (3.20 ns; release 1.1: 3.350 ns) and the clock
+  lead of `u_seed_store1.u_seed` over its capture registers 0.681 ns (0.35
+  to 0.65 ns) fail; the port register skew (0.419 ns), the other nine SRAM
+  leads (0.372 to 0.626 ns) and every check at the fast corner (register
+  skew 0.368 ns against 0.40 ns) pass. The report's planted fault is
+  caught but fails on the skew and insertion too. Cause of the lead: the
+  clock tree stage sets each SRAM's lead at placement parasitics, and
+  routing moved the leads by −0.12 to +0.14 ns; that SRAM's clock branch
+  came out 0.20 ns faster routed, its capture registers 0.08 ns. Cause of
+  the skew and insertion: the tree builder hangs each clock gate by its own
+  estimate of the subtree below, and the clock tree stage lifts only the
+  gates that end up over 0.30 ns late, one tree level in each of two
+  rounds.
 - `signoff run --release` was not run on this build.
 
-The other own checks of run 30 passed on both revisions: the four-state
+The other own checks of run 31 passed on both revisions: the four-state
 reset check, the 32-tap register check, the scan shift through every
 chain, the utilization checks, the integration tables, the power tables
 and the views, each with its planted fault where it has one, and on
@@ -74,33 +72,35 @@ a93e9fb (commits 6909be6, 8aa7647, 3a64d96 to 2edd39d, 039421c and
 are patches in `eco/` that `make revb-sources` applies to a copy in
 `build/revb/src`.
 
-The clock-lift stage (`make clock-lift`, `flow/clock_lift.tcl`) is not
-part of the build. It ran in the build of commit 9a0b948 (run 29), on the
-gate that `flow/config.mk` names.
+The clock-lift stage (`make clock-lift`, `flow/clock_lift.tcl`) and the
+clock-slew stage (`make clock-slew`, `flow/clock_slew.tcl`) are not part of
+the build. The clock lift ran in the build of commit 9a0b948 (run 29), on
+the gate that `flow/config.mk` names, and the clock slew in that of
+commits 9334d60 and 7785897 (run 30).
 
 ## Targets and results
 
-Every figure is from run 30's sign-off of that revision unless it names
+Every figure is from run 31's sign-off of that revision unless it names
 another run.
 
 | Target | Revision A | Revision B |
 |---|---|---|
-| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.402 ns (functional), +2.607 ns (shift), extracted at max RC | setup +0.333 ns (functional), +2.185 ns (shift) |
-| hclk 14.99 ns, 0.45 ns uncertainty | setup +3.485 ns at the slow corner (worst hclk endpoint of the setup report) | setup +3.485 ns at the slow corner |
-| Hold with 50 ps uncertainty, slow and fast | +0.049 ns (slow), +0.002 ns (fast) | +0.049 ns (slow), +0.002 ns (fast) |
-| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.381 ns (clk_dsp) and 0.091 ns (hclk) at slow | every port constrained, 0.380 ns and 0.091 ns |
+| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.315 ns (functional), +2.594 ns (shift), extracted at max RC | setup +0.313 ns (functional), +2.004 ns (shift) |
+| hclk 14.99 ns, 0.45 ns uncertainty | setup +3.459 ns at the slow corner (worst hclk endpoint of the setup report) | setup +3.460 ns at the slow corner |
+| Hold with 50 ps uncertainty, slow and fast | +0.099 ns (slow), +0.045 ns (fast) | +0.095 ns (slow), +0.044 ns (fast) |
+| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.279 ns (clk_dsp) and 0.097 ns (hclk) at slow | every port constrained, 0.281 ns and 0.096 ns |
 | One result per lane every 96 cycles | 96 cycles (`FIGURE cycles_per_result`, bench `test=workload`) | 96 cycles |
 | Result latency fixed, at most 1,000 cycles | 640 cycles in every run, spread 0 | 640 cycles in every run, spread 0 |
 | Power at most 85 mW, typical corner, workload run | 65.6 mW (release 1.1: 65.3 mW, release 1.0: 141.0 mW) | 65.6 mW (release 1.1: 65.4 mW, release 1.0: 141.1 mW) |
 | Revision B: realign on low quality, clamp at 16, flag on resL_spare | — | bench runs realign, subsample, clamp, alias, adjacent and boundary pass on the patched RTL and on the final netlist (gatesim), and the further runs apply, broken_lead, far_behind, short_reference, seed_gap, short_lines and seed_wrap on the patched RTL |
-| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | 115: 114 added and 1 moved, 12 removed, 1 resized; frozen passes with the 26 new registers as the only added clock sinks and the grid unchanged |
-| Size | 77,584 logic cells (buffers and ties aside), 91,485 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | 77,608 logic cells in the resynthesized RTL, 91,590 placed |
+| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | 114: 114 added and none moved, 13 removed, none resized; frozen passes with the 26 new registers as the only added clock sinks and the grid unchanged |
+| Size | 77,584 logic cells (buffers and ties aside), 91,507 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | 77,608 logic cells in the resynthesized RTL, 91,600 placed |
 | 2:1 outline from 52% utilization, die at most 3,650,000 µm² | 2,689.44 x 1,344.72 µm (3,616,544 µm²), sized at 52.0% from the RTL at freeze; 55.7% at the end | the same outline, 55.8% at the end |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,937,386 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,961,709 µm), nothing on TopMetal2 |
-| Static IR drop within 3% per rail | 0.088% (VDD), 0.081% (VSS), fed at the chip's TopMetal2 crossings | 0.088% (VDD), 0.081% (VSS) |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,934,720 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,954,788 µm), nothing on TopMetal2 |
+| Static IR drop within 3% per rail | 0.089% (VDD), 0.082% (VSS), fed at the chip's TopMetal2 crossings | 0.089% (VDD), 0.082% (VSS) |
 | DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | 0 markers; LVS clean |
-| Clock tree (plan, Clock tree and power): SRAM clock lead 0.35 to 0.65 ns, port register skew 0.50 ns, register skew 0.50 ns, insertion 3.20 ns, by the own clock report at the slow corner | not met: lead of `u_buffer_ctrl1.u_cur_bank1` 0.739 ns (the other nine 0.353 to 0.578 ns), port register skew 0.524 ns, register skew 1.200 ns, insertion 3.390 ns | not met: the same tree and figures |
-| Slew, load and fanout | worst SRAM input slew 0.545 of 0.595 ns, worst load 50.0 of 64 fF, worst fanout 8 of 8; clock-pin slew 122 ps at typical (limit 150) | the same worst pins; clock-pin slew 122 ps |
+| Clock tree (plan, Clock tree and power): SRAM clock lead 0.35 to 0.65 ns, port register skew 0.50 ns, register skew 0.50 ns, insertion 3.20 ns, by the own clock report at the slow corner | not met: lead of `u_seed_store1.u_seed` 0.681 ns (the other nine 0.372 to 0.626 ns), register skew 0.885 ns, insertion 3.204 ns; met: port register skew 0.419 ns | not met: lead of `u_seed_store1.u_seed` 0.671 ns, register skew 0.876 ns, insertion 3.210 ns; met: port register skew 0.419 ns |
+| Slew, load and fanout | worst SRAM input slew 0.524 of 0.595 ns, worst load 50.6 of 64 fF, worst fanout 8 of 8; clock-pin slew 122 ps at typical (limit 150) | the same worst pins; clock-pin slew 122 ps |
 | Coverage 90% of lines and branches | 99.9% of lines, 97.2% of branches | 99.9% of lines, 97.2% of branches |
 | Mutants 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 with the further cases in `tests/extra`; 25 of 30 by the locked bench alone, which a release counts | 27 of 30 and 18 of 20; 27 of 30 by the design's own bench alone |
 
@@ -137,17 +137,28 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
     the term matters only for y of 2^17 or more, which the vectoring never
     reaches (an ABC PDR proof of the unit settled it in 169 s; the sign-off
     command's proof stops at its 20 s CPU limit).
-- The clock-slew stage upsizes the leaf buffer of an SRAM clock pin after
-  the repair at extracted parasitics and repairs no timing, lead or skew
-  after it (Status gives what this did to run 30's tree). It checks SRAM
-  clock pins only, where the sign-off's slew check covers every pin.
-- The port register skew has no stage of its own in the build. The scan
-  chain's end registers are chosen by location, not by their clock
-  arrival, so a tree can put them late: run 29's tree needed the clock
-  lift, and run 30's reads 0.381 ns by the sign-off command's check and
-  0.524 ns by the own clock report.
+- The clock tree stage's own steps (`flow/post_cts.tcl`) judge the tree
+  at placement parasitics: the gate lift, the SRAM leads and the port
+  register delays are set there, and in run 31 routing moved the SRAM
+  leads by −0.12 to +0.14 ns, which took `u_seed_store1.u_seed` out of its
+  window. Nothing after the clock tree stage checks or restores them; the
+  clock report on the final database does. A step that trims the leads
+  at extracted parasitics before `make eco`, whose repair would then time
+  them, is not written.
+- The scan chain's end registers are chosen by location, not by their
+  clock arrival; the clock tree stage delays the port registers that
+  arrive over 0.40 ns before the latest of them, but it cannot make a late
+  one earlier.
+- The clock-slew and clock-lift stages (`make clock-slew`, `make
+  clock-lift`) stay in the tree outside the build. Neither repairs timing
+  after it changes the routed tree.
+- `duplicates` shows that the clock tree stage's two buffer insertions
+  (before an SRAM's own clock buffer and before a port register's clock
+  pin) repeat seven lines, and that the reroute tail of
+  `flow/clock_slew.tcl` repeats the one in `flow/eco_repair.tcl`,
+  `flow/clock_lift.tcl` and `flow/drc_fix.tcl`; neither was factored out.
 - Three branches of the buffer controller's copy of the held line bases
-  are reached by no bench case (sign-off coverage of run 30): a held
+  are reached by no bench case (sign-off coverage of run 31): a held
   line's or next line's reference that starts in the cycle of the
   window's close, and a held line's reference that starts only after the
   close. They take the base as the line starts, as the line table does.
@@ -172,10 +183,10 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
   on its own. The sign-off run's port skew check is the one that binds.
 - Revision B's new registers still sit far from some of their logic. The
   ECO reports each one's distance to the cell that drives its data
-  (`FLW-0938`): in run 30 the history bits are 4 to 65 µm from the bit
+  (`FLW-0938`): in run 31 the history bits are 4 to 50 µm from the bit
   before them and the fitters' held bits 130 and 112 µm from their drivers,
-  but the first history bit of each fitter lies 1,585 and 1,086 µm, the
-  fitters' result bits 655 and 466 µm and the lanes' flags 553 and 489 µm
+  but the first history bit of each fitter lies 1,575 and 1,086 µm, the
+  fitters' result bits 655 and 466 µm and the lanes' flags 544 and 485 µm
   from the strong buffers next to their drivers. The ECO picks a register's
   leaf at the centre of the nets that feed its data before it places the
   new gates (`runs/27-release-1.1.rst` shows where this put the lanes'
@@ -184,8 +195,8 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
 - Revision B's patch gates come at the smallest drive. The ECO places them
   by wire length and ends with the repair at extracted parasitics, which
   swaps no pins, holds revision A's unchanged cells and since run 28
-  resizes only (run 30: +0.292 ns before the repair, +0.333 ns at
-  sign-off). The resizer's buffer removal crashed and its rebuffering
+  resizes only (run 31: +0.313 ns before the repair and at sign-off; it
+  changed 5 and 3 cells, for slew and the hold margin). The resizer's buffer removal crashed and its rebuffering
   stopped (RSZ-0074) on a net whose incremental global route reached only
   one of its two pins; why the incremental route was partial was not
   traced. The repair's `repair_design`
@@ -233,7 +244,7 @@ the placed database, and the floorplan check and its planted fault. It ends
 with a line of passed and failed steps.
 
 `make signoff` rebuilds revision A from synthesis to GDS (`make synth
-floorplan place-detail cts route final eco clock-slew`; `SKIP_BUILD=1` judges the
+floorplan place-detail cts route final eco`; `SKIP_BUILD=1` judges the
 databases already there), runs the kit's deck alone and reroutes the nets
 under any marker, runs `signoff run signoff/dse.toml` on it, tables its
 power (`make power-table`), and then the own checks, each with its planted fault: `make xcheck`, `make
@@ -249,8 +260,8 @@ writes its views. Where a sign-off fails on the deck's markers alone, it reroute
 nets under them (`make drc-fix`) and signs off again. `RECORD=1` writes
 `runs/signoff.csv`; `RELEASE=1` signs off as a release, which compares with
 the committed record and so cannot write it. A failure that `tb/pending`
-lists counts as open. Revision A's build takes about two hours at 8 threads,
-and the sign-offs, checks, views and ECO about two more.
+lists counts as open. In run 31, at 8 threads, revision A's build took
+127 minutes and the sign-offs, checks, views and ECO 140 more.
 
 Other targets: `make bench` (all bench runs), `make taps32` (the register
 check at 32 taps and its planted fault), `make model-test`, `make views`
