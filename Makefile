@@ -316,6 +316,32 @@ utilization-fault:
 	@grep "^FAIL  utilization" $(REPORT_DIR)/utilization_fault.log
 	@echo "utilization-fault: the check failed on the narrow core, as it must"
 
+# Strict antenna check of a finished GDS (scripts/antenna_strict.sh): the
+# kit's deck, but a diode or driver protects a metal only where that metal
+# or one below it joins it to the gate. It reads the metal and gates inside
+# the SRAMs, which check_antennas does not.
+ANTENNA_GDS ?= $(RESULTS)/6_final.gds
+ANTENNA_DIR ?= build/antenna/$(FLOW_VARIANT)
+ANTENNA_THREADS ?= 4
+.PHONY: antenna antenna-fault antenna-unit
+antenna:
+	ANTENNA_THREADS=$(ANTENNA_THREADS) bash scripts/antenna_strict.sh $(ANTENNA_GDS) dse $(ANTENNA_DIR)
+
+# Show that the check fails on a copy of the GDS without its antenna diodes
+antenna-fault:
+	mkdir -p build/antenna/fault
+	python3 tests/antenna/strip_diodes.py $(ANTENNA_GDS) build/antenna/fault/no_diodes.gds
+	@if ANTENNA_THREADS=$(ANTENNA_THREADS) bash scripts/antenna_strict.sh build/antenna/fault/no_diodes.gds dse build/antenna/fault \
+		> build/antenna/fault/check.log 2>&1; then \
+		echo "antenna-fault: the check passed the GDS without diodes"; exit 1; fi
+	@grep -E "^FAIL  antenna: gate at .* over 220" build/antenna/fault/check.log | head -5
+	@grep -E "^FAIL  antenna: [0-9]+ failing" build/antenna/fault/check.log
+	@echo "antenna-fault: the check failed the GDS without diodes, as it must"
+
+# The check on five small cases, in seconds
+antenna-unit:
+	bash tests/antenna/run.sh
+
 # Scan shift simulation of the laid-out netlist
 DB ?= $(RESULTS)/6_final.odb
 

@@ -345,9 +345,34 @@ Routing and finishing
 
 Global routing uses Metal2 to Metal5 with the layer adjustments of
 ``flow/pre_global_route.tcl`` (0.65 on Metal2, 0.5 on Metal3, 0.15 above),
-which keep the crowded lower layers open for detailed routing. The flow then
-repairs design rules and timing at global-route parasitics, inserts antenna
-diodes and jumpers, routes in detail and repairs antennas again. Fill uses
+which keep the crowded lower layers open for detailed routing.
+
+Before global routing, ``flow/global_route_pre.tcl`` gives every SRAM input
+pin, and every input that an SRAM output drives, an ``sg13g2_antennanp`` of
+its own beside it (``flow/macro_diodes.tcl``), and legalizes them. OpenROAD's
+antenna check reads an SRAM pin's antenna values from the LEF but not the
+metal and gates inside the macro, so a route into an SRAM can break the
+technology LEF's ratio in the GDS while the flow's check passes: the SRAM's
+own wire takes up to 41% of the limit. For the same reason a driver inside
+the SRAM protects a route out of it only through the macro's metal. A diode
+joined beside the pin on a low metal protects the pin's net from that metal
+up. The flow then repairs design rules and timing at global-route
+parasitics, and ``flow/global_route_post.tcl`` gives a new diode to each
+such pin that a repair buffer left without its own; the ECO stages do the
+same after their repairs. It inserts antenna diodes and jumpers where
+check_antennas asks, routes in detail and repairs antennas again.
+
+``make antenna`` (``scripts/antenna_strict.sh``) runs a copy of the kit's
+antenna deck, made at run time, in which a diode or a driver protects a
+metal only where that metal or one below it joins it to the gate. The
+kit's own deck counts a diode that only a higher metal joins. The copy
+reads the whole GDS, the SRAMs' metal and gates included. A metal ratio up
+to 220, against the rule's 200, may stand and is listed, and any larger
+ratio or any other marker fails. ``make antenna-fault`` shows that the
+check fails on a copy of the GDS without its antenna diodes, and ``make
+antenna-unit`` runs it on five small cases. The sign-off command's own
+antenna and DRC checks pass such a layout, so this check stands in for
+them on these nets. Fill uses
 ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, because the decap cells break
 the kit's Metal1 rule M1.b beside some cells. Before the final database is
 written, ``flow/pre_final.tcl`` renames every net that shares its name with
@@ -361,7 +386,8 @@ and writes a SPEF for each corner with its factor, in a session of its own.
 At those parasitics ``flow/eco_repair.tcl`` buffers every SRAM output whose
 load is over 80% of its Liberty limit (the resizer leaves a net that an SRAM
 drives alone), repairs slew, load and fanout with the flow's 20% margins, and
-repairs setup with 0.1 ns and hold with 0.03 ns of margin. It reroutes only
+repairs setup with 0.1 ns and hold with 0.03 ns of margin, and gives a new
+diode to each SRAM pin or SRAM-driven pin that lost its own. It reroutes only
 the nets whose pins were added, moved or resized, repairs antennas, fills,
 and finishes again; the database before it stays as
 ``5_route_pre_eco.odb``.

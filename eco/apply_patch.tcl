@@ -686,6 +686,11 @@ foreach inst [concat $added $reused] {
   }
 }
 
+# A diode beside each SRAM input and each input that an SRAM drives that
+# has none (flow/macro_diodes.tcl), legalized and routed with the new cells
+source $flow_dir/macro_diodes.tcl
+set added [concat $added [place_macro_diodes]]
+
 # Legalize only the new cells
 set locked {}
 foreach inst [$block getInsts] {
@@ -705,6 +710,7 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
+macro_diode_report
 utl::info FLW 969 "Placed [llength $added] new cells; $moved cells of revision A moved ([elapsed])."
 
 # Report each new register's distance to the cell that drives its data

@@ -116,7 +116,11 @@ export POST_CTS_TCL = $(DSE_ROOT)/flow/post_cts.tcl
 #-----------------------------------------------------------------------------
 # Routing
 #-----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(DSE_ROOT)/flow/pre_global_route.tcl
+# Before routing, an antenna diode beside each SRAM input and each input
+# that an SRAM drives (flow/macro_diodes.tcl); after the stage's repairs,
+# one more for each such pin that lost its diode to a new buffer
+export PRE_GLOBAL_ROUTE_TCL = $(DSE_ROOT)/flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DSE_ROOT)/flow/global_route_post.tcl
 
 #-----------------------------------------------------------------------------
 # Finishing

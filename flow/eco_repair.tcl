@@ -13,6 +13,7 @@
 set ::start [clock seconds]
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/antenna_repair.tcl
+source $flow_dir/macro_diodes.tcl
 set results $::env(RESULTS_DIR)
 proc elapsed {} {
   return "[expr {[clock seconds] - $::start}] s"
@@ -192,6 +193,12 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin $setup_margin {*}$setup_options -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# A diode beside each SRAM input and each input that an SRAM drives, where
+# the repair's buffers left such a pin without one (flow/macro_diodes.tcl);
+# the new diodes are new cells, so the placer legalizes them and their nets
+# are rerouted below
+place_macro_diodes
+
 # Hold the clock tree in place where a revision keeps it frozen
 set held {}
 if {[info exists ::env(ECO_FREEZE_CLOCK)]} {
@@ -225,6 +232,7 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+macro_diode_report
 report_state "After the repair, before rerouting"
 utl::info FLW 971 "Repaired at extracted parasitics ([elapsed])."
 

@@ -18,6 +18,7 @@ step xcheck env BUILD=$out/xcheck bash scripts/run_xcheck.sh
 step xcheck_fault env BUILD=$out/xcheck bash tests/xcheck/fault.sh
 step taps32 env BUILD=$out/taps32 bash scripts/run_taps32.sh
 step taps32_fault env BUILD=$out/taps32 bash tests/extra/taps32_fault.sh
+step antenna_unit env BUILD=$out/antenna bash tests/antenna/run.sh
 step place make place NUM_CORES=$jobs
 step signoff_early signoff_step signoff/dse.toml --early $placed -j 4 --out $out/early
 step floorplan make check-floorplan NUM_CORES=$jobs

@@ -76,6 +76,11 @@ sign_off() {
 }
 sign_off signoff signoff/dse.toml base
 
+# The strict antenna check of revision A's GDS and its planted fault, each
+# over half an hour, in the background while the rest goes on
+background_step antenna make antenna ANTENNA_THREADS=3
+background_step antenna_fault make antenna-fault ANTENNA_THREADS=3
+
 # Table the power by class and unit, with its planted fault
 step power_table make power-table
 step power_table_fault make power-table-fault
@@ -104,6 +109,7 @@ if [ "${SKIP_REVB:-0}" != 1 ]; then
     step eco_b make eco-b NUM_CORES=$jobs
     step eco_b_repeat make eco-b-repeat
     sign_off signoff_b signoff/dse_eco.toml revb
+    background_step antenna_b make antenna FLOW_VARIANT=revb ANTENNA_THREADS=3
     step power_table_b make power-table POWER_SIGNOFF=build/signoff/dse_eco POWER_DB=$revb/6_final.odb
     step xcheck_b env BUILD=$out/xcheck_b RTL_DIR=build/revb/src/rtl bash scripts/run_xcheck.sh
     step taps32_b env BUILD=$out/taps32_b RTL_DIR=build/revb/src/rtl bash scripts/run_taps32.sh
@@ -114,6 +120,13 @@ if [ "${SKIP_REVB:-0}" != 1 ]; then
     step grid_frozen_b make grid-frozen GRID_DB_B=$revb/6_final.odb
     step grid_frozen_fault make grid-frozen-fault
     step views_b make views VIEW_RESULTS=$revb VIEW_OUT=build/views/b
+fi
+
+# Collect the strict antenna checks
+collect_step antenna
+collect_step antenna_fault
+if [ "${SKIP_REVB:-0}" != 1 ]; then
+    collect_step antenna_b
 fi
 
 # Keep the own checks that are listed as open apart from new failures
