@@ -239,7 +239,9 @@ project's sign-off.
 
 `make ci` runs the model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants`, the four-state reset check and its
-planted fault, the register check at 32 taps and its planted fault, the flow through global placement, `signoff run --early` on
+planted fault, the register check at 32 taps and its planted fault, the
+strict antenna check on five small cases (`make antenna-unit`), the flow
+through global placement, `signoff run --early` on
 the placed database, and the floorplan check and its planted fault. It ends
 with a line of passed and failed steps.
 
@@ -249,7 +251,10 @@ databases already there), runs the kit's deck alone and reroutes the nets
 under any marker, runs `signoff run signoff/dse.toml` on it, tables its
 power (`make power-table`), and then the own checks, each with its planted fault: `make xcheck`, `make
 taps32`, `make scan-shift`, `make clock-report`, `make utilization` and `make
-check-integration`, and writes the views (`make views`). It then applies
+check-integration`, and writes the views (`make views`). The strict
+antenna check of the GDS and its planted fault (`make antenna` and `make
+antenna-fault`) run in the background from revision A's sign-off on, and
+that of revision B from its sign-off on. It then applies
 revision B's ECO (`make eco-b`, which ends with the repair at extracted
 parasitics), checks that the ECO's netlist difference repeats (`make
 eco-b-repeat`), signs it off with `signoff/dse_eco.toml`, and runs the
@@ -268,6 +273,7 @@ check at 32 taps and its planted fault), `make model-test`, `make views`
 (the hand-off views), `make view-figures` (the insertion and clock-to-output
 table of a views folder), `make revb-sources` (revision B's patched sources
 and vectors), `make eco-b-apply` (the ECO from an already synthesized
-revision B), `make picture`, and the flow stages `make synth`, `make
+revision B), `make picture`, `make antenna` (the strict antenna check of a
+GDS), `make antenna-fault` and `make antenna-unit`, and the flow stages `make synth`, `make
 floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco`,
 `make drc-fix` and `make eco-b`.
