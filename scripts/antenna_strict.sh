@@ -29,6 +29,10 @@ fail() {
 [ -f "$gds" ] || fail "no GDS at $gds"
 command -v klayout > /dev/null || fail "klayout is not installed"
 mkdir -p "$out"
+# The deck wrote no report at a relative path here, so both paths are made
+# absolute
+gds=$(realpath "$gds")
+out=$(realpath "$out")
 rm -f "$out/antenna.lyrdb"
 
 # The three edits to the deck, and its rule folder
@@ -52,5 +56,6 @@ if ! klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" \
     fail "klayout stopped, see $out/klayout.log"
 fi
 grep -q "Executing rule Ant.i" "$out/klayout.log" || fail "the deck did not reach its last rule, see $out/klayout.log"
+[ -f "$out/antenna.lyrdb" ] || fail "the deck wrote no report to $out/antenna.lyrdb"
 echo "antenna: the strict deck ran in $(( $(date +%s) - start )) s on $gds"
 python3 "$(dirname "$0")/antenna_judge.py" "$out/antenna.lyrdb" "$deck_dir/sg13g2_tech_default.json"
