@@ -11,19 +11,18 @@
 #
 # place_macro_diodes gives every input pin of each block (SRAM), and every
 # input that a block's output drives, an sg13g2_antennanp of its own beside
-# it, named after the pin, and returns the new diodes. A pin keeps the
-# diode that it has where that diode is still on the pin's net and within
-# the given distance of it. It leaves them placed but not legal: the caller
-# legalizes them with detailed_placement and connects their supplies with
-# global_connect. It can run again after any netlist change; a pin that
-# keeps its diode gets no second one; one whose diode a new buffer left on
-# the other net gets a new one.
+# it, named after the pin, and returns the new diodes. It leaves them placed
+# but not legal: the caller legalizes them with detailed_placement and
+# connects their supplies with global_connect. It can run again after any
+# netlist change: a pin whose own diode is still on its net gets no second
+# one, wherever the placer put it, and a pin whose diode a new buffer left
+# on the other net gets a new one.
 #
-# macro_diode_report logs how far each pin's own diode lies once the
-# diodes are legal, and returns the number of pins without one within the
-# distance.
+# macro_diode_report logs how far the pins' own diodes lie once they are
+# legal, and how many lie beyond the given distance, warns of each pin
+# without a diode of its own, and returns their number.
 
-# A pin's own diode within this distance of it, um
+# Distance beyond which macro_diode_report counts a pin's own diode as far, um
 set ::macro_diode_reach 20.0
 
 proc macro_diode_is_input {iterm} {
@@ -144,8 +143,7 @@ proc place_macro_diodes {} {
   set pins [macro_diode_pins]
   set added {}
   foreach iterm $pins {
-    set nearest [macro_diode_nearest $iterm]
-    if {$nearest >= 0 && $nearest <= $::macro_diode_reach} {
+    if {[macro_diode_nearest $iterm] >= 0} {
       continue
     }
     set diode [odb::dbInst_create $block $master [macro_diode_name $iterm]]
@@ -164,28 +162,24 @@ proc macro_diode_report {} {
   set pins [macro_diode_pins]
   set distances {}
   set far 0
+  set missing 0
   foreach iterm $pins {
     set nearest [macro_diode_nearest $iterm]
-    if {$nearest < 0 || $nearest > $::macro_diode_reach} {
+    if {$nearest < 0} {
+      incr missing
+      utl::warn FLW 909 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no antenna diode of its own."
+      continue
+    }
+    lappend distances $nearest
+    if {$nearest > $::macro_diode_reach} {
       incr far
-      if {$far <= 10} {
-        utl::warn FLW 909 [format "%s/%s has no antenna diode within %.0f um (nearest %.1f um)." \
-          [[$iterm getInst] getName] [[$iterm getMTerm] getName] $::macro_diode_reach $nearest]
-      }
-    } else {
-      lappend distances $nearest
     }
   }
   set sorted [lsort -real $distances]
   set count [llength $sorted]
-  if {$count} {
-    set median [lindex $sorted [expr {$count / 2}]]
-    set largest [lindex $sorted end]
-  } else {
-    set median 0
-    set largest 0
-  }
-  utl::info FLW 908 [format "Antenna diodes beside %d of %d SRAM input and SRAM-driven pins (median %.1f um, largest %.1f um); %d without." \
-    $count [llength $pins] $median $largest $far]
-  return $far
+  set median [expr {$count ? [lindex $sorted [expr {$count / 2}]] : 0}]
+  set largest [expr {$count ? [lindex $sorted end] : 0}]
+  utl::info FLW 908 [format "Antenna diodes of their own for %d of %d SRAM input and SRAM-driven pins, %d of them over %.0f um away (median %.1f um, largest %.1f um)." \
+    $count [llength $pins] $far $::macro_diode_reach $median $largest]
+  return $missing
 }
