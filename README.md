@@ -23,44 +23,59 @@ each). `runs/README.rst` lists the flow runs.
 
 ## Status
 
-The design is not signed off. Run 31 (`runs/31-clock-tree.rst`) is one
-`SIGNOFF_JOBS=8 RECORD=1 make signoff` on a clean clone of commit 95e44d9
-with an empty build folder, ECO included. It passes the sign-off command on
-both revisions, but the project's own clock report fails on both.
+The design is not signed off. Run 33 (`runs/33-antenna-diodes.rst`) is one
+`SIGNOFF_JOBS=8 RECORD=1 make signoff` on a clean clone of commit 9046b37
+with an empty build folder, into which two corrections were pulled while
+it ran (commits 907a7dd and 1075b40; the record says where). Revision A
+fails the sign-off command on one antenna, and the project's own clock
+report fails on both revisions as in run 31. Revision B of run 33 was
+still running when this status was written; its figures below are run
+31's.
 
-- Revision A: `SIGNOFF PASS dse: 29 passed` at the first run: setup
-  +0.315 ns, hold +0.045 ns (fast corner), port register skew 0.279 ns by
-  the sign-off command's check, 65.6 mW. The mutant check catches 27 of 30
-  with the further bench cases (the locked bench alone: 25 of 30, limit 26
-  at a release).
-- Revision B: `SIGNOFF PASS dse_eco: 30 passed` at the first run: setup
-  +0.313 ns, hold +0.044 ns (fast corner), 114 cells added (none moved;
-  limit 150), 65.6 mW. The mutant check catches 27 of 30 and 18 of 20,
-  27 of 30 by its own bench alone.
+- Antennas. Every SRAM input and every input that an SRAM drives has an
+  antenna diode of its own from global routing on (`flow/macro_diodes.tcl`),
+  and the strict antenna check (`make antenna`), which reads the SRAMs'
+  metal and gates and counts a diode only from the metal that joins it,
+  finds no SRAM net on run 33's revision A. It and the sign-off command's
+  antenna check both fail one other net, `ref_bank0_data_0[9]` at the
+  input of the hold buffer `hold21618` that the ECO's second round added:
+  ratio 364.38 on Metal2 against 200 (368.2 by the strict check). The
+  round's antenna repair put two diodes under the buffer that the router
+  joined only through a Metal3 jog. Both rows are listed in `tb/pending`.
+- Revision A, run 33: `SIGNOFF FAIL dse: 28 passed; failed: antenna`:
+  setup +0.361 ns, hold +0.049 ns (fast corner), port register skew
+  0.278 ns by the sign-off command's check, 65.6 mW. The mutant check
+  catches 27 of 30 with the further bench cases (the locked bench alone:
+  25 of 30, limit 26 at a release).
+- Revision B, run 31: `SIGNOFF PASS dse_eco: 30 passed` at the first run:
+  setup +0.313 ns, hold +0.044 ns (fast corner), 114 cells added (none
+  moved; limit 150), 65.6 mW. Run 31's revision B has no SRAM diodes, and
+  the strict check was not run on it.
 - The own clock report (`make clock-report`, listed in `tb/pending`) at
-  the slow corner, on revision A (revision B keeps its tree and reads
-  0.876 ns, 3.210 ns and 0.671 ns for the three misses):
-  register skew 0.885 ns (own limit 0.50 ns; release 1.1: 1.016 ns),
-  longest insertion 3.204 ns (3.20 ns; release 1.1: 3.350 ns) and the clock
-  lead of `u_seed_store1.u_seed` over its capture registers 0.681 ns (0.35
-  to 0.65 ns) fail; the port register skew (0.419 ns), the other nine SRAM
-  leads (0.372 to 0.626 ns) and every check at the fast corner (register
-  skew 0.368 ns against 0.40 ns) pass. The report's planted fault is
-  caught but fails on the skew and insertion too. Cause of the lead: the
-  clock tree stage sets each SRAM's lead at placement parasitics, and
-  routing moved the leads by −0.12 to +0.14 ns; that SRAM's clock branch
-  came out 0.20 ns faster routed, its capture registers 0.08 ns. Cause of
-  the skew and insertion: the tree builder hangs each clock gate by its own
-  estimate of the subtree below, and the clock tree stage lifts only the
-  gates that end up over 0.30 ns late, one tree level in each of two
-  rounds.
+  the slow corner, on run 33's revision A: register skew 0.881 ns (own
+  limit 0.50 ns; release 1.1: 1.016 ns), longest insertion 3.204 ns
+  (3.20 ns) and the clock leads of `u_seed_store1.u_seed` (0.654 ns) and
+  `u_buffer_ctrl0.u_ref_bank0` (0.346 ns) outside 0.35 to 0.65 ns fail;
+  the port register skew (0.423 ns), the other eight SRAM leads (0.391 to
+  0.621 ns) and every check at the fast corner (register skew 0.375 ns
+  against 0.40 ns) pass. The report's planted fault is caught but fails on
+  the skew and insertion too. Cause of the leads: the clock tree stage
+  sets each SRAM's lead at placement parasitics, and routing moves the
+  leads by about −0.12 to +0.14 ns (run 31). Cause of the skew and
+  insertion: the tree builder hangs each clock gate by its own estimate of
+  the subtree below, and the clock tree stage lifts only the gates that
+  end up over 0.30 ns late, one tree level in each of two rounds.
+- The build of commit 1075b40 and later, which differs from run 33's
+  revision A in the diodes that its earlier rule added again at each
+  later pass, has not run in one piece.
 - `signoff run --release` was not run on this build.
 
-The other own checks of run 31 passed on both revisions: the four-state
-reset check, the 32-tap register check, the scan shift through every
-chain, the utilization checks, the integration tables, the power tables
-and the views, each with its planted fault where it has one, and on
-revision B the grid comparison with revision A.
+The other own checks of run 33's revision A passed: the four-state reset
+check, the 32-tap register check, the scan shift through every chain, the
+utilization checks, the integration tables, the power tables and the
+views, each with its planted fault where it has one, and the strict
+antenna check's planted fault (a copy of the GDS without its diodes fails
+with 137 gates over a ratio of 220).
 
 Release 1.1 is commit 0a488c8 (`runs/27-release-1.1.rst`, 65.3 mW), and
 release 1.0 is commit 0994a7f (141.0 mW; `runs/20-signoff-0994a7f.rst`).
@@ -81,7 +96,9 @@ commits 9334d60 and 7785897 (run 30).
 ## Targets and results
 
 Every figure is from run 31's sign-off of that revision unless it names
-another run.
+another run. Run 33's revision A, which fails the sign-off on one antenna,
+reads setup +0.361 ns, hold +0.049 ns (fast) and +0.114 ns (slow), 65.6 mW,
+93,729 placed cells and 3,947,978 µm of wire (`runs/33-antenna-diodes.rst`).
 
 | Target | Revision A | Revision B |
 |---|---|---|
@@ -99,6 +116,7 @@ another run.
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,934,720 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,954,788 µm), nothing on TopMetal2 |
 | Static IR drop within 3% per rail | 0.089% (VDD), 0.082% (VSS), fed at the chip's TopMetal2 crossings | 0.089% (VDD), 0.082% (VSS) |
 | DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | 0 markers; LVS clean |
+| Antenna ratios of the technology LEF, on the GDS with the SRAMs' metal and gates (strict antenna check, `make antenna`) | run 33: not met on one net, `ref_bank0_data_0[9]` at `hold21618/A`, 368.2 from Metal2 on (sign-off command: 364.38) against 200; no SRAM input or SRAM-driven pin among the markers | not measured on a build with the SRAM diodes (run 33's revision B was still running) |
 | Clock tree (plan, Clock tree and power): SRAM clock lead 0.35 to 0.65 ns, port register skew 0.50 ns, register skew 0.50 ns, insertion 3.20 ns, by the own clock report at the slow corner | not met: lead of `u_seed_store1.u_seed` 0.681 ns (the other nine 0.372 to 0.626 ns), register skew 0.885 ns, insertion 3.204 ns; met: port register skew 0.419 ns | not met: lead of `u_seed_store1.u_seed` 0.671 ns, register skew 0.876 ns, insertion 3.210 ns; met: port register skew 0.419 ns |
 | Slew, load and fanout | worst SRAM input slew 0.524 of 0.595 ns, worst load 50.6 of 64 fF, worst fanout 8 of 8; clock-pin slew 122 ps at typical (limit 150) | the same worst pins; clock-pin slew 122 ps |
 | Coverage 90% of lines and branches | 99.9% of lines, 97.2% of branches | 99.9% of lines, 97.2% of branches |
@@ -112,6 +130,18 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
 
 ## Open items and known weaknesses
 
+- Run 33's revision A fails the sign-off command's antenna check and the
+  strict antenna check on the input of a hold buffer that the ECO's second
+  round added (`tb/pending`). The ECO repair runs repair_antennas once and
+  goes on when check_antennas still finds a net; a second repair, or a
+  reroute of the nets that remain, is not written. The sign-off command
+  reads an SRAM only through its LEF, so the strict antenna check stands
+  in for it on the SRAM nets.
+- 102 of the 1,826 SRAM and SRAM-driven pins have their own diode 20 to
+  29 µm away (the global route of commit 1075b40 on run 33's placement,
+  `FLW-0908`), where the rows below the
+  SRAM's pin edge are full. The strict check found none of their nets on
+  run 33's revision A; the distance is reported, not held.
 - Revision A's mutant check catches 27 of 30 (limit 26) and 18 of 20 with
   the further cases in `tests/extra`, which its sign-off configuration runs
   as a further bench (`[[extra_bench]]`). The locked bench cannot take new
