@@ -151,7 +151,11 @@ What stays open
 * Revision A fails the sign-off command's antenna check and the strict
   check on one net, as above. The ECO repair runs repair_antennas once and
   goes on when check_antennas still finds a net; a second repair, or a
-  reroute of the nets that remain, is not written.
+  reroute of the nets that remain, is not in the flow. A scratch session
+  that repeated the repair on this run's routed database, outside the
+  flow's stage set-up (so without its routing layer settings), met 1,743
+  router violations in its first pass and was stopped; it says nothing
+  either way about such a loop.
 * The build of commit 1075b40, which the repository now holds, has not run
   in one piece: its revision A differs from this run's by the diodes that
   the earlier rule added again (109, 119 and 139 at the three later
