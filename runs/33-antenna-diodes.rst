@@ -65,8 +65,9 @@ deterministic and equal in all three builds):
   GDS (before ``make eco``) on which ``make antenna`` found no marker
   (2,144 s);
 * the same from commit 1075b40: 7 diodes after the stage's repair in place
-  of 109. Its detailed routing was still running when this record was
-  written.
+  of 109, 102 pins' diodes over 20 µm away. Detailed routing and finishing
+  (before ``make eco``) gave a GDS on which ``make antenna`` found no
+  marker (2,180 s).
 
 Revision A
 ----------

@@ -67,7 +67,9 @@ still running when this status was written; its figures below are run
   end up over 0.30 ns late, one tree level in each of two rounds.
 - The build of commit 1075b40 and later, which differs from run 33's
   revision A in the diodes that its earlier rule added again at each
-  later pass, has not run in one piece.
+  later pass, has not run in one piece. Built from run 33's clock tree
+  database to GDS without `make eco`, its revision A gave no marker in the
+  strict antenna check.
 - `signoff run --release` was not run on this build.
 
 The other own checks of run 33's revision A passed: the four-state reset
