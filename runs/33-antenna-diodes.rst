@@ -143,8 +143,19 @@ run 31's figures.
 Revision B
 ----------
 
-Revision B's ECO, sign-off and own checks were still running when this
-record was written.
+``make signoff`` ran revision B's ECO on revision A's final database with
+commit 1075b40's diode rule: the patch added no SRAM diode, and its
+antenna repair found 4 nets, inserted 4 diodes and then found none, the
+net of revision A's failure among the rerouted ones. The kit's deck found
+no marker, and the sign-off ran once::
+
+    SIGNOFF PASS dse_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.371 ns (slow), hold +0.052 ns (fast) and +0.114 ns (slow),
+shift +2.447 ns, 65.65 mW, 111 cells added or moved (110 added, 1 moved;
+limit 150), 93,827 placed cells, 3,968,335 µm of wire. The strict antenna
+check of revision B's GDS and revision B's own checks were still running
+when this record was written.
 
 What stays open
 ---------------

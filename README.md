@@ -27,10 +27,8 @@ The design is not signed off. Run 33 (`runs/33-antenna-diodes.rst`) is one
 `SIGNOFF_JOBS=8 RECORD=1 make signoff` on a clean clone of commit 9046b37
 with an empty build folder, into which two corrections were pulled while
 it ran (commits 907a7dd and 1075b40; the record says where). Revision A
-fails the sign-off command on one antenna, and the project's own clock
-report fails on both revisions as in run 31. Revision B of run 33 was
-still running when this status was written; its figures below are run
-31's.
+fails the sign-off command on one antenna, revision B passes it, and the
+project's own clock report fails on revision A as in run 31.
 
 - Antennas. Every SRAM input and every input that an SRAM drives has an
   antenna diode of its own from global routing on (`flow/macro_diodes.tcl`),
@@ -47,10 +45,11 @@ still running when this status was written; its figures below are run
   0.278 ns by the sign-off command's check, 65.6 mW. The mutant check
   catches 27 of 30 with the further bench cases (the locked bench alone:
   25 of 30, limit 26 at a release).
-- Revision B, run 31: `SIGNOFF PASS dse_eco: 30 passed` at the first run:
-  setup +0.313 ns, hold +0.044 ns (fast corner), 114 cells added (none
-  moved; limit 150), 65.6 mW. Run 31's revision B has no SRAM diodes, and
-  the strict check was not run on it.
+- Revision B, run 33: `SIGNOFF PASS dse_eco: 30 passed` at the first run:
+  setup +0.371 ns, hold +0.052 ns (fast corner), 111 cells added or moved
+  (limit 150), 65.7 mW; its antenna repair cleared revision A's failing
+  net. The strict antenna check of its GDS and its own checks were still
+  running when this status was written.
 - The own clock report (`make clock-report`, listed in `tb/pending`) at
   the slow corner, on run 33's revision A: register skew 0.881 ns (own
   limit 0.50 ns; release 1.1: 1.016 ns), longest insertion 3.204 ns
@@ -118,7 +117,7 @@ reads setup +0.361 ns, hold +0.049 ns (fast) and +0.114 ns (slow), 65.6 mW,
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,934,720 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,954,788 µm), nothing on TopMetal2 |
 | Static IR drop within 3% per rail | 0.089% (VDD), 0.082% (VSS), fed at the chip's TopMetal2 crossings | 0.089% (VDD), 0.082% (VSS) |
 | DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | 0 markers; LVS clean |
-| Antenna ratios of the technology LEF, on the GDS with the SRAMs' metal and gates (strict antenna check, `make antenna`) | run 33: not met on one net, `ref_bank0_data_0[9]` at `hold21618/A`, 368.2 from Metal2 on (sign-off command: 364.38) against 200; no SRAM input or SRAM-driven pin among the markers | not measured on a build with the SRAM diodes (run 33's revision B was still running) |
+| Antenna ratios of the technology LEF, on the GDS with the SRAMs' metal and gates (strict antenna check, `make antenna`) | run 33: not met on one net, `ref_bank0_data_0[9]` at `hold21618/A`, 368.2 from Metal2 on (sign-off command: 364.38) against 200; no SRAM input or SRAM-driven pin among the markers | run 33: sign-off command's antenna check passes; the strict check was still running |
 | Clock tree (plan, Clock tree and power): SRAM clock lead 0.35 to 0.65 ns, port register skew 0.50 ns, register skew 0.50 ns, insertion 3.20 ns, by the own clock report at the slow corner | not met: lead of `u_seed_store1.u_seed` 0.681 ns (the other nine 0.372 to 0.626 ns), register skew 0.885 ns, insertion 3.204 ns; met: port register skew 0.419 ns | not met: lead of `u_seed_store1.u_seed` 0.671 ns, register skew 0.876 ns, insertion 3.210 ns; met: port register skew 0.419 ns |
 | Slew, load and fanout | worst SRAM input slew 0.524 of 0.595 ns, worst load 50.6 of 64 fF, worst fanout 8 of 8; clock-pin slew 122 ps at typical (limit 150) | the same worst pins; clock-pin slew 122 ps |
 | Coverage 90% of lines and branches | 99.9% of lines, 97.2% of branches | 99.9% of lines, 97.2% of branches |
