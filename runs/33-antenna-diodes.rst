@@ -145,8 +145,8 @@ Revision B
 
 ``make signoff`` ran revision B's ECO on revision A's final database with
 commit 1075b40's diode rule: the patch added no SRAM diode, and its
-antenna repair found 4 nets, inserted 4 diodes and then found none, the
-net of revision A's failure among the rerouted ones. The kit's deck found
+antenna repair found 4 nets, inserted 4 diodes and then found none; the
+sign-off command's antenna check, which failed revision A on one net, passes revision B. The kit's deck found
 no marker, and the sign-off ran once::
 
     SIGNOFF PASS dse_eco: 30 passed; not applicable: rebuilt, levels, faults, record

@@ -47,8 +47,8 @@ project's own clock report fails on revision A as in run 31.
   25 of 30, limit 26 at a release).
 - Revision B, run 33: `SIGNOFF PASS dse_eco: 30 passed` at the first run:
   setup +0.371 ns, hold +0.052 ns (fast corner), 111 cells added or moved
-  (limit 150), 65.7 mW; its antenna repair cleared revision A's failing
-  net. The strict antenna check of its GDS and its own checks were still
+  (limit 150), 65.7 mW; the antenna check that fails revision A passes
+  it. The strict antenna check of its GDS and its own checks were still
   running when this status was written.
 - The own clock report (`make clock-report`, listed in `tb/pending`) at
   the slow corner, on run 33's revision A: register skew 0.881 ns (own
