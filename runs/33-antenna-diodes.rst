@@ -153,9 +153,9 @@ no marker, and the sign-off ran once::
 
 Setup +0.371 ns (slow), hold +0.052 ns (fast) and +0.114 ns (slow),
 shift +2.447 ns, 65.65 mW, 111 cells added or moved (110 added, 1 moved;
-limit 150), 93,827 placed cells, 3,968,335 µm of wire. The strict antenna
-check of revision B's GDS and revision B's own checks were still running
-when this record was written.
+limit 150), 93,827 placed cells, 3,968,335 µm of wire. ``make antenna`` on
+revision B's GDS found no marker (1,460 s). Revision B's own checks were
+still running when this record was written.
 
 What stays open
 ---------------

@@ -48,8 +48,8 @@ project's own clock report fails on revision A as in run 31.
 - Revision B, run 33: `SIGNOFF PASS dse_eco: 30 passed` at the first run:
   setup +0.371 ns, hold +0.052 ns (fast corner), 111 cells added or moved
   (limit 150), 65.7 mW; the antenna check that fails revision A passes
-  it. The strict antenna check of its GDS and its own checks were still
-  running when this status was written.
+  it, and the strict antenna check finds no marker on its GDS. Its own
+  checks were still running when this status was written.
 - The own clock report (`make clock-report`, listed in `tb/pending`) at
   the slow corner, on run 33's revision A: register skew 0.881 ns (own
   limit 0.50 ns; release 1.1: 1.016 ns), longest insertion 3.204 ns
@@ -117,7 +117,7 @@ reads setup +0.361 ns, hold +0.049 ns (fast) and +0.114 ns (slow), 65.6 mW,
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,934,720 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,954,788 µm), nothing on TopMetal2 |
 | Static IR drop within 3% per rail | 0.089% (VDD), 0.082% (VSS), fed at the chip's TopMetal2 crossings | 0.089% (VDD), 0.082% (VSS) |
 | DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | 0 markers; LVS clean |
-| Antenna ratios of the technology LEF, on the GDS with the SRAMs' metal and gates (strict antenna check, `make antenna`) | run 33: not met on one net, `ref_bank0_data_0[9]` at `hold21618/A`, 368.2 from Metal2 on (sign-off command: 364.38) against 200; no SRAM input or SRAM-driven pin among the markers | run 33: sign-off command's antenna check passes; the strict check was still running |
+| Antenna ratios of the technology LEF, on the GDS with the SRAMs' metal and gates (strict antenna check, `make antenna`) | run 33: not met on one net, `ref_bank0_data_0[9]` at `hold21618/A`, 368.2 from Metal2 on (sign-off command: 364.38) against 200; no SRAM input or SRAM-driven pin among the markers | run 33: met, no marker in the strict check, and the sign-off command's antenna check passes |
 | Clock tree (plan, Clock tree and power): SRAM clock lead 0.35 to 0.65 ns, port register skew 0.50 ns, register skew 0.50 ns, insertion 3.20 ns, by the own clock report at the slow corner | not met: lead of `u_seed_store1.u_seed` 0.681 ns (the other nine 0.372 to 0.626 ns), register skew 0.885 ns, insertion 3.204 ns; met: port register skew 0.419 ns | not met: lead of `u_seed_store1.u_seed` 0.671 ns, register skew 0.876 ns, insertion 3.210 ns; met: port register skew 0.419 ns |
 | Slew, load and fanout | worst SRAM input slew 0.524 of 0.595 ns, worst load 50.6 of 64 fF, worst fanout 8 of 8; clock-pin slew 122 ps at typical (limit 150) | the same worst pins; clock-pin slew 122 ps |
 | Coverage 90% of lines and branches | 99.9% of lines, 97.2% of branches | 99.9% of lines, 97.2% of branches |
