@@ -154,8 +154,20 @@ no marker, and the sign-off ran once::
 Setup +0.371 ns (slow), hold +0.052 ns (fast) and +0.114 ns (slow),
 shift +2.447 ns, 65.65 mW, 111 cells added or moved (110 added, 1 moved;
 limit 150), 93,827 placed cells, 3,968,335 µm of wire. ``make antenna`` on
-revision B's GDS found no marker (1,460 s). Revision B's own checks were
-still running when this record was written.
+revision B's GDS found no marker (1,460 s). Revision B's own checks
+passed (power table, four-state reset, 32 taps, scan shift, utilization,
+integration, grid comparison with its planted fault, views), except the
+clock report: register skew 0.885 ns, insertion 3.212 ns, leads of
+``u_seed_store1.u_seed`` 0.651 ns and ``u_buffer_ctrl0.u_ref_bank0``
+0.347 ns.
+
+``make signoff`` ended with exit status 1 after 28 passed and 5 failed::
+
+    signoff: open and listed in tb/pending: clock_report clock_report_fault clock_report_b
+    signoff: failed and not listed: signoff antenna
+
+The rows ``dse:antenna`` and ``antenna`` were added to ``tb/pending``
+after the run, with its figures.
 
 What stays open
 ---------------

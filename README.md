@@ -49,7 +49,8 @@ project's own clock report fails on revision A as in run 31.
   setup +0.371 ns, hold +0.052 ns (fast corner), 111 cells added or moved
   (limit 150), 65.7 mW; the antenna check that fails revision A passes
   it, and the strict antenna check finds no marker on its GDS. Its own
-  checks were still running when this status was written.
+  checks pass except the clock report (register skew 0.885 ns, insertion
+  3.212 ns, leads 0.651 and 0.347 ns).
 - The own clock report (`make clock-report`, listed in `tb/pending`) at
   the slow corner, on run 33's revision A: register skew 0.881 ns (own
   limit 0.50 ns; release 1.1: 1.016 ns), longest insertion 3.204 ns
