@@ -11,11 +11,7 @@ read_db $::env(ECO_OUT_DB)
 source $flow_dir/fastroute.tcl
 source $flow_dir/pre_global_route.tcl
 
-if {[check_antennas -verbose]} {
-  repair_antennas_filling_names
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
-}
-if {[check_antennas]} {
+if {[repair_antennas_routed $::env(REPORTS_DIR)/6_eco_drc.rpt]} {
   utl::warn FLW 941 "Antenna violations remain on revision B's database."
 }
 filler_placement $::env(FILL_CELLS)

@@ -32,3 +32,29 @@ proc repair_antennas_filling_names {} {
     odb::dbInst_destroy $inst
   }
 }
+
+# Repair the antennas of a routed database and route the repair, round
+# after round, until check_antennas finds no net or the rounds run out.
+# A round's detailed route can join a new diode to its net only through a
+# higher metal, which leaves the lower metal's ratio as it was; the next
+# round reads the wires as routed and adds diodes again. Returns the number
+# of nets that still break the rule, after a warning naming them.
+proc repair_antennas_routed {drc_report {rounds 5}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set nets [check_antennas]
+    if {$nets == 0} {
+      utl::info FLW 930 "No antenna violations after [expr {$round - 1}] repair rounds."
+      return 0
+    }
+    utl::info FLW 934 "Antenna repair round $round of $rounds: $nets nets."
+    repair_antennas_filling_names
+    detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report
+  }
+  set nets [check_antennas -verbose]
+  if {$nets > 0} {
+    utl::warn FLW 942 "$nets nets still break the antenna rule after $rounds repair rounds."
+  } else {
+    utl::info FLW 930 "No antenna violations after $rounds repair rounds."
+  }
+  return $nets
+}

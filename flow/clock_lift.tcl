@@ -63,11 +63,7 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_clock_lift_drc.rpt
-if {[check_antennas]} {
-  repair_antennas_filling_names
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_clock_lift_drc.rpt
-}
-check_antennas
+repair_antennas_routed $::env(REPORTS_DIR)/5_4_clock_lift_drc.rpt
 check_placement
 write_db $results/5_route.odb
 utl::info FLW 997 "Wrote the database with [llength $::env(CLOCK_LIFT_GATES)] lifted clock gates ([elapsed])."

@@ -132,11 +132,7 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_clock_slew_drc.rpt
-if {[check_antennas]} {
-  repair_antennas_filling_names
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_clock_slew_drc.rpt
-}
-check_antennas
+repair_antennas_routed $::env(REPORTS_DIR)/5_4_clock_slew_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -14,6 +14,7 @@ if {[llength $names] == 0} {
   utl::error FLW 985 "No nets to reroute in $::env(DRC_FIX_NETS)."
 }
 
+source [file dirname [info script]]/antenna_repair.tcl
 source [file dirname [info script]]/fastroute.tcl
 source [file dirname [info script]]/pre_global_route.tcl
 global_route -start_incremental
@@ -29,10 +30,6 @@ foreach name $names {
 utl::info FLW 987 "Rerouting [llength $names] nets under DRC markers."
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_6_drc_fix.rpt
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_6_drc_fix.rpt
-}
-check_antennas
+repair_antennas_routed $::env(REPORTS_DIR)/5_6_drc_fix.rpt
 write_db $results/5_route.odb
 utl::info FLW 988 "Wrote the rerouted database."

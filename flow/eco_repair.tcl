@@ -263,11 +263,7 @@ global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
 # Repair antennas that the new wires break
-if {[check_antennas]} {
-  repair_antennas_filling_names
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-}
-check_antennas
+repair_antennas_routed $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect
