@@ -74,33 +74,38 @@ sign_off() {
     fi
     grep -E "^SIGNOFF " $out/$name.log
 }
-sign_off signoff signoff/dse.toml base
+# Revision A's sign-off and own checks; SKIP_REVA=1 runs revision B's part
+# alone, from revision A's database already built, beside another run's
+# revision A part (SKIP_REVB=1)
+if [ "${SKIP_REVA:-0}" != 1 ]; then
+    sign_off signoff signoff/dse.toml base
 
-# The strict antenna check of revision A's GDS and its planted fault, each
-# over half an hour, in the background while the rest goes on
-background_step antenna make antenna ANTENNA_THREADS=3
-background_step antenna_fault make antenna-fault ANTENNA_THREADS=3
+    # The strict antenna check of revision A's GDS and its planted fault, each
+    # over half an hour, in the background while the rest goes on
+    background_step antenna make antenna ANTENNA_THREADS=3
+    background_step antenna_fault make antenna-fault ANTENNA_THREADS=3
 
-# Table the power by class and unit, with its planted fault
-step power_table make power-table
-step power_table_fault make power-table-fault
+    # Table the power by class and unit, with its planted fault
+    step power_table make power-table
+    step power_table_fault make power-table-fault
 
-# Run the project's own checks, each with its planted fault
-step xcheck env BUILD=$out/xcheck bash scripts/run_xcheck.sh
-step xcheck_fault env BUILD=$out/xcheck bash tests/xcheck/fault.sh
-step taps32 env BUILD=$out/taps32 bash scripts/run_taps32.sh
-step taps32_fault env BUILD=$out/taps32 bash tests/extra/taps32_fault.sh
-step scan_shift make scan-shift
-step scan_shift_fault make scan-shift-fault
-step clock_report make clock-report
-step clock_report_fault make clock-report-fault
-step utilization make utilization
-step utilization_fault make utilization-fault
-step integration make check-integration
-step integration_fault make check-integration-fault
+    # Run the project's own checks, each with its planted fault
+    step xcheck env BUILD=$out/xcheck bash scripts/run_xcheck.sh
+    step xcheck_fault env BUILD=$out/xcheck bash tests/xcheck/fault.sh
+    step taps32 env BUILD=$out/taps32 bash scripts/run_taps32.sh
+    step taps32_fault env BUILD=$out/taps32 bash tests/extra/taps32_fault.sh
+    step scan_shift make scan-shift
+    step scan_shift_fault make scan-shift-fault
+    step clock_report make clock-report
+    step clock_report_fault make clock-report-fault
+    step utilization make utilization
+    step utilization_fault make utilization-fault
+    step integration make check-integration
+    step integration_fault make check-integration-fault
 
-# Write the hand-off views
-step views make views VIEW_OUT=build/views/a
+    # Write the hand-off views
+    step views make views VIEW_OUT=build/views/a
+fi
 
 # Revision B: the functional ECO on revision A's database, its sign-off and
 # its own checks
@@ -123,8 +128,10 @@ if [ "${SKIP_REVB:-0}" != 1 ]; then
 fi
 
 # Collect the strict antenna checks
-collect_step antenna
-collect_step antenna_fault
+if [ "${SKIP_REVA:-0}" != 1 ]; then
+    collect_step antenna
+    collect_step antenna_fault
+fi
 if [ "${SKIP_REVB:-0}" != 1 ]; then
     collect_step antenna_b
 fi

@@ -297,7 +297,9 @@ writes its views. Where a sign-off fails on the deck's markers alone, it reroute
 nets under them (`make drc-fix`) and signs off again. `RECORD=1` writes
 `runs/signoff.csv`; `RELEASE=1` signs off as a release, which compares with
 the committed record and so cannot write it. A failure that `tb/pending`
-lists counts as open. In run 31, at 8 threads, revision A's build took
+lists counts as open. `SKIP_REVB=1` leaves revision B out, and
+`SKIP_REVA=1` runs revision B's part alone from the revision A database
+already built, so that the two parts can run side by side. In run 31, at 8 threads, revision A's build took
 127 minutes and the sign-offs, checks, views and ECO 140 more.
 
 Other targets: `make bench` (all bench runs), `make taps32` (the register
