@@ -300,8 +300,9 @@ the layout itself:
   inputs (hwdata[31:16] and htrans[0]) have no arcs either.
 * The netlists leave out the filler cells. They keep the antenna diodes,
   because the SPEF names their pins: 133 in revision A and 125 in revision B
-  of run 31, whose views these notes describe, and 2,323 in revision A of
-  run 33, where every SRAM input and SRAM-driven pin has its own.
+  of run 31, whose views these notes describe, and 2,003 in revision A
+  and 2,001 in revision B of run 34, where every SRAM input and SRAM-driven
+  pin has its own.
 
 The mode SDCs source the files in ``constraints/`` by relative path, so read
 them from the output folder. They also source the sign-off tool's SDC

@@ -23,61 +23,54 @@ each). `runs/README.rst` lists the flow runs.
 
 ## Status
 
-The design is not signed off. Run 33 (`runs/33-antenna-diodes.rst`) is one
-`SIGNOFF_JOBS=8 RECORD=1 make signoff` on a clean clone of commit 9046b37
-with an empty build folder, into which two corrections were pulled while
-it ran (commits 907a7dd and 1075b40; the record says where). Revision A
-fails the sign-off command on one antenna, revision B passes it, and the
-project's own clock report fails on revision A as in run 31.
+Run 34 (`runs/34-antenna-rounds.rst`) built revision A in a clean clone
+from run 33's clock tree database (synthesis to the clock tree stage are
+deterministic and read no file changed since) through global and detailed
+routing, the ECO and finishing, with the code of commit 526bddb, and ran
+`make signoff` on it in two parts side by side (`SKIP_REVB=1` for revision
+A, `SKIP_REVA=1` for revision B).
 
-- Antennas. Every SRAM input and every input that an SRAM drives has an
-  antenna diode of its own from global routing on (`flow/macro_diodes.tcl`),
-  and the strict antenna check (`make antenna`), which reads the SRAMs'
-  metal and gates and counts a diode only from the metal that joins it,
-  finds no SRAM net on run 33's revision A. It and the sign-off command's
-  antenna check both fail one other net, `ref_bank0_data_0[9]` at the
-  input of the hold buffer `hold21618` that the ECO's second round added:
-  ratio 364.38 on Metal2 against 200 (368.2 by the strict check). The
-  round's antenna repair put two diodes under the buffer that the router
-  joined only through a Metal3 jog. Both rows are listed in `tb/pending`.
-- Revision A, run 33: `SIGNOFF FAIL dse: 28 passed; failed: antenna`:
-  setup +0.361 ns, hold +0.049 ns (fast corner), port register skew
-  0.278 ns by the sign-off command's check, 65.6 mW. The mutant check
+- Revision A, run 34: `SIGNOFF PASS dse: 29 passed` (the second sign-off
+  run, after the row of run 33's antenna failure was taken out of
+  `tb/pending`; the first failed only on that row): setup +0.483 ns,
+  hold +0.050 ns (fast corner) and +0.100 ns (slow), port register skew
+  0.281 ns by the sign-off command's check, 65.6 mW. The mutant check
   catches 27 of 30 with the further bench cases (the locked bench alone:
   25 of 30, limit 26 at a release).
-- Revision B, run 33: `SIGNOFF PASS dse_eco: 30 passed` at the first run:
-  setup +0.371 ns, hold +0.052 ns (fast corner), 111 cells added or moved
-  (limit 150), 65.7 mW; the antenna check that fails revision A passes
-  it, and the strict antenna check finds no marker on its GDS. Its own
-  checks pass except the clock report (register skew 0.885 ns, insertion
-  3.212 ns, leads 0.651 and 0.347 ns).
+- Antennas. Every SRAM input and every input that an SRAM drives has an
+  antenna diode of its own from global routing on (`flow/macro_diodes.tcl`),
+  and every antenna repair on a routed database runs in rounds until
+  check_antennas finds no net (`flow/antenna_repair.tcl`). On run 34's
+  revision A the strict antenna check (`make antenna`), which reads the
+  SRAMs' metal and gates and counts a diode only from the metal that joins
+  it, finds no marker, and its planted fault (the GDS without its 2,003
+  diodes) fails with 133 gates over a ratio of 220.
+- Revision B, run 34: `SIGNOFF PASS dse_eco: 30 passed` at the first run:
+  setup +0.343 ns, hold +0.050 ns (fast corner), 114 cells added or moved
+  (limit 150), 65.6 mW. Its patch's antenna repair found 2 nets and one
+  round cleared them; the ECO's rounds broke no antenna rule. Its own
+  checks pass except the clock report (register skew 0.902 ns, insertion
+  3.220 ns, lead of `u_seed_store1.u_seed` 0.651 ns), which `tb/pending`
+  lists. The strict antenna check finds no marker on its GDS.
 - The own clock report (`make clock-report`, listed in `tb/pending`) at
-  the slow corner, on run 33's revision A: register skew 0.881 ns (own
-  limit 0.50 ns; release 1.1: 1.016 ns), longest insertion 3.204 ns
-  (3.20 ns) and the clock leads of `u_seed_store1.u_seed` (0.654 ns) and
-  `u_buffer_ctrl0.u_ref_bank0` (0.346 ns) outside 0.35 to 0.65 ns fail;
-  the port register skew (0.423 ns), the other eight SRAM leads (0.391 to
-  0.621 ns) and every check at the fast corner (register skew 0.375 ns
-  against 0.40 ns) pass. The report's planted fault is caught but fails on
-  the skew and insertion too. Cause of the leads: the clock tree stage
-  sets each SRAM's lead at placement parasitics, and routing moves the
-  leads by about −0.12 to +0.14 ns (run 31). Cause of the skew and
-  insertion: the tree builder hangs each clock gate by its own estimate of
-  the subtree below, and the clock tree stage lifts only the gates that
-  end up over 0.30 ns late, one tree level in each of two rounds.
-- The build of commit 1075b40 and later, which differs from run 33's
-  revision A in the diodes that its earlier rule added again at each
-  later pass, has not run in one piece. Built from run 33's clock tree
-  database to GDS without `make eco`, its revision A gave no marker in the
-  strict antenna check.
+  the slow corner, on run 34's revision A: register skew 0.891 ns (own
+  limit 0.50 ns; release 1.1: 1.016 ns) and longest insertion 3.208 ns
+  (3.20 ns) fail; the port register skew (0.434 ns), all ten SRAM clock
+  leads (0.387 to 0.647 ns, within 0.35 to 0.65 ns) and every check at the
+  fast corner (register skew 0.373 ns against 0.40 ns) pass. The report's
+  planted fault is caught but fails on the skew and insertion too. Cause
+  of the skew and insertion: the tree builder hangs each clock gate by its
+  own estimate of the subtree below, and the clock tree stage lifts only
+  the gates that end up over 0.30 ns late, one tree level in each of two
+  rounds. The SRAM leads are set at placement parasitics, and routing
+  moves them by about −0.12 to +0.14 ns (run 31), which put two of them
+  outside the window in run 33.
 - `signoff run --release` was not run on this build.
 
-The other own checks of run 33's revision A passed: the four-state reset
+The other own checks of run 34's revision A passed: the four-state reset
 check, the 32-tap register check, the scan shift through every chain, the
 utilization checks, the integration tables, the power tables and the
-views, each with its planted fault where it has one, and the strict
-antenna check's planted fault (a copy of the GDS without its diodes fails
-with 137 gates over a ratio of 220).
+views, each with its planted fault where it has one.
 
 Release 1.1 is commit 0a488c8 (`runs/27-release-1.1.rst`, 65.3 mW), and
 release 1.0 is commit 0994a7f (141.0 mW; `runs/20-signoff-0994a7f.rst`).
@@ -97,30 +90,29 @@ commits 9334d60 and 7785897 (run 30).
 
 ## Targets and results
 
-Every figure is from run 31's sign-off of that revision unless it names
-another run. Run 33's revision A, which fails the sign-off on one antenna,
-reads setup +0.361 ns, hold +0.049 ns (fast) and +0.114 ns (slow), 65.6 mW,
-93,729 placed cells and 3,947,978 µm of wire (`runs/33-antenna-diodes.rst`).
+Every figure is from run 34's sign-off of that revision
+(`runs/34-antenna-rounds.rst`, commit 526bddb's code), or from its own
+checks, unless it names another run.
 
 | Target | Revision A | Revision B |
 |---|---|---|
-| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.315 ns (functional), +2.594 ns (shift), extracted at max RC | setup +0.313 ns (functional), +2.004 ns (shift) |
-| hclk 14.99 ns, 0.45 ns uncertainty | setup +3.459 ns at the slow corner (worst hclk endpoint of the setup report) | setup +3.460 ns at the slow corner |
-| Hold with 50 ps uncertainty, slow and fast | +0.099 ns (slow), +0.045 ns (fast) | +0.095 ns (slow), +0.044 ns (fast) |
-| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.279 ns (clk_dsp) and 0.097 ns (hclk) at slow | every port constrained, 0.281 ns and 0.096 ns |
+| clk_dsp 7.52 ns at slow_1p08V_125C, 5% OCV, 0.23 ns uncertainty | setup +0.483 ns (functional), +2.560 ns (shift), extracted at max RC | setup +0.343 ns (functional), +2.165 ns (shift) |
+| hclk 14.99 ns, 0.45 ns uncertainty | run 31: setup +3.459 ns at the slow corner (worst hclk endpoint of the setup report) | run 31: setup +3.460 ns at the slow corner |
+| Hold with 50 ps uncertainty, slow and fast | +0.100 ns (slow), +0.050 ns (fast) | +0.102 ns (slow), +0.050 ns (fast) |
+| Port budgets (RF 3.4 ns, reference 4.1 ns, east outputs 3.8 ns, AHB-Lite 6.0 ns) | every port constrained, port register skew 0.281 ns (clk_dsp) and 0.085 ns (hclk) at slow | every port constrained, 0.282 ns and 0.085 ns |
 | One result per lane every 96 cycles | 96 cycles (`FIGURE cycles_per_result`, bench `test=workload`) | 96 cycles |
 | Result latency fixed, at most 1,000 cycles | 640 cycles in every run, spread 0 | 640 cycles in every run, spread 0 |
-| Power at most 85 mW, typical corner, workload run | 65.6 mW (release 1.1: 65.3 mW, release 1.0: 141.0 mW) | 65.6 mW (release 1.1: 65.4 mW, release 1.0: 141.1 mW) |
+| Power at most 85 mW, typical corner, workload run | 65.6 mW, of which 16.1 mW clock (release 1.1: 65.3 mW, release 1.0: 141.0 mW) | 65.6 mW (release 1.1: 65.4 mW, release 1.0: 141.1 mW) |
 | Revision B: realign on low quality, clamp at 16, flag on resL_spare | — | bench runs realign, subsample, clamp, alias, adjacent and boundary pass on the patched RTL and on the final netlist (gatesim), and the further runs apply, broken_lead, far_behind, short_reference, seed_gap, short_lines and seed_wrap on the patched RTL |
-| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | 114: 114 added and none moved, 13 removed, none resized; frozen passes with the 26 new registers as the only added clock sinks and the grid unchanged |
-| Size | 77,584 logic cells (buffers and ties aside), 91,507 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | 77,608 logic cells in the resynthesized RTL, 91,600 placed |
-| 2:1 outline from 52% utilization, die at most 3,650,000 µm² | 2,689.44 x 1,344.72 µm (3,616,544 µm²), sized at 52.0% from the RTL at freeze; 55.7% at the end | the same outline, 55.8% at the end |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,934,720 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,954,788 µm), nothing on TopMetal2 |
-| Static IR drop within 3% per rail | 0.089% (VDD), 0.082% (VSS), fed at the chip's TopMetal2 crossings | 0.089% (VDD), 0.082% (VSS) |
+| Functional ECO: at most 150 cells added or moved; macros, pins, clock tree and grid frozen | — | 114 added and none moved; frozen passes (ports, pins, outline, clock tree, TopMetal1) and the grid comparison with revision A passes |
+| Size | 77,584 logic cells (buffers and ties aside), 93,405 placed at the end; the plan's 31,000 is replaced by the measured size of each unit (specification, Size) | 77,608 logic cells in the resynthesized RTL, 93,505 placed |
+| 2:1 outline from 52% utilization, die at most 3,650,000 µm² | 2,689.44 x 1,344.72 µm (3,616,544 µm²), sized at 52.0% from the RTL at freeze; 56.0% at the end | the same outline, 56.1% at the end |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5 (3,946,229 µm), supplies up to TopMetal1 | signals on Metal2 to Metal5 (3,966,515 µm), nothing on TopMetal2 |
+| Static IR drop within 3% per rail | 0.088% (VDD), 0.082% (VSS), fed at the chip's TopMetal2 crossings | 0.088% (VDD), 0.082% (VSS) |
 | DRC and LVS clean | 0 markers of the kit's main rules at the first run; LVS clean | 0 markers; LVS clean |
-| Antenna ratios of the technology LEF, on the GDS with the SRAMs' metal and gates (strict antenna check, `make antenna`) | run 33: not met on one net, `ref_bank0_data_0[9]` at `hold21618/A`, 368.2 from Metal2 on (sign-off command: 364.38) against 200; no SRAM input or SRAM-driven pin among the markers | run 33: met, no marker in the strict check, and the sign-off command's antenna check passes |
-| Clock tree (plan, Clock tree and power): SRAM clock lead 0.35 to 0.65 ns, port register skew 0.50 ns, register skew 0.50 ns, insertion 3.20 ns, by the own clock report at the slow corner | not met: lead of `u_seed_store1.u_seed` 0.681 ns (the other nine 0.372 to 0.626 ns), register skew 0.885 ns, insertion 3.204 ns; met: port register skew 0.419 ns | not met: lead of `u_seed_store1.u_seed` 0.671 ns, register skew 0.876 ns, insertion 3.210 ns; met: port register skew 0.419 ns |
-| Slew, load and fanout | worst SRAM input slew 0.524 of 0.595 ns, worst load 50.6 of 64 fF, worst fanout 8 of 8; clock-pin slew 122 ps at typical (limit 150) | the same worst pins; clock-pin slew 122 ps |
+| Antenna ratios of the technology LEF, on the GDS with the SRAMs' metal and gates (strict antenna check, `make antenna`) | met: no marker in the strict check, and the sign-off command's antenna check passes | met: no marker in the strict check, and the sign-off command's antenna check passes |
+| Clock tree (plan, Clock tree and power): SRAM clock lead 0.35 to 0.65 ns, port register skew 0.50 ns, register skew 0.50 ns, insertion 3.20 ns, by the own clock report at the slow corner | not met: register skew 0.891 ns, insertion 3.208 ns; met: all ten SRAM leads (0.387 to 0.647 ns), port register skew 0.434 ns | not met: lead of `u_seed_store1.u_seed` 0.651 ns (the other nine 0.387 to 0.611 ns), register skew 0.902 ns, insertion 3.220 ns; met: port register skew 0.434 ns |
+| Slew, load and fanout | worst SRAM input slew 0.568 of 0.595 ns, worst load 49.4 of 64 fF, worst fanout 8 of 8; clock-pin slew 108 ps at typical (limit 150) | the same worst pins; clock-pin slew 108 ps |
 | Coverage 90% of lines and branches | 99.9% of lines, 97.2% of branches | 99.9% of lines, 97.2% of branches |
 | Mutants 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 with the further cases in `tests/extra`; 25 of 30 by the locked bench alone, which a release counts | 27 of 30 and 18 of 20; 27 of 30 by the design's own bench alone |
 
@@ -132,18 +124,13 @@ takes 1,937 cells in this library, so the multipliers alone exceed the plan's
 
 ## Open items and known weaknesses
 
-- Run 33's revision A fails the sign-off command's antenna check and the
-  strict antenna check on the input of a hold buffer that the ECO's second
-  round added (`tb/pending`). The ECO repair runs repair_antennas once and
-  goes on when check_antennas still finds a net; a second repair, or a
-  reroute of the nets that remain, is not written. The sign-off command
-  reads an SRAM only through its LEF, so the strict antenna check stands
-  in for it on the SRAM nets.
-- 102 of the 1,826 SRAM and SRAM-driven pins have their own diode 20 to
-  29 µm away (the global route of commit 1075b40 on run 33's placement,
-  `FLW-0908`), where the rows below the
-  SRAM's pin edge are full. The strict check found none of their nets on
-  run 33's revision A; the distance is reported, not held.
+- The sign-off command reads an SRAM only through its LEF, so the strict
+  antenna check stands in for it on the SRAM nets.
+- On run 34's revision A, 123 of the 1,826 SRAM and SRAM-driven pins have
+  their own diode 20 to 33.2 µm away after the ECO (102, up to 28.8 µm,
+  after global routing; `FLW-0908`), where the rows below the SRAM's pin
+  edge are full. The strict check found none of their nets; the distance
+  is reported, not held.
 - Revision A's mutant check catches 27 of 30 (limit 26) and 18 of 20 with
   the further cases in `tests/extra`, which its sign-off configuration runs
   as a further bench (`[[extra_bench]]`). The locked bench cannot take new
