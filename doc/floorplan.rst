@@ -388,8 +388,12 @@ load is over 80% of its Liberty limit (the resizer leaves a net that an SRAM
 drives alone), repairs slew, load and fanout with the flow's 20% margins, and
 repairs setup with 0.1 ns and hold with 0.03 ns of margin, and gives a new
 diode to each SRAM pin or SRAM-driven pin that lost its own. It reroutes only
-the nets whose pins were added, moved or resized, repairs antennas, fills,
-and finishes again; the database before it stays as
+the nets whose pins were added, moved or resized, and repairs antennas in
+rounds (``flow/antenna_repair.tcl``): each round inserts diodes where
+check_antennas finds a net and routes in detail, until check_antennas finds
+none or five rounds have run, since the router can join a new diode through
+a higher metal only. The same rounds serve revision B's patch, the clock
+stages and the DRC mend. It then fills and finishes again; the database before it stays as
 ``5_route_pre_eco.odb``.
 
 A separate stage, ``make clock-slew`` (``flow/clock_slew.tcl``), checks
